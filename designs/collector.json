@@ -1,0 +1,16 @@
+{
+  "top": "collector",
+  "files": ["rtl/map_ram.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/collector.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "collector_tb", "files": ["tb/collector_tb.sv"], "inc": [], "data": ["tests/cases/collector"],
+            "seconds": 40, "plusargs": ["+test=workload"]},
+  "spec": "doc/plan.rst",
+  "model": "model/lane.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/collector/config.mk", "sdc": ["constraints/collector_func.sdc"]},
+  "goal": {"figure": "bench_gsps", "claimed": 4.0},
+  "lineage": {"kind": "own", "documents": []}
+}
