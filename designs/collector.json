@@ -1,11 +1,17 @@
 {
   "top": "collector",
-  "files": ["rtl/map_ram.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/collector.sv"],
+  "files": ["rtl/map_ram.sv", "rtl/clock_gate.sv",
+            "rtl/serial_divider.sv", "rtl/serial_multiplier.sv", "rtl/serial_sqrt.sv",
+            "rtl/lane_engine.sv", "rtl/lane_accumulator.sv", "rtl/lane.sv",
+            "rtl/collector_bins.sv", "rtl/collector_events.sv", "rtl/collector_registers.sv",
+            "rtl/collector.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "collector_tb", "files": ["tb/collector_tb.sv"], "inc": [], "data": ["tests/cases/collector"],
-            "seconds": 40, "plusargs": ["+test=workload"]},
+            "seconds": 40,
+            "plusargs": ["+test=basic", "+test=guard", "+test=bins", "+test=arming", "+test=short_bins",
+                         "+test=variance", "+test=map", "+test=reset", "+test=workload"]},
   "spec": "doc/plan.rst",
   "model": "model/lane.py",
   "macros": ["fakeram_256x128"],
