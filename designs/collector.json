@@ -11,7 +11,8 @@
   "bench": {"top": "collector_tb", "files": ["tb/collector_tb.sv"], "inc": [], "data": ["tests/cases/collector"],
             "seconds": 40,
             "plusargs": ["+test=basic", "+test=guard", "+test=bins", "+test=arming", "+test=short_bins",
-                         "+test=variance", "+test=map", "+test=reset", "+test=workload"]},
+                         "+test=variance", "+test=map", "+test=reset", "+test=run_changes",
+                         "+test=workload"]},
   "spec": "doc/plan.rst",
   "model": "model/lane.py",
   "macros": ["fakeram_256x128"],

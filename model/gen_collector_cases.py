@@ -362,6 +362,16 @@ def case_bins(seed):
                          {200: 9000, 201: 9000} if lane == step % LANES else None)
                    for lane in range(LANES)]
         s.bin(bin_index, 400 + 17 * step, sources)
+
+    # Samples well below the stored haze raise no flag and give a large
+    # negative haze step, so that every shift gives its own blended value.
+    s.phase("jump back to bin 0 and blend with shifts 5 and 10")
+    s.write(BLEND, 0xA5, 0)
+    for bin_index in (0, 1, 2, 3, 4):
+        if bin_index == 2:
+            s.request(True, BLEND, 0x5A, at=s.now + 300)
+        sources = [noise(rng, 700 + 60 * lane, 30 + 5 * lane) for lane in range(LANES)]
+        s.bin(bin_index, 400, sources)
     s.idle(DRAIN_CYCLES)
 
     s.phase("stop and read every touched entry")
@@ -430,15 +440,21 @@ def case_arming(seed):
     s.set_run(0xF, 100)
 
     s.phase("lane 1 arms and updates again")
-    bins([(106, 400), (107, 400)])
-    s.set_bin(108)
+    bins([(106, 400), (107, 400), (108, 400)])
+
+    # Both short bins end before the Prepare started in the first of them
+    # finishes, so bin 109 comes back unarmed although it is the prepared bin.
+    s.phase("dither from 109 to 108 and back within one Prepare")
+    bins([(109, 15), (108, 15), (109, 400), (110, 400)])
+    s.set_bin(111)
     s.idle(DRAIN_CYCLES)
 
     s.phase("stop and read the counters and entries")
     s.set_run(0, 60)
     read_counters(s)
     for lane in (0, 1, 3):
-        for bin_index in (300, 301, 302, 303, 95, 96, 97, 98, 99, 100, 101, 102, 103, 106, 107):
+        for bin_index in (300, 301, 302, 303, 95, 96, 97, 98, 99, 100, 101, 102, 103, 106, 107,
+                          108, 109, 110):
             s.read_entry(lane, bin_index)
     s.idle(100)
     return s
@@ -500,14 +516,21 @@ def case_short_bins(seed):
     s.phase("stop and compare every touched entry")
     s.set_run(0, 60)
     read_counters(s)
-    for address in [lane_register(2, register) for register in (UNARMED, LOST, SAMPLES, FLAGS)]:
-        s.write(address, rng.getrandbits(32))
-        s.read(address)
-    s.write(HAZE_DROPS, rng.getrandbits(32))
-    s.read(HAZE_DROPS)
     for lane in range(LANES):
         for bin_index in range(40, 85):
             s.read_entry(lane, bin_index)
+
+    # A write clears its own counter only, and an OFFSET write clears none
+    s.phase("clear the counters one at a time")
+    counters = (UNARMED, LOST, SAMPLES, FLAGS)
+    for lane in range(LANES):
+        for register in (OFFSET,) + counters:
+            value = 0 if register == OFFSET else rng.getrandbits(32)
+            s.write(lane_register(lane, register), value)
+            for counter in counters:
+                s.read(lane_register(lane, counter))
+    s.write(HAZE_DROPS, rng.getrandbits(32))
+    s.read(HAZE_DROPS)
     s.idle(100)
     return s
 
@@ -543,13 +566,28 @@ def case_variance(seed):
                    noise(rng, 3000, 2, invalid=range(299, 600)),
                    noise(rng, 3000, 2)])
     s.bin(7, 400, [constant(3000)] * LANES)
+
+    # With one to six samples a bin, a small error in n × Q − S² moves sigma
+    # by many steps, and the fresh entries take sigma without blending.
+    s.phase("one to six samples in a bin")
+    s.request(True, MIN_COUNT, 1, at=s.now + 100)
+    for bin_index in range(8, 14):
+        sources = []
+        for lane in range(LANES):
+            count = 1 + (bin_index + lane) % 6
+            base = rng.randrange(2000, 3000)
+            pulses = {10 + 50 * index: base + rng.randrange(0, 12) for index in range(count)}
+            quiet = [position for position in range(400) if position not in pulses]
+            sources.append(pattern(base, pulses, quiet))
+        s.bin(bin_index, 400, sources)
+    s.bin(14, 400, [constant(3000, valid=False)] * LANES)
     s.idle(DRAIN_CYCLES)
 
     s.phase("stop and read the entries")
     s.set_run(0, 60)
     read_counters(s)
     for lane in range(LANES):
-        for bin_index in range(1, 8):
+        for bin_index in range(1, 15):
             s.read_entry(lane, bin_index)
     s.idle(100)
     return s
@@ -614,6 +652,16 @@ def case_map(seed):
     s.read_entry(1, 65)
     s.write(STATUS, 0xF00)
     s.read(STATUS)
+
+    s.phase("MAP_BUSY set on every lane and cleared one lane at a time, both ways round")
+    for order in (range(LANES), reversed(range(LANES))):
+        s.set_run(0xF, 100)
+        s.write(INIT, 0xF)
+        s.set_run(0x0, 60)
+        s.read(STATUS)
+        for lane in order:
+            s.write(STATUS, 0x100 << lane)
+            s.read(STATUS)
 
     s.phase("thresholds from entries written through the window")
     k = 0x0280
@@ -738,6 +786,111 @@ def case_reset(seed):
     s.idle(DRAIN_CYCLES)
     s.set_run(0, 60)
     read_counters(s)
+
+    # The reset falls 238 cycles into bin 153, after the Update of bin 152 has
+    # read its word again and before it writes the word back. Bin 153 shares
+    # that word and must keep its entry. Bin 152 is not read, because a reset
+    # this close to the end of an Update may or may not let its write through.
+    s.phase("core reset between the re-read and the write of an Update")
+    for lane in range(LANES):
+        for bin_index in range(150, 156):
+            entry = pack_entry(rng.randrange(1595, 1605) << 8 | rng.randrange(256),
+                               rng.randrange(1, 200), rng.randrange(10, 20) << 8)
+            s.write_entry(lane, bin_index, entry)
+    s.set_bin(150)
+    s.idle(20)
+    s.set_run(0xF, 100)
+    s.bin(151, 400, sources(400))
+    s.bin(152, 400, sources(400))
+    s.bin(153, 238, sources(238))
+    s.reset()
+    s.idle(20)
+    for lane in range(LANES):
+        for bin_index in (151, 153, 154, 155):
+            s.read_entry(lane, bin_index)
+    s.idle(100)
+    return s
+
+
+# RUN changes while the engines are busy
+def case_run_changes(seed):
+    s = Scenario("run_changes", seed)
+    rng = s.random
+    level = 1800
+    start(s, level << 8, 12 << 8)
+
+    def sources(length, quiet=()):
+        return [noise(rng, level + 40 * lane, 3 + lane, {length // 2: level + 900}, quiet)
+                for lane in range(LANES)]
+
+    s.phase("lanes running")
+    s.set_bin(0)
+    s.idle(20)
+    s.set_bin(10)
+    s.traffic(100, sources(100))
+    s.set_run(0xF, 200)
+    s.bin(11, 400, sources(400))
+    s.bin(12, 400, sources(400))
+
+    # The restarted lane skips one bin, so its next Update runs ahead of the
+    # others and its result waits about 90 cycles for theirs.
+    bin_index = 13
+    for lane in range(LANES):
+        s.phase(f"lane {lane} stopped and started within a bin")
+        begin = s.now
+        s.request(True, CONTROL, 0xF & ~(1 << lane), at=begin + 100)
+        s.request(True, CONTROL, 0xF, at=begin + 300)
+        quiet = list(range(85, 125)) + list(range(285, 325))
+        s.bin(bin_index, 400, sources(400, quiet))
+        s.bin(bin_index + 1, 150, sources(150))
+        s.bin(bin_index + 2, 400, sources(400))
+        bin_index += 3
+
+    # The previous bin closes while the Prepare of the next one runs. RUN is
+    # cleared after the close and set again before the Prepare ends, so the
+    # waiting Update must be dropped.
+    s.phase("RUN cleared and set again while a Prepare runs and an Update waits")
+    begin = s.now
+    s.request(True, CONTROL, 0x0, at=begin + 21)
+    s.request(True, CONTROL, 0xF, at=begin + 31)
+    s.bin(bin_index, 400, sources(400, range(10, 50)))
+    s.bin(bin_index + 1, 400, sources(400))
+    bin_index += 2
+
+    s.phase("new default entry for the next Init")
+    s.write(INIT_HAZE, (level + 300) << 8 | 0x5A)
+    s.write(INIT_NOISE, 20 << 8 | 0xA5)
+    s.bin(bin_index, 400, sources(400))
+    bin_index += 1
+
+    # The 60-cycle bin closes while the Update of the bin before it runs. RUN
+    # is cleared and set again within that Update, with an INIT write in
+    # between, so the Init waits behind the lane's next Prepare. The bin has
+    # three samples, below MIN_COUNT, so its own Update writes nothing whether
+    # the lane drops it or runs it.
+    s.phase("RUN cleared and set again during an Update, with an Init")
+    begin = s.now
+    few = [pattern(level, {5: level + 1, 20: level + 2, 35: level + 3},
+                   [position for position in range(60) if position not in (5, 20, 35)])
+           for lane in range(LANES)]
+    s.request(True, CONTROL, 0x0, at=begin + 100)
+    s.request(True, INIT, 0xF, at=begin + 125)
+    s.request(True, CONTROL, 0xF, at=begin + 150)
+    s.bin(bin_index, 60, few)
+    s.bin(bin_index + 1, 300, sources(300, range(25, 115)))
+    s.bin(bin_index + 2, 400, sources(400))
+    s.bin(bin_index + 3, 400, sources(400))
+    s.bin(bin_index + 4, 400, sources(400))
+    last_bin = bin_index + 4
+    s.set_bin(last_bin + 1)
+    s.idle(DRAIN_CYCLES)
+
+    s.phase("stop and read the counters and entries")
+    s.set_run(0, 60)
+    read_counters(s)
+    for lane in range(LANES):
+        for entry_bin in range(10, last_bin + 1):
+            s.read_entry(lane, entry_bin)
     s.idle(100)
     return s
 
@@ -808,6 +961,7 @@ CASES_BY_NAME = {
     "variance": case_variance,
     "map": case_map,
     "reset": case_reset,
+    "run_changes": case_run_changes,
     "workload": case_workload,
 }
 

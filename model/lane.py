@@ -166,7 +166,9 @@ class Lane:
             self.snapshot_release = None
 
         # A dropped Update reports its bin once the result register is free
-        if self.dropped and self.result is None:
+        # and no earlier Update still runs, so that results stay in close order
+        updating = self.job is not None and self.job.kind == "update"
+        if self.dropped and self.result is None and not updating:
             self.dropped = False
             self.result = (False, 0)
             self.result_time = t

@@ -92,6 +92,7 @@ module collector #(
     .bin_index    (bin_index),
     .bin_valid    (bin_valid),
     .lane_armed   (lane_armed),
+    .lane_running (run),
     .bin_valid_s0 (bin_valid_s0),
     .bin_boundary (bin_boundary),
     .current_bin  (current_bin),

@@ -13,6 +13,7 @@ module collector_bins #(
 
   // Boundary at S1, shared by the lanes
   input  logic [3:0]   lane_armed,
+  input  logic [3:0]   lane_running,
   output logic         bin_valid_s0,
   output logic         bin_boundary,
   output logic [8:0]   current_bin,
@@ -92,8 +93,9 @@ module collector_bins #(
   end
 
   // Delay the close until the boundary's marker leaves the guard lines. The
-  // armed flags are taken as the closing bin ends, so that a lane stopped
-  // during the bin does not load it.
+  // armed flags are taken as the closing bin ends and cleared in every stage
+  // while the lane is stopped, so that a lane stopped at any time before the
+  // close does not load a partial bin.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       delay_close <= '0;
@@ -104,10 +106,10 @@ module collector_bins #(
 
   always_ff @(posedge clk) begin
     delay_bin[0] <= previous_bin;
-    delay_armed[0] <= lane_armed;
+    delay_armed[0] <= lane_armed & lane_running;
     for (int i = 1; i < CLOSE_DELAY; i++) begin
       delay_bin[i] <= delay_bin[i - 1];
-      delay_armed[i] <= delay_armed[i - 1];
+      delay_armed[i] <= delay_armed[i - 1] & lane_running;
     end
   end
 

@@ -121,7 +121,7 @@ module collector_registers (
     init_start = 4'd0;
     map_busy_set = 4'd0;
     if (register_write && address_q[11:0] == INIT_ADDRESS) begin
-      init_start = write_data_q[3:0] & ~run;
+      init_start = write_data_q[3:0] & ~run & ~init_busy;
       map_busy_set = write_data_q[3:0] & run;
     end
     if (request_q && map_access && map_lane_running) begin

@@ -100,6 +100,7 @@ module lane_engine (
   logic          start_init;
   logic          start;
   logic          drop_update;
+  logic          update_cancelled;
 
   logic [8:0]    job_bin;
   logic [31:0]   sum;
@@ -151,7 +152,7 @@ module lane_engine (
   logic [23:0]   root;
 
   // Select the next job
-  assign update_wanted = snapshot_full && !result_full && running;
+  assign update_wanted = snapshot_full && !result_full && running && !update_cancelled;
   assign start_prepare = !busy && prepare_pending && running;
   assign start_update = !busy && !start_prepare && update_wanted;
   assign start_host = !busy && !start_prepare && !update_wanted && host_pending;
@@ -235,7 +236,18 @@ module lane_engine (
 
   // A stopped lane drops its pending Update as not updated, once no Update is
   // running, so that results stay in close order
-  assign drop_update = !running && snapshot_full && !result_full && !(busy && job == JOB_UPDATE);
+  assign drop_update = (!running || update_cancelled) && snapshot_full && !result_full && !(busy && job == JOB_UPDATE);
+
+  // Remember a stop while an Update waits, so that a restart before the drop still drops it
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      update_cancelled <= 1'b0;
+    end else if (snapshot_release) begin
+      update_cancelled <= 1'b0;
+    end else if (!running && snapshot_full) begin
+      update_cancelled <= 1'b1;
+    end
+  end
   assign snapshot_release = start_update || drop_update;
 
   // Entry of the job's bin in the word register, reserved bits left out
