@@ -12,7 +12,7 @@
             "seconds": 40,
             "plusargs": ["+test=basic", "+test=guard", "+test=bins", "+test=arming", "+test=short_bins",
                          "+test=variance", "+test=map", "+test=reset", "+test=run_changes",
-                         "+test=workload"]},
+                         "+test=stops", "+test=workload"]},
   "spec": "doc/plan.rst",
   "model": "model/lane.py",
   "macros": ["fakeram_256x128"],

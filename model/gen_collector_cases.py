@@ -616,6 +616,17 @@ def case_map(seed):
         for bin_index in (0, 1, 510, 511):
             s.read_entry(lane, bin_index)
 
+    # The Host write waits for the Init and goes ahead of any later Init, so a
+    # second Init started by the repeated INIT write would overwrite it.
+    s.phase("INIT written again while the Init runs")
+    s.request(True, INIT, 0xF)
+    s.idle(30)
+    s.write(INIT, 0x5)
+    s.write(map_address(0, 7, 0), 0x5A123456, INIT_WAIT - 40)
+    s.read(STATUS)
+    s.read_entry(0, 7)
+    s.read_entry(2, 7)
+
     s.phase("write and read back both halves of both bins of one word")
     for lane in range(LANES):
         first = pack_entry(0x100000 + lane, 7, 0x200000 + lane)
@@ -864,19 +875,17 @@ def case_run_changes(seed):
     bin_index += 1
 
     # The 60-cycle bin closes while the Update of the bin before it runs. RUN
-    # is cleared and set again within that Update, with an INIT write in
-    # between, so the Init waits behind the lane's next Prepare. The bin has
-    # three samples, below MIN_COUNT, so its own Update writes nothing whether
-    # the lane drops it or runs it.
+    # is cleared and set again within that Update, so the full bin's waiting
+    # Update must be dropped. Two INIT writes come in between, and only the
+    # first starts an Init, which waits behind the lane's next Prepare.
     s.phase("RUN cleared and set again during an Update, with an Init")
     begin = s.now
-    few = [pattern(level, {5: level + 1, 20: level + 2, 35: level + 3},
-                   [position for position in range(60) if position not in (5, 20, 35)])
-           for lane in range(LANES)]
+    full = [noise(rng, level + 40 * lane, 3 + lane) for lane in range(LANES)]
     s.request(True, CONTROL, 0x0, at=begin + 100)
-    s.request(True, INIT, 0xF, at=begin + 125)
+    s.request(True, INIT, 0xF, at=begin + 115)
+    s.request(True, INIT, 0xF, at=begin + 130)
     s.request(True, CONTROL, 0xF, at=begin + 150)
-    s.bin(bin_index, 60, few)
+    s.bin(bin_index, 60, full)
     s.bin(bin_index + 1, 300, sources(300, range(25, 115)))
     s.bin(bin_index + 2, 400, sources(400))
     s.bin(bin_index + 3, 400, sources(400))
@@ -890,6 +899,88 @@ def case_run_changes(seed):
     read_counters(s)
     for lane in range(LANES):
         for entry_bin in range(10, last_bin + 1):
+            s.read_entry(lane, entry_bin)
+    s.idle(100)
+    return s
+
+
+# Stops while a close or an Update is still pending
+def case_stops(seed):
+    s = Scenario("stops", seed)
+    rng = s.random
+    level = 1600
+    start(s, level << 8, 10 << 8)
+
+    def sources(length, quiet=(), lanes=range(LANES)):
+        return [noise(rng, level + 30 * lane, 3 + lane, {length // 2: level + 800},
+                      quiet if lane in lanes else ())
+                for lane in range(LANES)]
+
+    s.phase("lanes running")
+    s.set_bin(0)
+    s.idle(20)
+    s.set_bin(20)
+    s.traffic(100, sources(100))
+    s.set_run(0xF, 200)
+    s.bin(21, 400, sources(400))
+    s.bin(22, 400, sources(400))
+
+    # Bin 22 closes 21 cycles after bin 23 starts. Lanes 0 and 1 are stopped
+    # two cycles into bin 23, while the start marker of bin 23 is still in the
+    # guard line. Lane 1 runs again before the close and lane 0 late in bin
+    # 23. Neither lane may load or lose bin 22 or bin 23.
+    s.phase("lanes 0 and 1 stopped between the start of bin 23 and the close of bin 22")
+    begin = s.now
+    s.request(True, CONTROL, 0xC, at=begin + 2)
+    s.request(True, CONTROL, 0xE, at=begin + 12)
+    s.request(True, CONTROL, 0xF, at=begin + 300)
+    quiet = list(range(0, 30)) + list(range(285, 320))
+    s.bin(23, 400, sources(400, quiet, lanes=(0, 1)))
+    s.bin(24, 400, sources(400))
+    s.request(False, lane_register(0, LOST), at=s.now + 100)
+    s.request(False, lane_register(1, LOST), at=s.now + 120)
+    s.bin(25, 400, sources(400))
+    s.bin(26, 400, sources(400))
+
+    # Lane 3 takes too few samples in bin 27, so its skipped Update leaves a
+    # result that waits for the other lanes. Bin 28 is short and closes while
+    # lane 2 still runs the Update of bin 27 and lane 3 still holds its
+    # result. Both lanes are stopped and started again before either can
+    # drop the Update of bin 28, which must still be dropped.
+    s.phase("lanes 2 and 3 stopped and started while the Update of bin 28 waits")
+    few = sources(400)
+    few[3] = noise(rng, level + 90, 6, invalid=range(5, 400))
+    s.bin(27, 400, few)
+    begin = s.now
+    s.request(True, CONTROL, 0x3, at=begin + 120)
+    s.request(True, CONTROL, 0xF, at=begin + 170)
+    s.bin(28, 60, [noise(rng, level + 30 * lane, 3 + lane) for lane in range(LANES)])
+    s.bin(29, 400, sources(400, list(range(50, 75)) + list(range(100, 125)), lanes=(2, 3)))
+    s.bin(30, 400, sources(400))
+    s.request(True, INIT_HAZE, (level + 150) << 8, at=s.now + 100)
+    s.bin(31, 400, sources(400))
+
+    # Lanes 0 and 1 are stopped while the Prepare of bin 33 runs, given an
+    # Init and started again, so the Init waits behind three more Prepares.
+    # Bin 33 arms and closes meanwhile, and its Update must run before the
+    # Init, which must still follow.
+    s.phase("an Update and a waiting Init due together after a restart")
+    begin = s.now
+    s.request(True, CONTROL, 0xC, at=begin + 4)
+    s.request(True, INIT, 0x3, at=begin + 16)
+    s.request(True, CONTROL, 0xF, at=begin + 26)
+    s.bin(32, 60, sources(60, range(0, 50), lanes=(0, 1)))
+    s.bin(33, 40, [noise(rng, level + 30 * lane, 3 + lane) for lane in range(LANES)])
+    for bin_index in range(34, 38):
+        s.bin(bin_index, 400, sources(400))
+    s.set_bin(38)
+    s.idle(DRAIN_CYCLES)
+
+    s.phase("stop and read the counters and entries")
+    s.set_run(0, 60)
+    read_counters(s)
+    for lane in range(LANES):
+        for entry_bin in range(21, 38):
             s.read_entry(lane, entry_bin)
     s.idle(100)
     return s
@@ -962,6 +1053,7 @@ CASES_BY_NAME = {
     "map": case_map,
     "reset": case_reset,
     "run_changes": case_run_changes,
+    "stops": case_stops,
     "workload": case_workload,
 }
 

@@ -264,6 +264,12 @@ class Lane:
         self.armed = False
         self.accumulating_armed = False
         self.prepare_request = None
+
+        # Disarm the bins whose start marker is still in the guard line. They
+        # were stopped after their boundary and must neither load nor count as lost.
+        self.line = deque((cycle, x, valid, None if marker is None else False)
+                          for cycle, x, valid, marker in self.line)
+
         if self.update_request is not None:
             self.update_request = None
             self.snapshot = None
