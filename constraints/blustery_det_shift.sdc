@@ -1,0 +1,82 @@
+# Blustery-DET top, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Both clocks shift at 100 MHz
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+create_clock -name clk_reg -period 10000 [get_ports clk_reg]
+set_clock_uncertainty -setup 30 [get_clocks clk_reg]
+set_clock_uncertainty -hold 10 [get_clocks clk_reg]
+
+# Propagate once the tree exists
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Hold the scan enable high for the whole shift
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs by 10%, because their Liberty has a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
+
+# Scan chains of the core, budgeted at 2 ns of the 10 ns shift period on each side,
+# which leaves the tester's own skew and the chain's last flop plenty of room
+set core [at_mean_arrival clk]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 26} {incr chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$core -max 2000 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 2000 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+
+# Scan chain of the register port
+set register [at_mean_arrival clk_reg]
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[26]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[26]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[26]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[26]}]
+
+# Functional ports keep their functional budgets, which the shift period covers easily
+set_input_delay {*}$core -max 450 [get_ports {smp_data[*] smp_valid[*]}]
+set_input_delay {*}$core -min 0 [get_ports {smp_data[*] smp_valid[*]}]
+set_input_delay {*}$core -max 400 [get_ports {pos_word[*] pos_valid}]
+set_input_delay {*}$core -min 0 [get_ports {pos_word[*] pos_valid}]
+set_input_delay {*}$core -max 500 [get_ports dma_ready]
+set_input_delay {*}$core -min 0 [get_ports dma_ready]
+set_output_delay {*}$core -max 500 [get_ports {dma_data[*] dma_valid dma_last}]
+set_output_delay {*}$core -min 0 [get_ports {dma_data[*] dma_valid dma_last}]
+set_input_delay {*}$register -max 5000 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
+
+# Bound the asynchronous resets to their synchronizers within 1 ns, as in the functional
+# mode, so that the first stage keeps time to resolve. The zero input delay only names
+# their clock domain, and hold has no meaning on them.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$register 0 [get_ports rst_reg_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
+set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
+
+# Bound the crossings between the two shift clocks as in the functional mode. The clocks
+# come from separate pins with no phase relation, and no chain crosses between them.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_reg]

@@ -1,0 +1,37 @@
+# Collector flow settings
+
+set design collector
+set build_dir build/collector
+set netlist $build_dir/synth/1_synth.v
+set sdc_by_mode [dict create \
+  func constraints/collector_func.sdc \
+  shift constraints/collector_shift.sdc]
+set macro_masters {fakeram_256x128}
+set thread_count 4
+
+# Floorplan
+set utilization 0.53
+set block_height 124.0
+set macro_halo 2.0
+set pin_layer_vertical M5
+set clock_ports {clk rst_n}
+
+# Routing
+set max_routing_layer M6
+
+# Power grid
+set supply_pin_layer M6
+set rail_pitch 0.54
+set strap_pitch 5.4
+set m5_strap_offset 0.300
+set m6_strap_offset 0.513
+
+# Scan
+set scan_chain_count 6
+set scan_chain_limit 2000
+set synchronizer_first_stage {*first_stage*}
+
+# Placement
+set place_density 0.60
+set tap_distance 25
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* ICG*}
