@@ -1,0 +1,184 @@
+Blustery-DET design review
+==========================
+
+The plan in *Blustery-DET specification* was reviewed against the
+requirements before design work began. Each finding is a fault shown by a
+concrete failing case, and the plan was changed to fix it. R1 to R14 come
+from the review of the architecture, and R15 to R18 from a second reading of
+the plan. The last column names the testbench run or flow run that covers the
+case. It says which run covers the case, not whether that run has passed.
+
+.. list-table:: Table 1: Findings
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - High
+     - A crossing reaches the exclusion counter two cycles after its sample
+       entered the guard line. With a line of G entries, the samples G and
+       G − 1 cycles before the crossing were already counted. The window
+       was also given in samples while the line moves every cycle.
+     - The line is G + 2 entries deep, and the window is counted in cycles,
+       invalid ones included.
+     - Collector bench, test=guard
+   * - R2
+     - High
+     - An unarmed bin was prepared at once while the Prepare read bin
+       b + 1. After the first unarmed bin all later bins were unarmed, and a
+       reversing encoder never armed at all.
+     - At every boundary, armed or not, the engine first prepares bin b + s,
+       with s the last step seen. Only the unarmed bin itself is lost.
+     - Collector bench, test=arming
+   * - R3
+     - High
+     - A short bin at a dithering bin edge closed a new snapshot about
+       G + 4 cycles later while the previous Update still read the old one.
+       The Update mixed two bins' totals and could pin a threshold at
+       65,535.
+     - The snapshot has a full flag. The Update copies its operands in its
+       first cycle and frees it. A close that finds it full, or that closes
+       an unarmed bin, loads nothing, and a lost armed bin is counted.
+     - Collector bench, test=short_bins, with every touched map entry
+       compared against the model
+   * - R4
+     - High
+     - A register-port reset cleared the top's side of the handshake while a
+       collector request (a Host job behind an Init, about 260 cycles) was
+       outstanding. Its late ``cfg_ack`` answered the next access, and each
+       later access to that collector was one answer behind.
+     - The ``clk`` side drains the outstanding request and discards its
+       answer, and the port accepts nothing until it is clear. The
+       specification bounds the collector answer at 300 cycles.
+     - Top bench, test=port_reset
+   * - R5
+     - High
+     - Registers and engines behind clock gates that open only on writes or
+       jobs saw no clock edge in reset, so their synchronous reset never
+       acted. Lanes left reset running with old K, C and offsets.
+     - The clock-gate wrapper ORs the reset into the enable.
+     - Collector bench, test=reset. Top bench, test=core_reset. Gate
+       simulation from random starts.
+   * - R6
+     - High
+     - The register-port reset, synchronized only to ``clk_reg``, held
+       ``dma_valid`` and the samples. It released at any phase of ``clk``
+       and reached the collectors in different cycles.
+     - A register-port reset alone stops only the register port. A reset
+       that acts in the other domain passes a two-flop synchronizer there.
+     - Clock-domain crossing check. Top bench, test=core_reset,
+       test=port_reset and test=reset_sweep.
+   * - R7
+     - High
+     - Utilization was taken as cells over the core less the SRAMs. Counted
+       as the tools count it, the 115 µm outline was at 65 to 68%, and the
+       20 µm lane channels would have been near 90% with no room for the
+       late change.
+     - 53% is (cells + SRAMs) over the core. The collector is about
+       145 × 124 µm with 35 µm channels, and the die about 618 × 230 µm.
+     - Floorplan check in CI (utilization at the floorplan, channel density
+       after placement)
+   * - R8
+     - Medium
+     - The reducers passed on only an OR of their flags, so a record's
+       16-bit segment mask could not be built.
+     - Each reducer forwards its four flag bits.
+     - Top bench, test=fusion
+   * - R9
+     - Medium
+     - Haze words carried no bin or collector number, and a nearly full
+       buffer could take two of a bin's four words. The host would misplace
+       every later word.
+     - One word per closed bin in order from each collector. The top writes
+       a header entry and the four words, all or none, and counts dropped
+       bins.
+     - Top bench, test=haze_overflow
+   * - R10
+     - Medium
+     - The variance as mean square less the squared truncated mean was
+       biased up by as much as 78 at a haze of 10,000, tripling small
+       sigmas, and could wrap below zero to a huge value.
+     - The variance is (n·Q − S²)/n², exact and clamped at 0. The Update
+       takes 200 cycles and the minimum bin length is 320 cycles.
+     - Lane model self-test. Collector bench, test=variance.
+   * - R11
+     - Medium
+     - The SRAM inputs need 55 ps of hold at the fast corner against about
+       37 ps of clock-to-output. Two to five hold buffers on each of the 552
+       inputs of a collector would push it well past its planned size.
+     - Each map SRAM is clocked about 40 ps early. The placed count is
+       compared with the estimate once G is set, and the plan is corrected
+       if they differ.
+     - Collector placement and clock tree runs (hold buffers on SRAM
+       inputs, cell count by stage)
+   * - R12
+     - Medium
+     - The collector's drop analysis feeds every M6 strap, but the top's M8
+       straps at a coarser pitch fed one strap in five. Neither level's
+       analysis covered the rails in between.
+     - Over the collectors the top's M8 straps lie on every collector M6
+       supply strap.
+     - Top power grid run with its via-stack check. Top IR drop run.
+   * - R13
+     - Medium
+     - Top cells in the 10 µm channel and the north margin (position
+       registers, sample buffers) had no rails.
+     - The top's rails and M5, M6 straps cover each area where the top
+       places cells.
+     - Grid check. Unconnected-supply check on the top floorplan in CI.
+   * - R14
+     - Medium
+     - At G = 48 the collector has over 8,000 flops, which four chains of
+       2,000 cannot hold, and the late change cannot add scan pins.
+     - The collector has six chains.
+     - Scan shift simulation through every chain
+   * - R15
+     - High
+     - A map access to a running lane waited for a Host job, which runs only
+       on a stopped lane, so ``cfg_ack`` never came. With one request
+       outstanding, every later access hung, including the write that would
+       stop the lane.
+     - A map access to a running lane is answered at once. A read returns
+       0, a write is ignored, and the lane's MAP_BUSY bit is set.
+     - Collector bench, test=host. Top bench, test=map_busy.
+   * - R16
+     - High
+     - When one collector skipped a bin (its queue of closed bins was full)
+       while the others sent it, the top combined bin b from three
+       collectors with bin b + 1 from the fourth, and all later haze
+       packets mixed bins.
+     - Each haze word carries a tag and its bin. Each collector has a
+       close-event queue and the top one queue per collector. Heads with
+       older tags are dropped, and each drop is counted.
+     - Collector bench, test=short_bins (close-event queue full). Top bench,
+       test=haze_overflow.
+   * - R17
+     - Medium
+     - The meaning of a cycle without a valid position word was undefined.
+       A bin unit that took ``pos_word`` in a cycle without ``pos_valid``
+       would compute a bin from whatever the word held, and each such cycle
+       could close a short bin.
+     - The last valid word is held. ``bin_valid`` is low only before the
+       first valid word after a core reset.
+     - Top bench, test=position
+   * - R18
+     - Medium
+     - The top's drop analysis had no stated current for the collectors,
+       whose supply pins it feeds, so the top's 2.0% could not be checked.
+     - Each collector's power comes from its own workload run and is
+       applied at its supply pins in the top's drop analysis, as the
+       sign-off does by default for a hardened block.
+     - Top power and IR drop runs, with the collector runs' power
+
+Two points were checked and kept as they were. The 10 µm channel above the
+keep-out carries about 285 nets against about 340 horizontal tracks. This is
+tight, so the first top placement must show the channel's congestion map. The
+cell count is set from the first synthesis, as the requirements ask, and R11
+covers the growth after it.
+
+A later change to the architecture is reviewed in the same way, and its
+findings are added to this table.

@@ -1,0 +1,926 @@
+Blustery-DET interface
+======================
+
+Blustery-DET is seen from outside at two levels. The die (``blustery_det``)
+takes sixteen sample streams and a position word, and answers with defect
+records and haze packets on one stream and with registers on one register
+port. Each collector partition is delivered and tested on its own as well,
+with its own sample, flag, haze and configuration ports. The function behind
+these ports is given in *Blustery-DET specification*, whose cycle numbering
+this document uses.
+
+The ports of a level are sampled and driven on the rising edge of its clock.
+Registers use the access types of Table 1, and bits that a table does not
+list read 0 and ignore writes.
+
+.. table:: Table 1: Access types
+
+   ======  =================================================
+   Type    Meaning
+   ======  =================================================
+   RW      Read and write
+   R       Read only, writes are ignored
+   W       Write only, reads return 0
+   RC      Read, and any write clears the whole register
+   W1C     Read, and writing 1 to a bit clears that bit
+   ======  =================================================
+
+Ports
+-----
+
+The timing column gives the external delay against the mean clock arrival at
+the registers, as maximum and minimum in ns. Ports marked async go only to a
+two-flop synchronizer.
+
+.. list-table:: Table 2: Die ports
+   :header-rows: 1
+   :widths: 14 6 7 8 14 51
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Timing
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock
+     - Core clock, 1.0 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - async
+     - Core reset, active low
+   * - ``clk_reg``
+     - in
+     - 1
+     - east
+     - clock
+     - Register port clock, 10 ns, asynchronous to ``clk``
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - east
+     - async
+     - Register port reset, active low
+   * - ``smp_data``
+     - in
+     - 256
+     - north
+     - ``clk`` 0.45 / 0
+     - Segment s in bits [16s+15:16s], collector c in bits [64c+63:64c]
+   * - ``smp_valid``
+     - in
+     - 16
+     - north
+     - ``clk`` 0.45 / 0
+     - Bit s qualifies segment s
+   * - ``pos_word``
+     - in
+     - 32
+     - west
+     - ``clk`` 0.40 / 0
+     - Angle in bits [31:16], radius in bits [15:0]
+   * - ``pos_valid``
+     - in
+     - 1
+     - west
+     - ``clk`` 0.40 / 0
+     - Qualifies ``pos_word``
+   * - ``dma_data``
+     - out
+     - 64
+     - east
+     - ``clk`` 0.50 / 0
+     - Stream beat
+   * - ``dma_valid``
+     - out
+     - 1
+     - east
+     - ``clk`` 0.50 / 0
+     - A beat is on ``dma_data``
+   * - ``dma_last``
+     - out
+     - 1
+     - east
+     - ``clk`` 0.50 / 0
+     - Last beat of a packet
+   * - ``dma_ready``
+     - in
+     - 1
+     - east
+     - ``clk`` 0.50 / 0
+     - The host takes the beat
+   * - ``reg_req``
+     - in
+     - 1
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - Request, four-phase
+   * - ``reg_we``
+     - in
+     - 1
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - Acknowledge, four-phase
+   * - ``reg_rdata``
+     - out
+     - 32
+     - east
+     - ``clk_reg`` 5.0 / 0
+     - Read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift mode
+     - Scan enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 27
+     - south
+     - shift mode
+     - Bits 6c to 6c + 5 feed collector c, bits 24 and 25 the top's
+       ``clk`` chains, bit 26 the ``clk_reg`` chain
+   * - ``scan_out``
+     - out
+     - 27
+     - south
+     - shift mode
+     - Same order as ``scan_in``
+
+.. list-table:: Table 3: Collector ports
+   :header-rows: 1
+   :widths: 14 6 7 8 14 51
+
+   * - Port
+     - Dir
+     - Width
+     - Side
+     - Timing
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - clock
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - 0.55 / 0
+     - Synchronous core reset from a top register, active low
+   * - ``smp_data``
+     - in
+     - 64
+     - north
+     - 0.50 / 0
+     - Lane i in bits [16i+15:16i]
+   * - ``smp_valid``
+     - in
+     - 4
+     - north
+     - 0.50 / 0
+     - Bit i qualifies lane i
+   * - ``bin_index``
+     - in
+     - 9
+     - south
+     - 0.55 / 0
+     - Bin of this cycle's samples
+   * - ``bin_valid``
+     - in
+     - 1
+     - south
+     - 0.55 / 0
+     - Qualifies ``bin_index``
+   * - ``det_flag``
+     - out
+     - 4
+     - south
+     - 0.55 / 0
+     - Crossing of lane i, 5 cycles after its sample
+   * - ``det_excess``
+     - out
+     - 64
+     - south
+     - 0.55 / 0
+     - Excess of lane i in bits [16i+15:16i], 0 without a flag
+   * - ``haze_valid``
+     - out
+     - 1
+     - south
+     - 0.55 / 0
+     - One cycle for each haze word
+   * - ``haze_data``
+     - out
+     - 64
+     - south
+     - 0.55 / 0
+     - Haze of lane i in bits [16i+15:16i]
+   * - ``haze_updated``
+     - out
+     - 4
+     - south
+     - 0.55 / 0
+     - Bit i set when lane i updated the bin
+   * - ``haze_bin``
+     - out
+     - 9
+     - south
+     - 0.55 / 0
+     - Closed bin
+   * - ``haze_tag``
+     - out
+     - 8
+     - south
+     - 0.55 / 0
+     - Close count since core reset
+   * - ``cfg_req``
+     - in
+     - 1
+     - south
+     - 0.55 / 0
+     - One-cycle request pulse
+   * - ``cfg_we``
+     - in
+     - 1
+     - south
+     - 0.55 / 0
+     - 1 for a write
+   * - ``cfg_addr``
+     - in
+     - 13
+     - south
+     - 0.55 / 0
+     - Bit 12 = 0 for registers (word address in bits [11:0]), bit 12 = 1
+       for the map (lane in [11:10], bin in [9:1], half in [0])
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - south
+     - 0.55 / 0
+     - Write data
+   * - ``cfg_ack``
+     - out
+     - 1
+     - south
+     - 0.55 / 0
+     - One-cycle answer pulse
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - south
+     - 0.55 / 0
+     - Read data with ``cfg_ack``, 0 in every other cycle
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - shift mode
+     - Scan enable and clock-gate test enable
+   * - ``scan_in``
+     - in
+     - 6
+     - south
+     - shift mode
+     - One bit for each chain
+   * - ``scan_out``
+     - out
+     - 6
+     - south
+     - shift mode
+     - Driven 0 in the RTL, stitched in the flow
+
+Samples and position
+--------------------
+
+Each segment takes one sample in each cycle in which its ``smp_valid`` bit
+is set, and nothing can refuse it. The top passes the samples to the
+collectors in the same cycle. The bin of a sample comes from the position
+word presented L_b = 4 cycles earlier::
+
+   bin = ((pos_word[31:16] - ANGLE_ZERO) mod 2^16) >> 7
+
+While ``pos_valid`` is 0 the last valid word is held, so the sample of die
+cycle n is paired with the last valid word presented in or before cycle
+n − 4. Samples that have no valid word to pair with since the core reset see
+``bin_valid`` at 0 and are ignored. They raise no flag and are not counted.
+
+A collector processes the sample of cycle n when ``smp_valid[i]`` and
+``bin_valid`` are both 1. The flag and excess are on ``det_flag[i]`` and
+``det_excess`` in cycle n + 5 exactly.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``. Addresses are
+word addresses and data are 32 bits.
+
+1. You set ``reg_we``, ``reg_addr`` and, for a write, ``reg_wdata``, and
+   raise ``reg_req``. You hold them stable until ``reg_ack`` rises.
+2. The port raises ``reg_ack`` when the access is done. After a read,
+   ``reg_rdata`` holds the data while ``reg_ack`` is high.
+3. You lower ``reg_req``.
+4. The port lowers ``reg_ack``. You raise ``reg_req`` for the next access
+   only after ``reg_ack`` is low.
+
+``reg_ack`` rises at most 10 ``clk_reg`` cycles plus the answer time of the
+addressed unit after ``reg_req`` rises. The top registers and unmapped
+addresses answer at once, and the collector registers and the map window take
+the collector's answer time (Table 9).
+
+Inside, the front end turns each request into a toggle that crosses into
+``clk`` through a two-flop synchronizer. The request fields are held stable in
+``clk_reg`` while the toggle crosses and are taken in ``clk`` only after it
+(a qualified crossing). The ``clk`` side carries out the access and answers
+with a toggle that crosses back. The read data stay in ``clk`` registers until
+that toggle has been seen.
+
+Address map
+~~~~~~~~~~~
+
+.. table:: Table 4: Address map
+
+   ===================  =============================================
+   Word address         Contents
+   ===================  =============================================
+   0x0000 to 0x0FFF     Top registers (Table 6)
+   0x1000 to 0x1FFF     Collector 0 registers (Table 8)
+   0x2000 to 0x2FFF     Collector 1 registers
+   0x3000 to 0x3FFF     Collector 2 registers
+   0x4000 to 0x4FFF     Collector 3 registers
+   0x5000 to 0x7FFF     Unmapped
+   0x8000 to 0xBFFF     Map window
+   0xC000 to 0xFFFF     Unmapped
+   ===================  =============================================
+
+Unmapped addresses and unlisted registers read 0, ignore writes, and are
+acknowledged. An access to collector c = (address − 0x1000) >> 12 goes out on
+its configuration bus with ``cfg_addr`` = {0, address[11:0]}.
+
+Map window
+~~~~~~~~~~
+
+The map window reaches each entry of each segment's map, one 32-bit half
+entry at a time. Its address is 0x8000 + 0x400 × segment + 2 × bin + half.
+The access goes to collector segment >> 2 with
+``cfg_addr`` = {1, segment[1:0], address[9:0]}.
+
+.. table:: Table 5: Map window data
+
+   ======  ===========================  ======================================
+   Half    Data bits                    Entry bits
+   ======  ===========================  ======================================
+   0       [23:0] haze, [31:24] U       [31:0]
+   1       [23:0] noise, [31:24] 0      [63:32], the reserved bits read 0
+   ======  ===========================  ======================================
+
+A map write changes only the addressed half entry, by a read, merge and write
+of the SRAM word. The reserved bits are always written 0. The map window
+serves stopped lanes only. Before you read or write a lane's map, clear its
+RUN bit. Before you use the map after an Init, wait until its Init busy bit in
+STATUS is clear.
+
+Top registers
+~~~~~~~~~~~~~
+
+The bit layout of the top registers is given in Table 6. Counters marked
+saturating stop at 65,535.
+
+.. list-table:: Table 6: Top registers
+   :header-rows: 1
+   :widths: 9 17 44 8 10
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - 0x000
+     - ANGLE_ZERO
+     - [15:0] angle of bin 0
+     - RW
+     - 0
+   * - 0x001
+     - RECORD_DROPS
+     - [15:0] records dropped at a full record FIFO, saturating
+     - RC
+     - 0
+   * - 0x002
+     - HAZE_DROPS
+     - [15:0] bins dropped for lack of space in the haze buffer, saturating
+     - RC
+     - 0
+   * - 0x003
+     - HAZE_MISMATCH
+     - [15:0] haze words dropped because their tag fell behind, saturating
+     - RC
+     - 0
+   * - 0x004
+     - RECORD_COUNT
+     - [31:0] records written since the core reset, wrapping. Bits [15:0]
+       are the sequence number of the next record.
+     - R
+     - 0
+   * - 0x005
+     - STATUS
+     - Table 7
+     - R
+     - 0x1
+   * - 0x006
+     - HAZE_OVERFLOW
+     - [15:0] haze words dropped at a full collector queue, saturating
+     - RC
+     - 0
+
+The bit layout of STATUS is given in Table 7.
+
+.. table:: Table 7: Top STATUS
+
+   =====  ===================================================================
+   Bit    Meaning
+   =====  ===================================================================
+   0      Core out of reset. It always reads 1, because the port answers
+          only then, so a 0 here points to a decoding fault.
+   1      A valid position word was seen since the core reset
+          (``bin_valid``)
+   2      Record FIFO full
+   3      Haze buffer has fewer than 5 free entries
+   =====  ===================================================================
+
+Collector registers
+~~~~~~~~~~~~~~~~~~~
+
+A collector's registers sit at word addresses with ``cfg_addr[12]`` = 0. From
+the register port, collector c's register at word address A is reached at
+0x1000 + 0x1000 × c + A. Lane i's registers are at 0x010 + 0x10 × i onward.
+
+.. list-table:: Table 8: Collector registers
+   :header-rows: 1
+   :widths: 13 14 49 9 15
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+   * - 0x000
+     - CONTROL
+     - [3:0] RUN of each lane
+     - RW
+     - 0
+   * - 0x001
+     - INIT
+     - [3:0] writing 1 starts an Init on that lane
+     - W
+     - 0
+   * - 0x002
+     - STATUS
+     - [3:0] running, [7:4] Init busy, [11:8] MAP_BUSY (W1C)
+     - R, W1C
+     - 0
+   * - 0x003
+     - K
+     - [15:0] UQ8.8
+     - RW
+     - 0x0400 (4.0)
+   * - 0x004
+     - C
+     - [15:0] UQ8.8
+     - RW
+     - 0x0100 (1.0)
+   * - 0x005
+     - BLEND
+     - [3:0] HAZE_SHIFT, [7:4] NOISE_SHIFT
+     - RW
+     - 0x33
+   * - 0x006
+     - MIN_COUNT
+     - [15:0]
+     - RW
+     - 16
+   * - 0x007
+     - INIT_HAZE
+     - [23:0] UQ16.8
+     - RW
+     - 0
+   * - 0x008
+     - INIT_NOISE
+     - [23:0] UQ16.8
+     - RW
+     - 0
+   * - 0x009
+     - HAZE_DROPS
+     - [15:0] close events dropped at a full queue, saturating
+     - RC
+     - 0
+   * - 0x010 + 0x10 × i
+     - OFFSET
+     - [15:0]
+     - RW
+     - 0
+   * - 0x011 + 0x10 × i
+     - UNARMED
+     - [15:0] bins that started unarmed while the lane ran, saturating
+     - RC
+     - 0
+   * - 0x012 + 0x10 × i
+     - LOST
+     - [15:0] armed bins whose close loaded no snapshot, saturating
+     - RC
+     - 0
+   * - 0x013 + 0x10 × i
+     - SAMPLES
+     - [31:0] valid samples processed while the lane ran, wrapping
+     - RC
+     - 0
+   * - 0x014 + 0x10 × i
+     - RESERVED
+     - Reads 0, kept for a later field
+     - R
+     - 0
+   * - 0x015 + 0x10 × i
+     - FLAGS
+     - [31:0] crossings raised, wrapping
+     - RC
+     - 0
+
+STATUS shows the RUN bits as running. Init busy is set from the INIT write
+until the Init has written its last word. MAP_BUSY is sticky. It is set by a
+map access or an Init start on a running lane, and you clear it by writing 1.
+
+A write of 1 to an INIT bit starts an Init on a stopped lane whose Init busy
+bit is clear. On a running lane it is ignored and sets MAP_BUSY, and on a lane
+whose Init is busy it is ignored.
+
+UNARMED counts each boundary of a running lane whose new bin is unarmed. The
+bin in progress when you set RUN started while the lane was stopped and is
+not counted. SAMPLES counts the samples with ``smp_valid`` and ``bin_valid``
+that the lane processed while running, and it is the source of the
+throughput figure.
+
+A write to K, C, BLEND, MIN_COUNT, INIT_HAZE or INIT_NOISE takes effect from
+the next job that starts after ``cfg_ack``, and a write to OFFSET from the
+sample presented in the cycle of ``cfg_ack``. Table 16 gives the outcome for
+jobs and samples in flight.
+
+Collector configuration bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top reaches a collector over a single-clock bus on ``clk``, with one
+request outstanding. It raises ``cfg_req`` for one cycle, with ``cfg_we``,
+``cfg_addr`` and ``cfg_wdata`` valid in that cycle and held stable until
+``cfg_ack``. The collector answers with a one-cycle ``cfg_ack``, at least 2
+cycles after ``cfg_req``. ``cfg_rdata`` carries the read data in that cycle
+and is 0 in every other cycle and after a write. ``cfg_req`` is never raised
+again before ``cfg_ack``.
+
+.. table:: Table 9: Collector answer time
+
+   ================================================  =========================
+   Access                                            ``cfg_ack`` after
+                                                     ``cfg_req`` (cycles)
+   ================================================  =========================
+   Register                                          2 to 8
+   Map access to a running lane                      2 to 8
+   Map access to a stopped lane                      2 to 300
+   ================================================  =========================
+
+A map access to a running lane runs no job. A read returns 0, a write is
+ignored, and the lane's MAP_BUSY bit is set. A map access to a stopped lane
+runs a Host job, which may wait for the job in progress, and the longest case
+is a Host job queued behind a whole Init.
+
+Defect events and records
+-------------------------
+
+The fusion stage watches the sixteen flags in die cycles, that is, the flags
+of the samples presented at the die pins in one cycle. An event opens in a
+cycle with any flag and extends over each following cycle with any flag. It
+closes at the first cycle with no flag, or when its length reaches 65,535
+cycles. A flag in the next cycle then opens a new event. Each closed event is
+written to the record FIFO as one record.
+
+.. list-table:: Table 10: Record fields
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Field
+     - Bits
+     - Value
+   * - Sequence number
+     - 16
+     - Number of records written before this one since the core reset,
+       wrapping. Dropped records take no number.
+   * - Position word
+     - 32
+     - The position word paired with the first flagged cycle (presented 4
+       cycles before it, or held then)
+   * - Length
+     - 16
+     - Cycles from the first flagged cycle to the last, 1 to 65,535
+   * - Segment mask
+     - 16
+     - Bit s set when segment s flagged in any cycle of the event
+   * - Peak excess
+     - 16
+     - The largest ``det_excess`` in the event
+   * - Peak segment
+     - 4
+     - The segment of the peak. Among equal peaks the lowest segment wins,
+       in whichever cycle.
+   * - Integrated excess
+     - 32
+     - Sum of ``det_excess`` over every flag of the event, saturating at
+       2\ :sup:`32` − 1
+   * - Bin
+     - 9
+     - The bin paired with the first flagged cycle
+
+The bit layout of the record is given in Table 11. Bits that the table does
+not list are 0. The record FIFO stores bits [127:0] in one SRAM and bits
+[255:128] in the other, at the same address.
+
+.. table:: Table 11: Record layout
+
+   ============  ===================
+   Bits          Field
+   ============  ===================
+   [15:0]        Sequence number
+   [31:16]       Length
+   [63:32]       Position word
+   [79:64]       Segment mask
+   [95:80]       Peak excess
+   [99:96]       Peak segment
+   [108:100]     Bin
+   [159:128]     Integrated excess
+   ============  ===================
+
+Stream
+------
+
+The stream follows the AXI-stream rules. While ``dma_valid`` is 1 and
+``dma_ready`` is 0, ``dma_data``, ``dma_last`` and ``dma_valid`` hold. A beat
+moves in each cycle in which ``dma_valid`` and ``dma_ready`` are both 1.
+
+Every packet is a header beat followed by 4 data beats, and ``dma_last`` is 1
+on the fifth beat. Beats of one packet may be separated by idle cycles, but a
+packet is never interleaved with another. When both sources have a packet at
+a packet boundary, they take turns, and after a core reset the haze buffer
+has the first turn. A source that alone has a packet sends it.
+
+The bit layout of the stream header is given in Tables 12 and 13. The common
+part is:
+
+.. table:: Table 12: Stream header
+
+   ========  ========================================================
+   Bits      Field
+   ========  ========================================================
+   [63:56]   Type, 0x01 for a record and 0x02 for haze
+   [55:48]   Number of data beats, 4
+   [47:0]    Type field (Table 13)
+   ========  ========================================================
+
+.. table:: Table 13: Header type fields
+
+   ======  =========  =========================================================
+   Type    Bits       Field
+   ======  =========  =========================================================
+   0x01    [15:0]     Sequence number of the record
+   0x01    [24:16]    Bin of the record
+   0x02    [15:0]     Updated marks, bit s for segment s
+   0x02    [23:16]    Tag
+   0x02    [32:24]    Bin
+   ======  =========  =========================================================
+
+Other bits of the type field are 0. The data beats of a record packet carry
+record bits [63:0], [127:64], [191:128] and [255:192] in that order. The data
+beats of a haze packet carry the haze words of collectors 0, 1, 2 and 3 in
+that order.
+
+Haze words and the haze buffer
+------------------------------
+
+A collector sends one haze word for each close, in close order, as its
+close-event queue releases them (*Blustery-DET specification*, section Haze
+words). The word is on the outputs for the one cycle in which ``haze_valid``
+is 1, and the top takes a word in any cycle.
+
+.. table:: Table 14: Collector haze word
+
+   ==================  =====================================================
+   Port                Content
+   ==================  =====================================================
+   ``haze_data``       Lane i in bits [16i+15:16i], H' >> 8 when updated,
+                       else 0
+   ``haze_updated``    Bit i set when lane i updated the bin
+   ``haze_bin``        The closed bin
+   ``haze_tag``        Close count since the core reset, 8 bits, wrapping
+   ==================  =====================================================
+
+The top keeps one queue of 4 words for each collector. A word that arrives at
+a full queue is dropped and counted in HAZE_OVERFLOW. When all four queues
+hold a word, the top compares the head tags. Tag a is older than tag b when
+(b − a) mod 256 lies between 1 and 127.
+
+* When the four tags are equal, the four heads leave their queues. If the
+  haze buffer has at least 5 free entries, the top writes the header entry
+  and then the four words, collector 0 first. Otherwise it drops the bin and
+  counts it in HAZE_DROPS.
+* When the tags differ, each head whose tag is older than the newest head
+  tag is dropped and counted in HAZE_MISMATCH, once for each word.
+
+The header entry is the stream header of the haze packet (Tables 12 and 13). A bin is
+thus written to the buffer whole or not at all, and the buffer holds 51 bins
+in its 256 entries. The stream reads a bin as one packet of five beats.
+
+Drops
+-----
+
+Nothing holds back the samples, so an overflow drops data and counts it.
+
+.. list-table:: Table 15: Drops
+   :header-rows: 1
+   :widths: 24 26 30 20
+
+   * - Place
+     - Condition
+     - Lost
+     - Counted in
+   * - Lane, at a boundary
+     - New bin unarmed
+     - Flags and update of that bin
+     - UNARMED
+   * - Lane, at a close
+     - Snapshot full
+     - Update of the closed bin
+     - LOST
+   * - Collector close-event queue
+     - 4 events waiting
+     - The event, the lanes' updates of that bin and its haze word
+     - Collector HAZE_DROPS, and LOST where the bin was armed
+   * - Top haze queue
+     - 4 words waiting
+     - The arriving word
+     - HAZE_OVERFLOW
+   * - Top tag compare
+     - Tag behind another head's
+     - That word
+     - HAZE_MISMATCH
+   * - Haze buffer
+     - Fewer than 5 free entries
+     - The whole bin
+     - Top HAZE_DROPS
+   * - Record FIFO
+     - 256 records held
+     - The newest record
+     - RECORD_DROPS
+
+Where requests meet
+-------------------
+
+Wherever two requests can meet on one address or resource, Table 16 gives
+the outcome, or states that the order is free. A verifying testbench must
+accept any outcome that the table allows.
+
+.. list-table:: Table 16: Outcomes
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Requests
+     - Outcome
+   * - Map access to a running lane
+     - Answered at once (Table 9). A read returns 0, a write is ignored,
+       MAP_BUSY is set.
+   * - INIT write to a running lane
+     - Ignored, MAP_BUSY is set.
+   * - INIT write to a lane whose Init is busy
+     - Ignored. The Init in progress goes on.
+   * - Map access to a stopped lane while its Init runs
+     - Waits for the Init to end, then reads or writes the initialized
+       entry.
+   * - Map access to a stopped lane while its Init is pending
+     - The Host job outranks Init and may run first. The order is free from
+       outside, so wait for Init busy to clear before using the map.
+   * - Map access right after RUN is cleared, while a Prepare or Update
+       still runs
+     - Waits for that job to end. A running job is never aborted.
+   * - Setting RUN while Init is busy
+     - The Init finishes. The order of its writes against the lane's first
+       Prepare and Update is free, so set RUN only after Init busy clears.
+   * - Write of K or C while a Prepare reads them
+     - The order is free. That Prepare uses the old or the new value, and
+       later Prepares the new one.
+   * - Write of BLEND or MIN_COUNT while an Update reads it
+     - The order is free, as for K and C.
+   * - Write of INIT_HAZE or INIT_NOISE while an Init runs
+     - The order is free. Each word that the Init writes holds the old or
+       the new value.
+   * - Write of OFFSET while samples flow
+     - Samples presented before ``cfg_req`` use the old offset, and from
+       the cycle of ``cfg_ack`` the new one. Samples in between use either.
+   * - Write of CONTROL that changes RUN
+     - Samples presented within 8 cycles of the change may or may not be
+       processed.
+   * - Clearing write to a counter while it counts
+     - The order is free. The count of that cycle may be kept or lost.
+   * - Update and Prepare on the two bins of one SRAM word
+     - They run in turn on the lane's engine. The Update reads the word
+       again just before it writes, so neither bin loses an update.
+   * - Record write and record read on the record FIFO's single-port SRAMs
+     - The write goes first and the read waits one cycle. A read never
+       addresses the entry being written, because an entry is read only
+       after it was written and is free once its read has started.
+   * - Haze buffer write and read on its single-port SRAM
+     - The write goes first and the read waits. A bin's five writes are
+       decided together before the first of them.
+   * - Both stream sources have a packet
+     - They take turns at packet boundaries.
+   * - Write of ANGLE_ZERO while position words arrive
+     - Words taken after ``reg_ack`` rises use the new value. Words during
+       the access use either.
+
+Resets at the ports
+-------------------
+
+A reset of one domain alone acts as *Blustery-DET specification*, section
+Resets, describes. This section gives what you see at the ports. No port
+accepts a transfer while the logic behind it is in reset.
+
+The minimum lengths are 64 ``clk`` cycles for ``rst_n`` and 8 ``clk_reg``
+cycles for ``rst_reg_n``. A reset shorter than that leaves the design in an
+undefined state.
+
+.. list-table:: Table 17: Ports during and after each reset
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Ports
+     - During the reset
+     - After it ends
+   * - Die samples and position (``rst_n``)
+     - Ignored
+     - Taken from the eighth ``clk`` cycle after ``rst_n`` rises. Those
+       presented earlier may or may not be taken. ``bin_valid`` stays 0
+       until the first valid position word.
+   * - Stream (``rst_n``)
+     - ``dma_valid`` is 0 from at most 4 cycles after ``rst_n`` falls. A
+       packet in progress is abandoned, so the host restarts at the next
+       header.
+     - The first packet starts with a header.
+   * - Register port (``rst_n`` alone)
+     - ``reg_ack`` stays low for a request that is waiting or in progress.
+       An access whose ``reg_ack`` is already high completes its handshake
+       normally.
+     - A request that was waiting or in progress is carried out once the
+       core is out of reset. A write that had reached its register before
+       the reset is applied again.
+   * - Register port (``rst_reg_n`` alone)
+     - ``reg_ack`` is 0 from at most 4 ``clk_reg`` cycles after
+       ``rst_reg_n`` falls, and ``reg_req`` is ignored. An access in
+       progress is abandoned. A write in it may or may not have taken
+       effect, and its answer is discarded.
+     - The port accepts no request until its ``clk`` side is clear, at
+       most 10 ``clk_reg`` cycles plus 300 ``clk`` cycles after
+       ``rst_reg_n`` rises. A request that is high before then, even from
+       the first cycle after the reset, waits with ``reg_ack`` low and is
+       carried out once the port is clear.
+   * - Register port (both resets)
+     - As for each reset alone.
+     - The port accepts requests once both resets have ended and the
+       ``clk`` side is clear.
+   * - Collector inputs (collector ``rst_n``)
+     - ``det_flag``, ``haze_valid`` and ``cfg_ack`` are 0 from at most 3
+       cycles after ``rst_n`` is first low. ``cfg_req`` must stay low.
+     - Count cycle 0 as the first cycle with ``rst_n`` high. Inputs in
+       cycles 0 to 2 may or may not be taken, and ``cfg_req`` must stay low
+       in them. From cycle 3 on, all inputs are taken.
+
+The top drives each collector's ``rst_n`` from a register of its own, so all
+four collectors leave reset in the same cycle, and the top raises no
+``cfg_req`` until they take it. The map SRAMs keep their contents through
+every reset, and the lanes come out of reset stopped and unarmed.

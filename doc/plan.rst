@@ -1,0 +1,829 @@
+Blustery-DET specification
+==========================
+
+Blustery-DET is the defect threshold detector of the wafer-inspection
+detection ASIC. It compares the samples of sixteen detector segments with a
+threshold that follows the local haze, reports the crossings as defect
+records, and keeps a haze and noise map for each segment. Records and haze
+map leave on one 64-bit stream to the host DMA block.
+
+The design is built in ASAP7 at 1.0 GHz as four copies of one hardened
+partition, ``collector``, and the top level ``blustery_det``. A collector
+serves four segments, and each segment has a lane and a map SRAM of its own.
+The top turns the position word into a bin index for the collectors, fuses
+the sixteen flags into defect records, buffers the haze map and merges both
+onto the stream. You reach the registers of both levels and the maps through
+one register port.
+
+Each segment takes one sample in each cycle, so a collector takes
+4.0 GS/s and the die 16.0 GS/s. Nothing back-pressures the samples. The ports,
+registers and protocols that you see from outside are specified in
+*Blustery-DET interface*. This document gives the function, the sizes and the
+physical plan.
+
+.. table:: Table 1: Names
+
+   ===============  =====================================================
+   What             Names
+   ===============  =====================================================
+   Levels           ``blustery_det`` (top), ``collector`` (partition)
+   Clocks           ``clk`` (core, 1.0 ns), ``clk_reg`` (register port,
+                    10 ns, top only)
+   Modes            ``func``, ``shift``
+   Resets           ``rst_n`` (core), ``rst_reg_n`` (register port, top
+                    only), both active low
+   Parameter        ``GUARD_DEPTH`` (G), 16 by default, legal from 16 to 48
+   Segment s        lane i of collector c, with s = 4c + i
+   ===============  =====================================================
+
+Collector
+---------
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Cycle n is the cycle in which a sample and its bin index are on the
+collector's input pins. Each lane is a five-stage pipeline, and the flag and
+excess of the sample of cycle n are on the outputs in cycle n + 5 exactly.
+
+.. table:: Table 2: Lane stages
+
+   =====  ===============  ==================================================
+   Stage  Result in cycle  Work
+   =====  ===============  ==================================================
+   S0     n + 1            Input registers for sample, valid, bin index and
+                           bin valid
+   S1     n + 2            Offset subtracted and clamped, bin boundary found
+   S2     n + 3            Residual against the bin's haze
+   S3     n + 4            Crossing and excess
+   S4     n + 5            ``det_flag`` and ``det_excess`` output registers
+   =====  ===============  ==================================================
+
+A sample is processed only when its ``smp_valid`` bit and ``bin_valid`` are
+both 1 in cycle n. The accumulation path leaves the pipeline after S2 into the
+guard line.
+
+Lane arithmetic
+~~~~~~~~~~~~~~~
+
+The arithmetic is exact integer arithmetic, and the reference model follows it
+bit for bit. The map SRAM of a lane holds 256 words of 128 bits with two bins
+to a word. Bin b is half b[0] of word b >> 1, where half 0 is bits 63:0 and
+half 1 is bits 127:64.
+
+.. table:: Table 3: Map entry of one bin
+
+   ======  ===================  ========================================
+   Bits    Field                Format
+   ======  ===================  ========================================
+   23:0    haze H               UQ16.8
+   31:24   update count U       8 bits, saturates at 255
+   55:32   noise N              UQ16.8
+   63:56   reserved             written 0
+   ======  ===================  ========================================
+
+The threshold is not stored. A Prepare job computes it for bin p from the
+entry and the registers K and C (both UQ8.8)::
+
+   root  = isqrt(H)              floor, 12 bits
+   shot  = (C * root) >> 4       24 bits, UQ16.8
+   sigma = max(N, shot)
+   T     = (K * sigma) >> 16     saturated to 65535
+   hz    = H >> 8                16 bits
+
+Because ``root`` is 16 times the square root of the haze in sample units,
+``shot`` is C times that square root in UQ16.8.
+
+The sample path uses the lane's 16-bit offset register::
+
+   S1:  x = max(sample - offset, 0)     16 bits unsigned
+   S2:  r = x - hz                      17 bits signed
+   S3:  crossing when r > T
+        excess = r - T                  16 bits unsigned
+
+A crossing needs a valid sample, a running lane and an armed bin. The excess
+fits 16 bits whenever there is a crossing, and ``det_excess`` is 0 whenever
+``det_flag`` is 0.
+
+Guard window and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A valid sample m is kept when no crossing occurred in any cycle j with
+m − G ≤ j ≤ m + G. The window is counted in cycles, invalid cycles included,
+and it includes the crossing's own sample. It reaches across bin boundaries.
+
+The crossing is known at S3 and reaches the exclusion counter through a
+registered input one cycle later. The guard line behind S2 is therefore G + 2
+entries deep (34 at G = 32), so that a sample G cycles before a crossing is
+still in the line when the counter hears of it. Each entry holds x, valid and
+a bin-start marker (18 bits). The counter is loaded at each crossing, and the
+entries carry no exclusion bits.
+
+Only valid, kept samples of an armed bin feed the accumulators, through a
+two-stage squarer.
+
+.. table:: Table 4: Accumulators of one lane
+
+   ======  =======  ==========================================
+   Total   Width    Adds in each kept sample
+   ======  =======  ==========================================
+   S       32       x
+   Q       48       x × x
+   n       16       1, until n = 65,535
+   ======  =======  ==========================================
+
+When n reaches 65,535 the bin takes no more samples, and S and Q stop with it.
+At that count neither sum can overflow, because 65,535 samples of at most
+65,535 give S < 2\ :sup:`32` and Q < 2\ :sup:`48`. Each accumulator is a
+one-cycle loop of one adder and a 2:1 select, the tightest loop of the lane.
+
+Bins and the close
+~~~~~~~~~~~~~~~~~~
+
+A bin boundary is the first cycle with ``bin_valid`` whose bin index differs
+from the last bin index seen with ``bin_valid``. The lane handles it at S1.
+The bin step s is +1 after reset. At a boundary from bin a to bin b, s becomes
++1 if b = a + 1 mod 512 and −1 if b = a − 1 mod 512, and it is unchanged
+after any other jump. The first cycle with ``bin_valid`` after a core reset
+starts a bin and closes none.
+
+The first cycle of a bin, valid or not, carries the bin-start marker into the
+guard line. The marker leaves the line G + 3 cycles after the boundary was
+handled at S1, and that is the close of the previous bin a. At the close the
+totals of bin a are loaded into the snapshot when all of these hold:
+
+* the lane is running,
+* bin a was armed,
+* the snapshot is empty,
+* the collector's close-event queue accepted this close.
+
+Otherwise nothing is loaded, and the lane's LOST counter counts bin a if it
+was armed. Unarmed bins are counted in UNARMED at their start instead. In
+either case the accumulators restart with bin b. The close follows the marker
+and not the bin index at S1, so that each sample is counted in the bin in
+which it arrived.
+
+Update engine
+~~~~~~~~~~~~~
+
+Each lane has one sequential update engine, which is the only user of its map
+SRAM. It has a radix-2 divider, an integer square root and one multiplier,
+used in turn. The engine runs four jobs, each of exact length. A job whose
+arithmetic finishes early waits out its length, so that the model can follow
+the engine cycle by cycle.
+
+.. list-table:: Table 5: Engine jobs
+   :header-rows: 1
+   :widths: 10 10 16 64
+
+   * - Job
+     - Priority
+     - Length (cycles)
+     - Work
+   * - Prepare
+     - 1
+     - 40
+     - Reads the entry of the next bin and computes T and hz. A boundary
+       handled in the cycle after the 40th can use them.
+   * - Update
+     - 2
+     - 200, or 2 when skipped
+     - Computes the bin's mean and sigma from the snapshot, reads the word
+       again, blends and writes it.
+   * - Host
+     - 3
+     - 4
+     - One 32-bit half-entry read, or a read, merge and write, for the
+       register port. Runs only on a stopped lane.
+   * - Init
+     - 4
+     - 256
+     - Writes the default entry (INIT_HAZE, U = 0, INIT_NOISE) to both
+       halves of all 256 words. Runs only on a stopped lane.
+
+When the engine is idle it starts the pending job of highest priority, and a
+running job is never aborted. Only one Prepare request is pending at a time,
+and a newer one replaces it. An Update may start only when the lane's result
+register is empty.
+
+The Update of bin a copies the snapshot (S, Q, n) into its operand
+registers in its first cycle, which frees the snapshot. It then works as
+follows:
+
+1. If n = 0 or n < MIN_COUNT, it writes nothing, ends after 2 cycles and
+   reports the bin as not updated.
+2. M = (S << 8) / n, floor, 24 bits (UQ16.8).
+3. num = n × Q − S × S, exact in 64 bits and clamped at 0.
+4. var = (num << 16) / (n × n), floor, exact on the 80-bit dividend. The
+   result fits 48 bits (UQ32.16).
+5. sg = isqrt(var), floor, 24 bits (UQ16.8).
+6. The word is read again, which gives the old entry H0, U0, N0 of bin a.
+7. If U0 = 0, then H' = M and N' = sg. Otherwise
+   H' = H0 + ((M − H0) >>> HAZE_SHIFT) and
+   N' = N0 + ((sg − N0) >>> NOISE_SHIFT), where >>> is an arithmetic shift
+   (rounding toward minus infinity) of a signed 26-bit difference.
+   U' = min(U0 + 1, 255), and the reserved bits are 0.
+8. The merged word is written, with the other half as it was just read.
+9. The bin is reported as updated, with the haze value H' >> 8.
+
+The word is read again in step 6 because the other bin of the word may have
+been updated since the Prepare read it, and writing back the older copy would
+lose that update. The variance is formed as (n·Q − S²)/n² to keep it exact. A
+mean square less the squared truncated mean is biased up by as much as 78 at
+a haze of 10,000 and can go below zero.
+
+Arming
+~~~~~~
+
+A bin can flag and update only when it is armed, which means that its
+threshold was ready at its first sample. At each boundary of a running lane
+these steps are taken in order:
+
+1. The new bin b is armed when the prepared-bin register equals b and its
+   ready flag is set.
+2. The ready flag is cleared.
+3. A Prepare of bin b + s is requested, with s as updated by this boundary.
+
+A bin that starts as anything but the prepared bin is unarmed. This covers a
+jump, a reversal, the first bin after reset and the bin in progress when RUN
+is set. A bin whose Prepare had not finished is unarmed too. An unarmed bin
+raises no flag, is not updated, and stays unarmed to its end. Because the
+next Prepare is requested at every boundary, armed or not, the bin after an
+unarmed one arms normally. A Prepare that finishes after a newer boundary
+sets the ready flag for a bin that is no longer next, so it arms nothing.
+
+Stopping and running a lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a RUN bit in CONTROL, and the lanes come out of reset stopped
+and unarmed. A stopped lane raises no flag, accumulates nothing and requests
+no Prepare or Update, and all its bins are unarmed. It still follows the bin
+index, so the last bin seen and the bin step stay current.
+
+When you clear RUN, the current bin is disarmed at once. A pending Prepare or
+Update request is dropped, and the dropped Update's bin is reported as not
+updated. A job that is already running finishes. When you set RUN, the bin in
+progress stays unarmed, and a Prepare of the last bin seen plus s is
+requested at once, so that the next bin can arm. Samples presented within 8
+cycles of a change of RUN may or may not be processed.
+
+The map window and Init serve stopped lanes only. A map access or an Init
+start on a running lane is answered at once and sets the lane's MAP_BUSY
+bit, as the interface document describes.
+
+Haze words
+~~~~~~~~~~
+
+Every close creates one close event, whether or not any lane runs. All lanes
+share the bin stream, so they close together, and one event covers the four
+lanes of the collector. An event holds a tag, the closed bin (9 bits) and one
+will-update bit for each lane, which is set when that lane loaded its
+snapshot at this close. The tag is the number of closes since the core reset,
+8 bits wide and wrapping, so the first close after reset has tag 0. It counts
+every close, dropped ones too.
+
+The close-event queue holds 4 events. When it is full, the new event is
+dropped and counted in HAZE_DROPS, and no lane loads its snapshot for it. The
+bin is then lost, and the lanes for which it was armed count it in LOST.
+
+Each lane has a one-entry result register (an updated bit and a 16-bit haze
+value), which an Update writes at its end. The event at the head of the queue
+is sent when every lane whose will-update bit is set has a result, and those
+result registers are then cleared. A lane without its will-update bit sends a
+haze value of 0, marked not updated. A collector therefore sends one haze word
+for each close, in close order, except for closes that a full queue dropped.
+The word format is given in *Blustery-DET interface*.
+
+Top
+---
+
+Bin unit
+~~~~~~~~
+
+The bin unit registers ``pos_word`` and ``pos_valid`` at the west edge. While
+``pos_valid`` is 0 it holds the last valid word, so a cycle without a valid
+word repeats the last bin. ``bin_valid`` is 0 only from a core reset to the
+first valid word after it. The bin is taken from the angle in the upper half
+of the word::
+
+   bin = ((pos_word[31:16] - ANGLE_ZERO) mod 2^16) >> 7
+
+The bin reaches all four collectors with the same latency L_b = 4, derived
+below. Samples go from the ``smp_`` pins to the collectors through one buffer
+each, in the same cycle. The sample presented at the die pins in cycle n is
+therefore paired with the position word presented in cycle n − 4, or with the
+word held in that cycle.
+
+Flag fusion and records
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The flags of the sample of die cycle n leave the collectors in cycle n + 5. A
+registered reducer under each collector forwards its four flag bits, its peak
+excess with that segment, and its sum of excess. A final four-input stage east
+of the keep-out builds defect events from all sixteen segments:
+
+* An event opens in a cycle in which any flag is set.
+* It extends over each following cycle with any flag.
+* It closes at the first cycle with no flag, or when its length reaches
+  65,535 cycles.
+
+Each closed event becomes one 256-bit record in the record FIFO, which holds
+256 records in two 128-bit SRAMs at one address. The record carries the
+position word that was paired with the first flagged sample, through a delay
+line in the top. When the FIFO is full, the newest record is dropped and
+counted. The record fields are specified in *Blustery-DET interface*.
+
+Haze buffer
+~~~~~~~~~~~
+
+The top keeps a queue of 4 haze words for each collector. When the four head
+words carry the same tag, it writes a header entry and the four words into
+the 256 × 64 FIFO, all five or none, so the buffer holds 51 bins. Heads that
+fall behind the others are dropped and counted, as the interface document
+describes.
+
+Stream and register port
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record FIFO and the haze buffer send packets of one header beat and four
+data beats on ``dma_data``. They alternate at packet boundaries, and packets
+never interleave. The register port is a four-phase handshake on ``clk_reg``,
+carried into ``clk`` by a toggle handshake and back. Its ``clk`` side serves
+the top registers, the four collectors' configuration buses and the map
+window.
+
+Latencies and minimum lengths
+-----------------------------
+
+Flag latency
+~~~~~~~~~~~~
+
+A flag may leave its partition at most 6 cycles after its sample enters. The
+lane uses 5 (Table 2). The sixth is spare and unused, and the flag latency
+is exactly 5 cycles.
+
+Bin latency
+~~~~~~~~~~~
+
+The bin index passes four registers between the west pins and the collector
+pins, so L_b = 4. The path to the farthest collector pins is about 520 µm
+long, and the collectors' ``bin_`` budget leaves the top 0.55 ns from its last
+register to the pin. The run is therefore split over two cycles, and the last
+register stands under each collector.
+
+.. table:: Table 6: Bin path
+
+   ======================  ==============  =================================
+   Register                Output in       Placed
+   ======================  ==============  =================================
+   Position input          m + 1           West edge, in the channel
+   Bin                     m + 2           Beside the position register
+   Broadcast               m + 3           In the channel, midway
+   Collector copy          m + 4           Under each collector's ``bin_``
+                                           pins
+   ======================  ==============  =================================
+
+Minimum bin length
+~~~~~~~~~~~~~~~~~~
+
+A bin of at least 320 cycles arms, flags and updates normally at any legal
+G. The work that one boundary gives the engine is bounded as follows, taking
+the Prepare as if it could not overlap the wait:
+
+.. table:: Table 7: Engine work per boundary
+
+   ================================================  =========  =========
+   Step                                              G = 32     G = 48
+   ================================================  =========  =========
+   Prepare of the next bin                           40         40
+   Wait for the snapshot (close at G + 3, then up    40         56
+   to 5 cycles to load it and start the Update)
+   Update of the closed bin                          200        200
+   Total, G + 248                                    280        296
+   ================================================  =========  =========
+
+At 320 cycles the engine is idle again before the next boundary, with at
+least 24 cycles to spare. In that time the haze word of the close leaves the
+result register, so the next Update never waits. Bins shorter than 320 cycles
+follow the same rules exactly, but they may start unarmed, lose their update,
+or leave the next bin unarmed.
+
+Longest collector answer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The longest answer on a collector's configuration bus is a map access queued
+behind an Init that has just started. The request takes 2 cycles to reach the
+engine, waits out the Init (256), runs as a Host job (4) and takes 2 cycles to
+return as ``cfg_ack``, which gives 264 cycles. A Host job can wait behind only
+one job, because it outranks Init and a stopped lane has no pending Prepare or
+Update. The specification allows at most 300 cycles for any collector answer,
+and the register port's reset drain is sized to that figure.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 64 ``clk`` cycles. The longest
+pipeline that it clears is the guard line, up to 50 entries at G = 48, which
+may be flushed by the clock rather than reset. With 2 cycles of synchronizer
+and 2 register stages on the way to each collector's lanes, 54 cycles are
+needed. The same 64 ns cover 6 ``clk_reg`` edges, enough for the reset's copy
+to pass the two-flop synchronizer on the register port side (2 edges and up
+to 1 of phase) and act there.
+
+``rst_reg_n`` must be held low for at least 8 ``clk_reg`` cycles. Its
+synchronizer takes 2 cycles and up to 1 of phase, and the front end's
+toggle and acknowledge synchronizers need 2 more to clear. Its copy in
+``clk`` needs under 4 ns. The drain of an outstanding collector request
+happens after the reset ends, while the port holds off new requests, so it
+does not lengthen the reset.
+
+Resets
+------
+
+All flip-flops have synchronous resets, because the ASAP7 scan flip-flops
+have no asynchronous reset. Each reset pin is asserted asynchronously, passes
+a two-flop synchronizer in its own domain and then acts synchronously. The
+top registers the core reset again near each collector, so that all four
+collectors leave reset in the same cycle, and each collector registers it
+once more for its fan-out. Both clocks run during reset. The clock-gate
+wrapper ORs the reset into the enable, because a gated register that sees no
+clock edge during reset is never reset. Datapath registers whose valid bit is
+reset carry no reset. The map SRAMs keep their contents through
+a reset.
+
+Each reset also reaches the other domain's side of the register handshake,
+through a two-flop synchronizer in that domain. Without it a reset of one side
+alone would leave a stale toggle, which the other side would read as a new
+request or a finished one.
+
+.. list-table:: Table 8: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset
+     - Cleared
+     - Carries on
+   * - ``rst_n``
+     - Every ``clk`` register of both levels. The lanes are stopped and
+       unarmed, registers and counters return to their reset values, the
+       close-event queues, record FIFO and haze buffer are emptied,
+       ``dma_valid`` is low and samples are ignored. The ``clk`` side of the
+       register handshake is cleared, and its synchronized copy clears the
+       toggle state on the ``clk_reg`` side.
+     - The register port's four-phase state. ``reg_ack`` is held low until
+       the core is out of reset, and a request that was waiting is then
+       carried out.
+   * - ``rst_reg_n``
+     - The register port's front end, and through its synchronized copy the
+       ``clk`` side of the handshake. That side first waits for any
+       collector request that is still outstanding and discards its answer.
+       The port accepts no request until the ``clk`` side reports that it is
+       clear.
+     - Samples, flags, records, haze words, the stream and every register of
+       both levels.
+
+A register-port reset alone acts only on the register port. It never holds
+``dma_valid`` or the samples, because its synchronizer releases at any phase
+of ``clk`` and would reach the collectors in different cycles.
+
+Clocks
+------
+
+``clk`` has a period of 1.0 ns and reaches the collectors and the top's core
+logic. ``clk_reg`` has a period of 10 ns, is asynchronous to ``clk`` and
+reaches only the register port's front end. In shift mode both clocks run at
+10 ns with ``scan_en`` at 1. Both modes are timed at the slow corner (SS,
+0.63 V, 100 °C) and at the fast corner, with 30 ps of setup and 10 ps of hold
+uncertainty. Cells and nets take 5% derates, and the SRAMs 10% because their
+models are typical only.
+
+The collector's tree starts at ``clk`` in the middle of its south edge. The
+map SRAMs' clock pins hang on the same tree about 40 ps ahead of the lane
+registers. The SRAM inputs need 55 ps of hold at the fast corner, against
+about 37 ps of clock-to-output from the flops that drive them. With the SRAM
+clocked 40 ps early the hold slack is 37 + 40 − 55 − 10 = 12 ps, without
+chains of hold buffers on the 552 SRAM inputs of a collector. The paths into
+the SRAM lose those 40 ps of setup time. They start at registers beside the
+SRAM, and 1000 − 40 − 30 − 55 (SRAM setup) still leaves 875 ps for
+clock-to-output and wire. The read path gains the same 40 ps. These SRAM
+figures rest on a typical-only model and are estimates.
+
+The top's tree starts at ``clk`` on the south edge east of the keep-out. It
+balances the top's registers, its three SRAMs and the four collector clock
+pins against each collector's insertion delay from its Liberty view, so that
+collector and top registers meet at one mean arrival. A flat timing run
+across both levels checks this. ``clk_reg`` drives a small tree on the east
+side.
+
+The only data crossing between the clocks is the register handshake. The
+request fields are held stable in ``clk_reg`` while the toggle crosses, and
+the read data are held in ``clk`` until the acknowledge toggle returns. Every
+path into a synchronizer and every qualified field is therefore bounded by
+one period of the receiving clock (1.0 ns into ``clk``, 10 ns into
+``clk_reg``) with no hold check, because the qualifier arrives at least two
+receiving edges later.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers. The die budgets
+are the requirements' own, and ``dma_ready`` takes 0.50 ns as an input, the
+same as the stream's outputs.
+
+.. table:: Table 9: Die port budgets
+
+   ==========================  ============  ========  =====
+   Ports                       Clock         Max (ns)  Min
+   ==========================  ============  ========  =====
+   ``smp_`` inputs             ``clk``       0.45      0.0
+   ``pos_`` inputs             ``clk``       0.40      0.0
+   ``dma_`` inputs, outputs    ``clk``       0.50      0.0
+   ``reg_`` inputs, outputs    ``clk_reg``   5.0       0.0
+   ==========================  ============  ========  =====
+
+``rst_n`` and ``rst_reg_n`` are asynchronous and go only to their
+synchronizers. The collector's budgets share each 1.0 ns cycle between the
+levels as follows.
+
+.. table:: Table 10: Collector port budgets
+
+   ==========================  ========  =====  ============================
+   Ports                       Max (ns)  Min    Share
+   ==========================  ========  =====  ============================
+   ``smp_`` inputs             0.50      0.0    0.45 at the die pins, plus
+                                                the top's buffer and 4 µm
+   ``bin_``, ``cfg_``,         0.55      0.0    top register and wire, so
+   ``rst_n`` inputs                             0.45 inside the collector
+   ``det_``, ``haze_``,        0.55      0.0    0.45 inside the collector,
+   ``cfg_`` outputs                             0.55 for wire and top
+                                                register
+   ==========================  ========  =====  ============================
+
+Both levels see a BUFx2 driver and a 5 fF load at each port. In shift mode
+the scan ports are budgeted in the project's shift-mode constraints.
+
+Floorplan
+---------
+
+Collector outline
+~~~~~~~~~~~~~~~~~
+
+Utilization is counted as standard cells plus SRAMs over the core, as
+OpenROAD and the sign-off count it, and the collector starts at 53%. The
+cell area assumes an average of 0.163 µm² a cell. This is above the usual
+ASAP7 figure because about 7,000 of the 24,000 cells are flip-flops of about
+0.29 µm², with the rest averaging about 0.11 µm². The assumption is replaced
+by the synthesized area after the first synthesis, and the floorplan script
+derives the width from that area.
+
+.. table:: Table 11: Collector outline
+
+   ========================================  =====================
+   Item                                      Value
+   ========================================  =====================
+   SRAMs, 4 × 16.72 × 84 µm                  5,618 µm²
+   Cells, 24,000 × 0.163 µm²                 3,912 µm²
+   Core at 53%, (5,618 + 3,912) / 0.53       17,981 µm²
+   Height H_p                                124 µm
+   Width W_p, 17,981 / 124                   145 µm
+   ========================================  =====================
+
+The height holds the SRAM row with its halos (88 µm) and two bands of 18 µm
+for the pipeline registers in the north and the outputs and register block
+in the south. It also gives the die a strip tall enough for the top's SRAMs
+(see Die).
+
+Across the width, the four SRAMs take 66.88 µm and their channel-side halos
+8 µm. The middle pair stands back to back with nothing between them, which
+leaves two logic channels of (145 − 66.88 − 8) / 2 = 35.06 µm. After
+placement each channel must stay at or below 65% local density, which leaves
+room for the late change.
+
+Collector placement
+~~~~~~~~~~~~~~~~~~~
+
+North is up. The four SRAMs stand unrotated in one row from y = 20 to
+y = 104 µm, each with a 2 µm halo. The outer two are flush with the west and
+east core edges, and the pins of each SRAM face a logic channel. Lanes 0 and 1
+share the west channel, and lanes 2 and 3 the east one. Their guard lines,
+accumulators and update engines sit in the channel beside their SRAMs. The
+S0 to S3 stages and the input registers sit in the north band above their
+channel, and the output registers, the register block and the bus ports in
+the south band.
+
+.. table:: Table 12: Collector columns (x in µm)
+
+   =========================  ================  ===========
+   Column                     x                 Orientation
+   =========================  ================  ===========
+   SRAM of lane 0             0 to 16.72        MY
+   West channel               18.72 to 53.78
+   SRAM of lane 1             55.78 to 72.50    R0
+   SRAM of lane 2             72.50 to 89.22    MY
+   East channel               91.22 to 126.28
+   SRAM of lane 3             128.28 to 145.00  R0
+   =========================  ================  ===========
+
+The SRAM's pins lie on its west side in R0, so MY turns those of lanes 0 and 2
+east, toward their channels. Routing uses M1 to M6, and the block's supply
+pins are its M6 straps.
+
+Die
+~~~
+
+North is up. From south to north the die holds the strip, a 10 µm channel,
+the row of collectors and a 4 µm margin. The PLL keep-out fills x < W/5 and
+y < 2H/5 and holds no cell and no metal of any kind. The strip must be at
+least 2H/5 tall, so that the channel passes above the keep-out, and must hold
+the 84 µm SRAMs with their halos. Taking it at exactly 2H/5 gives:
+
+.. table:: Table 13: Die
+
+   ============================================  =============================
+   Item                                          Value
+   ============================================  =============================
+   Height, H = (H_p + 10 + 4) / 0.6              (124 + 14) / 0.6 = 230 µm
+   Width, W = 4 W_p + 3 × 10 + 2 × 4             4 × 145 + 38 = 618 µm
+   Strip, y = 0 to 2H/5                          92 µm tall, 88 µm needed
+   Channel                                       y = 92 to 102 µm
+   Collectors                                    y = 102 to 226 µm
+   Collector c                                   x = 4 + 155c µm
+   Keep-out, W/5 × 2H/5                          123.6 × 92 µm, southwest
+   Strip east of the keep-out                    494 × 92 µm
+   ============================================  =============================
+
+The four collectors stand in one unmirrored row, 4 µm in from the edges and
+10 µm apart. No plain channel is therefore wider than 12 µm. Collector 0
+stands above the keep-out, so its south pins and the position path reach the
+strip through the channel, which runs the whole width. The channel carries
+about 285 nets against about 340 horizontal tracks, which is tight, so the
+first top placement must show its congestion map.
+
+The strip holds the top's logic and SRAMs east of the keep-out. The top needs
+about 5,500 µm² (12,000 cells and three SRAMs), which is 12% of the strip.
+That spare area follows from the keep-out and is not filled with logic.
+
+The reducer of collector 0 and the collector copies of the bin index sit in
+the channel under each collector's south pins, and the other reducers in the
+north of the strip. The final fusion stage, the record FIFO, the haze buffer,
+the stream unit and the register port lie in the east of the strip. The
+three SRAMs (two for records, one for haze) stand unrotated in one row, with
+their pins facing west to the FIFO logic, and only the stream and register
+paths run east past them.
+
+Pins
+~~~~
+
+.. table:: Table 14: Pin sides
+
+   ==========  ===================================  =======  ===============
+   Level       Edge and group                       Pins     Layer
+   ==========  ===================================  =======  ===============
+   Top         North: ``smp_``, each collector's    272      M5
+               group above that collector
+   Top         West: ``pos_``, within the           33       M4
+               channel's height
+   Top         East: ``dma_``, ``reg_``,            152      M4
+               ``clk_reg``, ``rst_reg_n``, within
+               the strip's height
+   Top         South, just east of the keep-out:    57       M5
+               ``clk``, ``rst_n``, ``scan_``
+   Collector   North: ``smp_`` by lane, above the   68       M5
+               lane's channel
+   Collector   South, west channel                  125      M5
+   Collector   South, middle: ``clk``, ``rst_n``    2        M5
+   Collector   South, east channel                  132      M5
+   ==========  ===================================  =======  ===============
+
+Each collector's ``smp_`` pins lie right under the top's ``smp_`` pins of the
+same segments. The collector's south groups are split by lane and by
+direction, which puts about 130 pins under each 35 µm channel.
+
+.. table:: Table 15: Collector south groups
+
+   =============  ==========================================================
+   Group          Ports
+   =============  ==========================================================
+   West channel   Lanes 0 and 1 of ``det_flag``, ``det_excess``,
+                  ``haze_data`` and ``haze_updated``
+   West channel   ``bin_index``, ``bin_valid``
+   West channel   ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+   East channel   Lanes 2 and 3 of ``det_flag``, ``det_excess``,
+                  ``haze_data`` and ``haze_updated``
+   East channel   ``haze_valid``, ``haze_bin``, ``haze_tag``
+   East channel   ``cfg_ack``, ``cfg_rdata``
+   East channel   ``scan_en``, ``scan_in``, ``scan_out``
+   =============  ==========================================================
+
+Power
+-----
+
+Static IR drop may reach 3% on each rail, and the two levels share it because
+their drops add. Each SRAM is taken at 3 mW.
+
+.. list-table:: Table 16: Power grid
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Level
+     - Grid
+     - Static drop (each rail)
+   * - Collector
+     - M1 and M2 rails, M5 and M6 straps, M4 to M5 over the SRAMs. The M6
+       straps are the block's supply pins.
+     - 1.0% (7 mV at 0.70 V)
+   * - Top
+     - Rails and M5, M6 straps wherever the top has cells (strip, channel
+       and margins). M8 and M9 mesh over the die outside the keep-out, fed
+       at the bump sites.
+     - 2.0% (14 mV at 0.70 V)
+
+Over the collectors, the top's M8 straps lie on every collector M6 supply
+strap, at the same pitch and offset, and each collector pin is fed by a via
+stack from M6 to M8. The collector's drop analysis feeds each M6 strap,
+so a coarser M8 pitch would leave the rails between them outside both
+analyses. The pitch and offset of the collector's M6 straps are given in
+Table 17.
+
+.. table:: Table 17: Collector M6 straps
+
+   ============  ==================================================
+   Item          Value
+   ============  ==================================================
+   Width         0.288 µm
+   Pitch         4.32 µm, one VDD and one VSS strap in each pitch
+   Spacing       0.096 µm between the VDD and the VSS strap
+   Offset        1.504 µm from the core's south edge to the first
+                 VDD strap
+   ============  ==================================================
+
+In the top's drop analysis each collector draws the power of its workload
+run, applied at its supply pins, which is how the sign-off treats a hardened
+block by default. The top's 2.0% is measured with that current in place.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop (SDFH, so the chains invert). Chains are
+stitched by location within one clock domain and hold at most 2,000 flops
+each. No chain ends on the first stage of a synchronizer.
+
+.. table:: Table 18: Scan chains
+
+   ==================  ======  ===================================  ============
+   Chains              Count   Flops                                Scan ports
+   ==================  ======  ===================================  ============
+   Collector c         6       7,000 at G = 32, 8,150 at G = 48     bits 6c to
+                                                                    6c + 5
+   Top, ``clk``        2       up to 4,000                          bits 24, 25
+   Top, ``clk_reg``    1       the register port's front end        bit 26
+   ==================  ======  ===================================  ============
+
+A collector has six chains. At G = 48 its four guard lines grow by 1,152
+flops to 3,600, and four chains of 2,000 would not hold the block. The late
+change cannot add scan pins, so the spare capacity is placed now. The top
+brings each collector chain to separate pins, which gives 27 scan inputs and
+27 scan outputs. ``scan_en`` also drives the clock gates' test enable.
+
+Threshold voltages
+------------------
+
+Synthesis and repair may use the LVT, RVT and SLVT libraries. SLVT cells may
+make up at most 28% of the cells at each level, counted after synthesis and
+again after placement, clock tree and routing. If the share is over, SLVT
+cells on paths with slack are swapped to LVT.
+
+Size
+----
+
+.. table:: Table 19: Size
+
+   ==========  ===============  ============================================
+   Level       Estimate         Largest parts
+   ==========  ===============  ============================================
+   Collector   24,000 cells,    Four guard lines ((G + 2) × 18 flops each),
+               7,000 flops      four update engines, four squarers and
+                                accumulators
+   Top         12,000 cells     Fusion and records, stream, register port,
+                                bin broadcast
+   ==========  ===============  ============================================
+
+G is set after the first synthesis, within 16 to 48, to bring the collector
+nearest 24,000 cells. The placed count is then compared with the estimate,
+and the planned size here is corrected if the two still differ.
+
+Planned late change
+-------------------
+
+After sign-off of both levels, a lower tail threshold will be added as an ECO
+on the closed collector, in all four placements, with outline, pins and
+macro placement unchanged. The tail threshold is a programmable fraction of
+the detection threshold, held in each lane's RESERVED register. Its crossings
+exclude samples from the accumulators like a crossing but raise no flag and
+are not counted in FLAGS.
+
+The plan keeps room for it in three places. The exclusion counter's crossing
+input is registered, so that a second source can be ORed in with slack to
+spare. Free sites stay beside each lane's exclusion counter, because the
+channels are held at or below 65% local density after placement. The six
+scan chains leave room for the added flops.
