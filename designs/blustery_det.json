@@ -15,7 +15,8 @@
   "bench": {"top": "blustery_det_tb", "files": ["tb/blustery_det_stream.sv", "tb/blustery_det_tb.sv"], "inc": [],
             "data": ["tests/cases/top"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=defects", "+test=position", "+test=haze", "+test=registers",
-                         "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=reset_sweep"]},
+                         "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=reset_sweep",
+                         "+test=reset_sweep +reg_phase=3.9", "+test=arming", "+test=buffer"]},
   "spec": "doc/plan.rst",
   "model": "model/top.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],

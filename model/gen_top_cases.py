@@ -22,7 +22,7 @@ NOISE_LEVEL = (200, 220, 240, 150)
 GAIN = 0x0100
 NOISE_MASK = 0x1F
 NO_UPDATE = 0xFFFF
-CONFIGURE_CYCLES = 4500
+CONFIGURE_CYCLES = 5000
 ACCESS_CYCLES = 150
 STATUS_IDLE = 0x1
 STATUS_RUNNING = 0x3
@@ -128,13 +128,14 @@ def bin_starts(bins):
     return starts
 
 
-def final_reads(case, model, cycle, unarmed=True):
+def final_reads(case, model, cycle):
     """Counters at the end of a run without drops."""
     for segment in range(SEGMENTS):
+        lane = model.lanes[segment]
         case.read(cycle, lane_address(segment, FLAGS), model.flag_counts[segment])
-        case.read(cycle, lane_address(segment, LOST), 0)
-        if unarmed:
-            case.read(cycle, lane_address(segment, UNARMED), 0)
+        if lane.counts_known:
+            case.read(cycle, lane_address(segment, UNARMED), lane.unarmed)
+            case.read(cycle, lane_address(segment, LOST), lane.lost)
     for register in (RECORD_DROPS, HAZE_DROPS, HAZE_MISMATCH, HAZE_OVERFLOW):
         case.read(cycle, register, 0)
     records = sum(record.epoch == model.epoch for record in model.records)
@@ -142,14 +143,15 @@ def final_reads(case, model, cycle, unarmed=True):
     case.read(cycle, STATUS, STATUS_RUNNING)
 
 
-def map_readback(case, model, cycle, per_lane=2):
-    """Stop every lane and read back the last entries that updates wrote, and every blended one."""
+def map_readback(case, model, cycle, per_lane=2, unchanged=()):
+    """Stop every lane and read back the last entries that updates wrote, every blended one and some left alone."""
     for collector in range(COLLECTORS):
         case.write(cycle, collector_address(collector, CONTROL), 0)
     for segment in range(SEGMENTS):
         updated = model.updated_bins[segment]
         blended = [bin_number for bin_number in updated if (model.maps[segment][bin_number] >> 24) & 0xFF > 1]
-        for bin_number in sorted(set(updated[-per_lane:] + blended)):
+        kept = [bin_number for kept_segment, bin_number in unchanged if kept_segment == segment]
+        for bin_number in sorted(set(updated[-per_lane:] + blended + kept)):
             entry = model.maps[segment][bin_number]
             case.read(cycle, map_address(segment, bin_number, 0), entry & 0xFFFFFFFF)
             case.read(cycle, map_address(segment, bin_number, 1), (entry >> 32) & 0xFFFFFF)
@@ -167,15 +169,26 @@ def reset_values(case, cycle, collector, status=STATUS_IDLE):
             case.read(cycle, collector_address(collector, register + 0x10 * lane), 0)
 
 
-def start(case, first_bin, ready=READY_RANDOM, min_count=NO_UPDATE, run=(0xF,) * COLLECTORS, before_run=()):
+def start(case, first_bin, ready=READY_RANDOM, min_count=NO_UPDATE, run=(0xF,) * COLLECTORS, before_run=(),
+          step=RAMP_STEP, noise=NOISE_MASK):
     """Hold one bin while the collectors are set up, then turn the position. Returns the ramp's first cycle."""
-    baseline(case, 0)
+    baseline(case, 0, noise)
     case.ready(0, ready)
     case.position(16, ramp_angle(first_bin - 1) + 40, 0x0100, 0)
     deadline = configure(case, 40, min_count=min_count, run=run, before_run=before_run)
     ramp = deadline + 200
-    case.position(ramp, ramp_angle(first_bin), 0x2000, RAMP_STEP)
+    case.position(ramp, ramp_angle(first_bin), 0x2000, step)
     return ramp
+
+
+def hold_bins(case, at, bins):
+    """Hold the position in each (bin, cycles) in turn. Returns the die cycle at which each bin starts."""
+    starts = []
+    for index, (bin_number, length) in enumerate(bins):
+        case.position(at, ramp_angle(bin_number) + 64, 0x4000 + index, 0)
+        starts.append(at + BIN_LATENCY)
+        at += length
+    return starts, at
 
 
 def random_defects(case, rng, starts, end, spacing, first_bin=2):
@@ -429,16 +442,22 @@ def registers():
     for collector in range(COLLECTORS):
         case.write(20, collector_address(collector, BLEND), 0x45 + collector)
         case.read(20, collector_address(collector, BLEND), 0x45 + collector)
-    case.deadline(6000)
+    case.deadline(8000)
 
     # Segment 5 stays stopped for the map window
-    at = 6100
+    at = 8100
     case.position(at, ramp_angle(199) + 40, 0x0100, 0)
     run = (0xF, 0xD, 0xF, 0xF)
     deadline = configure(case, at + 40, run=run)
     case.read(deadline, STATUS, STATUS_RUNNING)
-    case.deadline(deadline + 300)
-    ramp = deadline + 400
+
+    # Read the settings back, MIN_COUNT twice, because a read must not write it
+    for collector in range(COLLECTORS):
+        for register, value in ((K, GAIN), (MIN_COUNT, NO_UPDATE), (INIT_HAZE, HAZE_LEVEL[collector] << 8),
+                                (INIT_NOISE, NOISE_LEVEL[collector] << 8), (MIN_COUNT, NO_UPDATE)):
+            case.read(deadline, collector_address(collector, register), value)
+    case.deadline(deadline + 2500)
+    ramp = deadline + 2600
     case.position(ramp, ramp_angle(200), 0x2000, RAMP_STEP)
     end = ramp + 20 * 322
     case.end(end)
@@ -482,7 +501,7 @@ def registers():
     case.read(check, map_address(5, 11, 1), 0x0000FFFF)
     case.read(check, map_address(5, 10, 0), 0x05ABCDEF)
     case.read(check, collector_address(1, LANE_STATUS), 0xD)
-    case.deadline(starts[16])
+    case.deadline(starts[17])
 
     # Stop segment 9 late and find its map untouched by the ignored write
     stop = starts[-2] + 100
@@ -600,7 +619,7 @@ def reset_sweep():
     case = Case("reset_sweep")
     rng = random.Random(11)
     ramp = start(case, 260)
-    end = ramp + 80 * 322
+    end = ramp + 100 * 322
     case.end(end)
     starts = bin_starts(paired_bins(case))
     random_defects(case, rng, starts, end, 200)
@@ -609,7 +628,185 @@ def reset_sweep():
     return case, {}, end
 
 
-MAP_READBACK = ("workload", "haze")
+# A jump, a reversal and a turn back, each followed by armed bins. Then two short bins: the first loses its
+# update because the snapshot is still full, and the second and the long bin after it start unarmed.
+ARMING_BINS = (
+    (151, 330), (152, 330),
+    (160, 330), (161, 330), (162, 330),
+    (161, 330), (160, 330), (159, 330),
+    (160, 330), (161, 330), (162, 330),
+    (163, 12), (164, 12),
+    (165, 330), (166, 330), (167, 330), (168, 330),
+)
+
+# Two more short bins, of 60 and 61 cycles, each followed by a lane stop while its update waits. The first
+# lane's Update of the bin before is skipped for want of samples, so it waits for the others' results, and the
+# second lane's own Update of that bin is still running. The bins after the short ones start while the engine
+# works on the previous Update, at an even and at an odd count of engine cycles.
+WAITING_BINS = ((169, 330), (170, 60), (171, 400), (172, 330), (173, 61), (174, 400), (175, 330))
+WAITING_STOPS = ((1, 0xE, True), (2, 0xE, False))
+QUIET_NOISE = 0x07
+STOP_START = 85
+STOP_DEADLINE = 220
+
+# Collector 1 is stopped and started again in each of twenty bins, at stops that sweep one cycle at a time past
+# the end of the Prepare that holds back the previous bin's Update. The bin pairs are 731 cycles long, so each
+# stop meets the register port's clock one cycle later than the one before.
+RACE_COLLECTOR = 1
+RACE_BINS = (330, 401)
+RACE_STOPS = (8,) * 10 + (14,) * 10
+RACE_RESTART = 150
+RACE_DEADLINE = 280
+
+
+def arming():
+    case = Case("arming")
+    rng = random.Random(13)
+    run = (0xF, 0xF, 0xF, 0x7)
+    at = start(case, 150, min_count=16, run=run, step=0, noise=QUIET_NOISE)
+    race_first = WAITING_BINS[-1][0] + 1
+    race = [(race_first + 2 * index + half, RACE_BINS[half]) for index in range(len(RACE_STOPS)) for half in (0, 1)]
+    after = [(race_first + len(race) + index, 330) for index in range(3)]
+    bins = ((150, 330),) + ARMING_BINS + WAITING_BINS + tuple(race) + tuple(after)
+    starts, end = hold_bins(case, at + 330, bins[1:])
+    starts = [at + BIN_LATENCY] + starts
+    case.end(end)
+    race_starts = starts[len(bins) - len(race) - len(after):len(bins) - len(after)]
+    race_segments = range(RACE_COLLECTOR * LANES, (RACE_COLLECTOR + 1) * LANES)
+
+    # Defects in every bin, also in the unarmed ones, which must raise no flag
+    stopped = []
+    for index, (first, (_, length)) in enumerate(zip(starts, bins)):
+        if first == race_starts[0]:
+            stopped += race_segments
+        if first == starts[len(bins) - len(after)]:
+            stopped = []
+        if length < 40:
+            case.pulse(first + 3, 2 + index % 8, crossing_value(2 + index % 8, 400), 1)
+            continue
+        segments = [rng.randrange(SEGMENTS), 3]
+        if length > 300:
+            segments.append(rng.randrange(SEGMENTS))
+
+        # Every lane flags in the bins that start while the engine is busy with an Update
+        if index and bins[index - 1][1] in (60, 61):
+            segments = range(SEGMENTS)
+        for segment in segments:
+            if segment in stopped:
+                continue
+            case.pulse(first + rng.randint(20, length - 40), segment, crossing_value(segment, rng.randint(1, 2000)),
+                       rng.randint(1, 6))
+
+        # Stop one lane while its update waits behind the other lanes' Updates of the bin before
+        if length in (60, 61):
+            collector, control, starved = WAITING_STOPS[length - 60]
+            segment = collector * LANES
+            if starved:
+                case.valid(starts[index - 1], 0xFFFF & ~(1 << segment))
+                case.valid(first, 0xFFFF)
+            case.write(first + STOP_START, collector_address(collector, CONTROL), control)
+            case.deadline(first + STOP_DEADLINE)
+            stopped.append(segment)
+
+    # Start collector 1 again, then race a stop against each Update, with a level of its own in every bin
+    case.write(race_starts[0] - 300, collector_address(RACE_COLLECTOR, CONTROL), 0xF)
+    case.deadline(race_starts[0] - 150)
+    for index, stop in enumerate(RACE_STOPS):
+        loaded, raced = race_starts[2 * index], race_starts[2 * index + 1]
+        for segment in race_segments:
+            case.level(loaded, segment, level_of(segment) + 5 * index + segment % LANES, QUIET_NOISE)
+        case.write(raced + stop, collector_address(RACE_COLLECTOR, CONTROL), 0)
+        case.write(raced + RACE_RESTART, collector_address(RACE_COLLECTOR, CONTROL), 0xF)
+        case.deadline(raced + RACE_DEADLINE)
+    return case, {}, end
+
+
+def clear_one_counter(case, model, cycle):
+    """A write to LOST clears it and leaves the lane's other counters alone."""
+    for segment in range(SEGMENTS):
+        lane = model.lanes[segment]
+        case.write(cycle, lane_address(segment, LOST), 0)
+        case.read(cycle, lane_address(segment, LOST), 0)
+        case.read(cycle, lane_address(segment, FLAGS), model.flag_counts[segment])
+        if lane.counts_known:
+            case.read(cycle, lane_address(segment, UNARMED), lane.unarmed)
+
+
+HAZE_BUFFER_BINS = 51
+CAPACITY_BINS = 60
+RUSH_LENGTH = 50
+STATUS_HAZE_FULL = 0xB
+TURN_OFFSETS = tuple(range(12, 23))
+TURN_SPACING = 1400
+
+
+def default_crossing(segment, excess):
+    """Sample value that crosses by the given excess with K, C and the offset at their reset values."""
+    threshold, haze_integer = prepare_threshold(initial_entry(segment), COLLECTOR_RESET_VALUES[K],
+                                                COLLECTOR_RESET_VALUES[C])
+    return haze_integer + threshold + excess
+
+
+def buffer():
+    case = Case("buffer")
+    baseline(case, 0)
+    case.ready(0, READY_ALWAYS)
+    case.position(16, ramp_angle(99) + 40, 0x0100, 0)
+    deadline = configure(case, 40, run=(0x1, 0, 0, 0))
+
+    # The first haze packet leaves, then a record stops in the stream's output while haze bins pile up behind it
+    boundary = deadline + 200
+    case.position(boundary - BIN_LATENCY, ramp_angle(100) + 40, 0x0200, 0)
+    stall = boundary + 80
+    case.ready(stall, STALL)
+    case.pulse(boundary + 120, 0, crossing_value(0, 500), 1)
+    case.write(boundary + 200, collector_address(0, CONTROL), 0)
+    case.deadline(boundary + 500)
+    rush = [(101 + index, RUSH_LENGTH) for index in range(CAPACITY_BINS)]
+    _, rush_end = hold_bins(case, boundary + 600, rush)
+    release = rush_end + 1200
+    case.ready(release, READY_ALWAYS)
+
+    # Read the full buffer's state before the stream moves again
+    case.read(rush_end + 200, STATUS, STATUS_HAZE_FULL)
+    drops_read = len(case.events)
+    case.read(rush_end + 200, HAZE_DROPS, 0)
+    case.read(rush_end + 200, HAZE_MISMATCH, 0)
+    case.read(rush_end + 200, HAZE_OVERFLOW, 0)
+    case.deadline(release - 50)
+
+    # Three more bins once the buffer has drained
+    _, after = hold_bins(case, release + 1500, [(101 + CAPACITY_BINS + index, 400) for index in range(3)])
+    case.read(release + 1000, STATUS, STATUS_RUNNING)
+    case.deadline(after)
+
+    # Core resets, each followed by a record and a haze packet that reach the stream close together
+    trial = after + 600
+    for offset in TURN_OFFSETS:
+        case.core_reset(trial, 64)
+        case.position(trial, 0, 0, 0, valid=False)
+        case.position(trial + 80, ramp_angle(200) + 40, 0x0300, 0)
+        case.write(trial + 100, collector_address(0, CONTROL), 0x1)
+        case.deadline(trial + 500)
+        turn = trial + 700
+        case.position(turn - BIN_LATENCY, ramp_angle(201) + 40, 0x0400, 0)
+        case.pulse(turn + offset, 0, default_crossing(0, 300), 1)
+        case.turn(turn, turn + offset)
+        trial += TURN_SPACING
+    end = trial
+    case.end(end)
+
+    # Bins that reach a buffer holding 51 bins behind the record are dropped
+    model = TopModel(case).run()
+    piled = [packet for packet in model.haze if packet.epoch == 0 and stall < packet.closed < release]
+    dropped = piled[HAZE_BUFFER_BINS:]
+    case.events[drops_read] = case.events[drops_read]._replace(c=len(dropped))
+    return case, {0: EpochRule(dropped=dropped)}, end
+
+
+MAP_READBACK = ("workload", "haze", "arming")
+UNCHANGED = {"arming": [(stop[0] * LANES, WAITING_BINS[1 + 3 * index][0]) for index, stop in enumerate(WAITING_STOPS)]}
+OWN_READS = ("buffer",)
 
 CASES = {
     "workload": workload,
@@ -621,6 +818,8 @@ CASES = {
     "port_reset": port_reset,
     "both_resets": both_resets,
     "reset_sweep": reset_sweep,
+    "arming": arming,
+    "buffer": buffer,
 }
 
 
@@ -634,16 +833,20 @@ def write_file(path, words, digits):
 def generate(name):
     case, rules, end = CASES[name]()
     model = TopModel(case).run()
-    if not any(rule.record_drops or rule.haze_drops for rule in rules.values()):
-        final_reads(case, model, end + 2000, unarmed=name != "position")
+    if not any(rule.record_drops or rule.haze_drops for rule in rules.values()) and name not in OWN_READS:
+        final_reads(case, model, end + 2000)
+    if name == "arming":
+        clear_one_counter(case, model, end + 2000)
     if name in MAP_READBACK:
-        map_readback(case, model, end + 2000)
+        map_readback(case, model, end + 2000, unchanged=UNCHANGED.get(name, ()))
     write_file(OUTPUT / f"{name}.stim.hex", [event_word(event) for event in case.stimulus()], 32)
     write_file(OUTPUT / f"{name}.host.hex", [event_word(event) for event in case.host()], 32)
     write_file(OUTPUT / f"{name}.expect.hex", expectations(model, rules), 96)
     records = len(model.records)
     packets = len(model.haze)
-    print(f"{name}: {end} cycles, {records} records, {packets} haze packets, {len(case.events)} events")
+    known = sum(lane.counts_known for lane in model.lanes)
+    print(f"{name}: {end} cycles, {records} records, {packets} haze packets, {len(case.events)} events, "
+          f"UNARMED and LOST exact on {known} segments")
 
 
 def main(names):

@@ -3,7 +3,8 @@
 from collections import deque, namedtuple
 from dataclasses import dataclass, field
 
-from model.lane import BINS, GUARD_DEPTH, pack_entry, prepare_threshold, update_entry
+from model.lane import (BINS, GUARD_DEPTH, PREPARE_CYCLES, SKIPPED_UPDATE_CYCLES, UPDATE_CYCLES, pack_entry,
+                        prepare_threshold, update_entry)
 
 SEGMENTS = 16
 LANES = 4
@@ -12,6 +13,8 @@ BIN_LATENCY = 4
 CLOSE_DELAY = GUARD_DEPTH + 3
 MINIMUM_BIN = 320
 RUN_SETTLE = 100
+RUN_FUZZ = 8
+LOAD_MARGIN = 8
 EVENT_LIMIT = 0xFFFF
 
 # Event kinds of a case file
@@ -21,6 +24,7 @@ PULSE = 0x03
 VALID = 0x04
 CORE_RESET = 0x05
 READY = 0x06
+TURN = 0x07
 END = 0x0F
 HOST_WRITE = 0x20
 HOST_READ = 0x21
@@ -154,6 +158,9 @@ class Case:
 
     def ready(self, cycle, mode, check_alternation=False):
         self.add(cycle, READY, a=mode, c=int(check_alternation))
+
+    def turn(self, haze_cycle, record_cycle):
+        self.add(haze_cycle, TURN, b=haze_cycle, c=record_cycle)
 
     def end(self, cycle):
         self.add(cycle, END)
@@ -327,6 +334,7 @@ class LaneState:
     def reset(self):
         self.running = False
         self.run_since = None
+        self.run_window = None
         self.offset = 0
         self.armed = False
         self.certain = True
@@ -338,6 +346,11 @@ class LaneState:
         self.sums = {}
         self.candidates = deque()
         self.crossings = deque()
+        self.unarmed = 0
+        self.lost = 0
+        self.counts_known = True
+        self.full_until = None
+        self.result_free = None
 
 
 class CollectorState:
@@ -356,8 +369,10 @@ class CollectorState:
 class TopModel:
     """Cycle model of the pins' behaviour where the specification fixes it.
 
-    Bins must be at least MINIMUM_BIN cycles long wherever flags or haze marks are predicted. Shorter bins make the
-    lanes' arming depend on update-engine timing, so their marks are given as possible and flags there are an error.
+    Flags, haze marks and the UNARMED and LOST counts are predicted where the job lengths of the update engine
+    decide them: bins of at least MINIMUM_BIN cycles, bins too short for a Prepare, and short bins that start with
+    every engine idle. Elsewhere the marks are given as possible, flags are an error and the lane's counts are not
+    read.
     """
 
     def __init__(self, case):
@@ -367,8 +382,11 @@ class TopModel:
         self.lanes = [LaneState(segment) for segment in range(SEGMENTS)]
         self.collectors = [CollectorState() for _ in range(COLLECTORS)]
         self.windows = {}
+        self.control_windows = [[] for _ in range(COLLECTORS)]
         for window in host_windows(case):
             self.windows.setdefault(window.start, []).append(window)
+            if 0x1000 <= window.address < 0x5000 and window.address & 0xFFF == CONTROL:
+                self.control_windows[(window.address - 0x1000) >> 12].append(window)
         self.records = []
         self.haze = []
         self.epoch = -1
@@ -382,7 +400,9 @@ class TopModel:
         self.held = None
         self.last_bin = None
         self.bin_start = None
-        self.after_first_bin = False
+        self.bin_starts = []
+        self.idle_starts = {}
+        self.busy_until = 0
         self.step = 1
         self.closes = 0
         self.pending_closes = []
@@ -405,7 +425,7 @@ class TopModel:
 
     def check_run_windows(self, number, what):
         for window in self.run_windows:
-            if window.start <= number <= window.end + 8:
+            if window.start <= number <= window.end + RUN_FUZZ:
                 raise ModelError(f"{self.case.name}: {what} at {number} while a RUN bit may still change")
 
     def write(self, window):
@@ -426,6 +446,10 @@ class TopModel:
                     lane.offset = data & 0xFFFF
                 elif register == FLAGS + 0x10 * lane_index:
                     self.flag_counts[lane.segment] = 0
+                elif register == UNARMED + 0x10 * lane_index:
+                    lane.unarmed = 0
+                elif register == LOST + 0x10 * lane_index:
+                    lane.lost = 0
         elif 0x8000 <= address < 0xC000:
             segment = (address >> 10) & 0xF
             if self.lanes[segment].running:
@@ -449,11 +473,13 @@ class TopModel:
         if running == lane.running:
             return
         self.run_windows.append(window)
+        lane.run_window = window
         lane.running = running
         lane.armed = False
         lane.run_since = window.end if running else None
         if running and self.last_bin is not None:
             self.prepare(lane, (self.last_bin + self.step) % BINS)
+            self.busy_until = max(self.busy_until, window.end) + PREPARE_CYCLES
 
     # Lanes
 
@@ -470,29 +496,63 @@ class TopModel:
     def boundary(self, number, new_bin):
         previous = self.last_bin
         previous_start = self.bin_start
+        previous_length = None if previous_start is None else number - previous_start
         self.check_run_windows(number, "a bin starts")
         if previous is not None:
-            self.pending_closes.append((number + CLOSE_DELAY, previous, number - previous_start))
+            self.pending_closes.append((number + CLOSE_DELAY, previous, previous_length))
             if new_bin == (previous + 1) % BINS:
                 self.step = 1
             elif new_bin == (previous - 1) % BINS:
                 self.step = -1
+
+        # A Prepare outranks every other job, so one asked for at cycle r ends between r + 40 and r + 242. One asked
+        # for after latest_request cannot arm the new bin, and those before it must have ended before the last boundary.
+        latest_request = number - PREPARE_CYCLES
+        requests = [start for start in self.bin_starts if start <= latest_request]
+        engine_clear = not requests or requests[-1] + PREPARE_CYCLES + UPDATE_CYCLES + 2 <= previous_start
+        short_before = previous_length is not None and previous_length <= PREPARE_CYCLES
+        long_before = previous_length is not None and previous_length >= MINIMUM_BIN
+        prompt = previous_length is not None and previous_length >= PREPARE_CYCLES + LOAD_MARGIN
+        prompt = prompt and self.idle_starts.get(previous_start, False)
+
+        # Count every Prepare and every Update in full, so that the engines are surely idle from busy_until on
+        self.idle_starts[number] = self.busy_until <= number
+        self.busy_until = max(self.busy_until, number) + PREPARE_CYCLES
         for lane in self.lanes:
             if not lane.running:
                 lane.armed = False
                 continue
-            long_before = previous_start is not None and number - previous_start >= MINIMUM_BIN
             settled = number - lane.run_since >= RUN_SETTLE
             started_during = previous_start is not None and lane.run_since > previous_start
-            lane.certain = settled and (started_during or (long_before and not self.after_first_bin))
-            lane.armed = previous is not None and lane.prepared == new_bin and lane.prepared_threshold is not None
+            started_long_before = previous_start is not None and lane.run_since + RUN_SETTLE <= previous_start
+            lane.certain = settled and (started_during or long_before or (started_long_before and prompt))
+            prepared = previous is not None and lane.prepared == new_bin
+            lane.armed = prepared and lane.prepared_threshold is not None
+
+            # Count the unarmed bins where the specification leaves no choice
+            too_soon = short_before and (started_during or (started_long_before and engine_clear))
+            if previous is None or too_soon:
+                lane.armed = False
+                lane.unarmed += 1
+            elif not prepared and long_before:
+                lane.unarmed += 1
+            elif not (lane.armed and lane.certain):
+                lane.counts_known = False
             lane.threshold = lane.prepared_threshold
             lane.haze = lane.prepared_haze
             self.bin_history.setdefault(lane.segment, {})[new_bin] = (lane.armed, lane.certain)
             self.prepare(lane, (new_bin + self.step) % BINS)
-        self.after_first_bin = previous is None
+        self.bin_starts.append(number)
         self.last_bin = new_bin
         self.bin_start = number
+
+    def stop_after(self, lane, number):
+        """The first write after this cycle that clears the lane's RUN bit."""
+        bit = 1 << (lane.segment % LANES)
+        for window in self.control_windows[lane.segment // LANES]:
+            if window.start > number and not window.data & bit:
+                return window
+        return None
 
     def lane_sample(self, number, lane, value, valid):
         if not (valid and lane.running and lane.armed):
@@ -508,19 +568,56 @@ class TopModel:
         return 0
 
     def close(self, number, closed_bin, length):
-        self.check_run_windows(number, "a bin closes")
         packet = HazePacket(self.epoch, self.closes & 0xFF, closed_bin, number)
         self.closes += 1
+        boundary = number - CLOSE_DELAY
+        ends = {}
+        loading = False
         for lane in self.lanes:
             history = self.bin_history.get(lane.segment, {}).pop(closed_bin, None)
             total, squares, count = lane.sums.pop(closed_bin, (0, 0, 0))
-            if history is None or not history[0] or not lane.running:
+            if history is None or not history[0]:
                 continue
-            certain = history[1] and length >= MINIMUM_BIN
+
+            # A lane stopped by a write that may land on either side of the close may still load and update
+            window = lane.run_window
+            racing = window is not None and window.start <= number <= window.end + RUN_FUZZ
+            if not lane.running and not racing:
+                continue
+            if racing:
+                lane.counts_known = False
+
+            # The previous bin's Update waits for the Prepare asked for at the next bin's start
+            if history[1] and lane.full_until is not None and number < lane.full_until:
+                lane.lost += 1
+                continue
+
+            loading = True
+
+            # With the engine idle at the bin's start, the previous Update has freed the snapshot in time
+            prompt = length >= PREPARE_CYCLES + LOAD_MARGIN and self.idle_starts.get(boundary - length, False)
+            certain = history[1] and (length >= MINIMUM_BIN or prompt) and not racing
+            if certain:
+                lane.full_until = boundary + PREPARE_CYCLES
+            elif not racing:
+                lane.counts_known = False
             collector = self.collectors[lane.segment // LANES]
             blend = collector.value(BLEND)
             entry = self.maps[lane.segment][closed_bin]
             updated = update_entry(entry, total, squares, count, blend & 0xF, (blend >> 4) & 0xF, collector.value(MIN_COUNT))
+
+            # The Update cannot start before the Prepare, nor before the previous result has left with its haze word.
+            # Only certain loads count towards these lower bounds.
+            start = max(number, boundary + PREPARE_CYCLES, lane.result_free or 0)
+            if certain:
+                ends[lane.segment] = start + (SKIPPED_UPDATE_CYCLES if updated is None else UPDATE_CYCLES)
+            # A stop that lands before the Update can start drops it, and one soon after leaves the outcome open
+            stop = self.stop_after(lane, number)
+            if stop is not None and stop.end + RUN_FUZZ < start:
+                continue
+            if stop is not None and stop.start <= start + PREPARE_CYCLES:
+                certain = False
+                lane.counts_known = False
             if updated is None:
                 continue
             bit = 1 << lane.segment
@@ -531,6 +628,17 @@ class TopModel:
             else:
                 packet.possible |= bit
             packet.words[lane.segment // LANES] |= ((updated & 0xFFFFFF) >> 8) << (16 * (lane.segment % LANES))
+
+        if loading:
+            self.busy_until = max(self.busy_until, number) + UPDATE_CYCLES
+
+        # Each result leaves only with the haze word of its collector, once every loaded lane has one
+        for collector in range(COLLECTORS):
+            segments = [segment for segment in ends if segment // LANES == collector]
+            if segments:
+                sent = max(ends[segment] for segment in segments)
+                for segment in segments:
+                    self.lanes[segment].result_free = sent
         self.haze.append(packet)
 
     def accumulate(self, number, lane, value, valid, bin_number):
@@ -648,6 +756,7 @@ class EpochRule:
     required_before: int = None
     record_drops: bool = False
     haze_drops: bool = False
+    dropped: list = field(default_factory=list)
 
 
 def expectations(model, rules):
@@ -656,7 +765,7 @@ def expectations(model, rules):
     for epoch in range(model.epoch + 1):
         rule = rules.get(epoch, EpochRule())
         records = [record for record in model.records if record.epoch == epoch]
-        packets = [packet for packet in model.haze if packet.epoch == epoch]
+        packets = [packet for packet in model.haze if packet.epoch == epoch and packet not in rule.dropped]
         if rule.required_before is None:
             required_records, required_packets = len(records), len(packets)
         else:

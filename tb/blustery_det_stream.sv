@@ -10,7 +10,7 @@ module blustery_det_stream (
 );
 
   localparam int EXPECT_DEPTH = 4096;
-  localparam int EPOCHS = 8;
+  localparam int EPOCHS = 16;
 
   // dma_valid must be low from the fourth cycle after rst_n falls, which the fifth edge samples
   localparam int RESET_DELAY = 5;

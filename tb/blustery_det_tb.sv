@@ -16,6 +16,13 @@ module blustery_det_tb;
   localparam int DRAIN_TIMEOUT = 20000;
   localparam int QUIET_CYCLES = 2000;
   localparam int ALTERNATION_PACKETS = 16;
+  localparam int EPOCHS = 16;
+
+  // The sweep starts the reset up to 8 clk_reg cycles before the request
+  localparam int SWEEP_LEAD = 8;
+
+  // A request raised this many clk_reg cycles into a port reset must be ignored
+  localparam int IGNORE_AFTER = 4;
 
   // The port is clear at most 10 clk_reg cycles plus 300 clk cycles after rst_reg_n rises
   localparam int PORT_CLEAR_EDGES = 41;
@@ -30,7 +37,12 @@ module blustery_det_tb;
   localparam logic [7:0] VALID = 8'h04;
   localparam logic [7:0] CORE_RESET = 8'h05;
   localparam logic [7:0] READY = 8'h06;
+  localparam logic [7:0] TURN = 8'h07;
   localparam logic [7:0] END = 8'h0F;
+
+  // Stream packet types
+  localparam logic [7:0] RECORD_TYPE = 8'h01;
+  localparam logic [7:0] HAZE_TYPE = 8'h02;
   localparam logic [7:0] HOST_WRITE = 8'h20;
   localparam logic [7:0] HOST_READ = 8'h21;
   localparam logic [7:0] HOST_POLL = 8'h22;
@@ -142,8 +154,13 @@ module blustery_det_tb;
   end
 
   // Start clk_reg off the clk grid, so the crossing sees every phase
+  real reg_phase = REG_PHASE;
+
   initial begin
-    #(REG_PHASE);
+    if (!$value$plusargs("reg_phase=%f", reg_phase)) begin
+      reg_phase = REG_PHASE;
+    end
+    #(reg_phase);
     forever begin
       #(REG_HALF_PERIOD) clk_reg = ~clk_reg;
     end
@@ -202,6 +219,15 @@ module blustery_det_tb;
   int unsigned core_reset_until = 0;
   int ready_mode = READY_ALWAYS;
 
+  // First packet after each core reset, against the cycles that caused a record and a haze packet
+  int epoch_count = 0;
+  bit turn_trial [EPOCHS];
+  int unsigned turn_haze [EPOCHS];
+  int unsigned turn_record [EPOCHS];
+  bit first_seen [EPOCHS];
+  logic [7:0] first_type [EPOCHS];
+  int unsigned first_cycle [EPOCHS];
+
   initial begin
     for (int segment = 0; segment < SEGMENTS; segment++) begin
       level[segment] = 0;
@@ -257,6 +283,10 @@ module blustery_det_tb;
       VALID: valid_mask = a;
       CORE_RESET: begin
         core_reset_until = now + b;
+        epoch_count++;
+        if (epoch_count >= EPOCHS) begin
+          fail("too many core resets for the bench");
+        end
         $display("cycle %0d: core reset for %0d cycles%s", now, b, c[0] ? ", with the register port" : "");
         rst_n <= #(PIN_SKEW) 1'b0;
         if (c[0]) begin
@@ -274,6 +304,11 @@ module blustery_det_tb;
           stream.expect_alternation(ALTERNATION_PACKETS);
         end
       end
+      TURN: begin
+        turn_trial[epoch_count] = 1'b1;
+        turn_haze[epoch_count] = b;
+        turn_record[epoch_count] = c;
+      end
       END: ;
       default: fail($sformatf("unknown stimulus event %h", event_word));
     endcase
@@ -285,6 +320,11 @@ module blustery_det_tb;
       logic [255:0] data;
       logic [31:0] word;
       bit idle;
+      if (rst_n && dma_valid && !first_seen[epoch_count]) begin
+        first_seen[epoch_count] = 1'b1;
+        first_type[epoch_count] = dma_data[63:56];
+        first_cycle[epoch_count] = now;
+      end
       while (next_event < stimulus_count && stimulus[next_event][127:96] <= now) begin
         if (stimulus[next_event][127:96] < now) begin
           fail($sformatf("stimulus event %0d is out of order", next_event));
@@ -368,18 +408,22 @@ module blustery_det_tb;
     int waited;
     aborted = 1'b0;
     acknowledged = 1'b0;
+
+    // Drive the port just after the clk_reg edge, so that the design takes it at the next edge as from a host
     @(posedge clk_reg);
-    reg_we <= write;
-    reg_addr <= address;
-    reg_wdata <= data;
-    reg_req <= 1'b1;
+    #(PIN_SKEW);
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
     waited = 0;
     crossed_core_reset = 1'b0;
     do begin
       @(posedge clk_reg);
       waited++;
       if (!rst_reg_n) begin
-        reg_req <= 1'b0;
+        #(PIN_SKEW);
+        reg_req = 1'b0;
         aborted = 1'b1;
         return;
       end
@@ -408,10 +452,11 @@ module blustery_det_tb;
     extra_wait = 0;
 
     // Release the request and scramble the fields
-    reg_req <= 1'b0;
-    reg_we <= 1'($urandom);
-    reg_addr <= 16'($urandom);
-    reg_wdata <= $urandom;
+    #(PIN_SKEW);
+    reg_req = 1'b0;
+    reg_we = 1'($urandom);
+    reg_addr = 16'($urandom);
+    reg_wdata = $urandom;
     waited = 0;
     do begin
       @(posedge clk_reg);
@@ -495,7 +540,7 @@ module blustery_det_tb;
     extra_wait = PORT_CLEAR_EDGES;
   endtask
 
-  // Register port reset in every clk cycle of a write transfer
+  // Register port reset from 8 clk_reg cycles before a write's request to every clk cycle of its transfer
   task automatic reset_sweep(logic [15:0] address);
     realtime start;
     int phases;
@@ -504,21 +549,35 @@ module blustery_det_tb;
     bit answered;
     int answered_count;
     int landed;
+    int lost;
+    int ignored;
+    string lost_phases;
     answered_count = 0;
     landed = 0;
+    lost = 0;
+    ignored = 0;
+    lost_phases = "";
     access(1'b1, address, 32'h0);
     start = $realtime;
     access(1'b1, address, 32'h0);
     phases = int'((ack_time - start) / period_ns) + 24;
     previous = 32'h0;
-    $display("cycle %0d: port reset sweep over %0d phases of a write to %h", now, phases, address);
-    for (int phase = 0; phase < phases; phase++) begin
+    $display("cycle %0d: port reset sweep over %0d phases of a write to %h", now, phases + SWEEP_LEAD, address);
+    for (int phase = -SWEEP_LEAD; phase < phases; phase++) begin
       value = 32'((phase * 32'h1357 + 32'h100) & 32'hFFFFFF);
+
+      // Negative phases count clk_reg cycles from the reset to the request, the others clk cycles after it
+      @(posedge clk_reg);
       fork
-        access(1'b1, address, value);
         begin
-          @(posedge reg_req);
-          repeat (phase) @(posedge clk);
+          repeat (phase < 0 ? -phase - 1 : 0) @(posedge clk_reg);
+          access(1'b1, address, value);
+        end
+        begin
+          if (phase >= 0) begin
+            @(posedge reg_req);
+            repeat (phase) @(posedge clk);
+          end
           #(PIN_SKEW);
           port_reset_pulse();
         end
@@ -534,12 +593,25 @@ module blustery_det_tb;
       if (read_data != value && read_data != previous) begin
         fail($sformatf("phase %0d: cut write of %h over %h reads back %h", phase, value, previous, read_data));
       end
-      answered_count += answered;
-      landed += !answered && read_data == value;
+      if (phase <= -IGNORE_AFTER && !answered && read_data != previous) begin
+        fail($sformatf("phase %0d: a write raised %0d clk_reg cycles into the port reset took effect", phase,
+                       -phase));
+      end
+      if (answered) begin
+        answered_count++;
+      end else if (read_data == value) begin
+        landed++;
+      end else if (phase <= -IGNORE_AFTER) begin
+        ignored++;
+      end else begin
+        lost++;
+        lost_phases = {lost_phases, $sformatf(" %0d", phase)};
+      end
       previous = read_data;
     end
-    $display("cycle %0d: sweep done, %0d writes answered, %0d cut and applied, %0d cut and lost", now,
-             answered_count, landed, phases - answered_count - landed);
+    $display("cycle %0d: sweep done, %0d writes answered, %0d cut and applied, %0d cut and lost, %0d ignored", now,
+             answered_count, landed, lost, ignored);
+    $display("cycle %0d: phases that lost the write:%s", now, lost_phases);
   endtask
 
   // Drop counters against what the stream delivered
@@ -713,6 +785,68 @@ module blustery_det_tb;
     end
   endtask
 
+  // The haze buffer takes the first turn when both sources reach the stream in one cycle after a core reset.
+  // Each trial shows the latency of whichever source went first, and those latencies give the trials in
+  // which the two packets arrived together.
+  task automatic check_turns();
+    int record_latency;
+    int haze_latency;
+    int together;
+    int trials;
+    record_latency = -1;
+    haze_latency = -1;
+    together = 0;
+    trials = 0;
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      int latency;
+      if (!turn_trial[epoch]) begin
+        continue;
+      end
+      trials++;
+      if (!first_seen[epoch]) begin
+        fail($sformatf("no packet after core reset %0d", epoch));
+      end
+      if (first_type[epoch] == RECORD_TYPE) begin
+        latency = int'(first_cycle[epoch] - turn_record[epoch]);
+        if (record_latency >= 0 && latency != record_latency) begin
+          fail($sformatf("record latency %0d after core reset %0d, %0d before", latency, epoch, record_latency));
+        end
+        record_latency = latency;
+      end else begin
+        latency = int'(first_cycle[epoch] - turn_haze[epoch]);
+        if (haze_latency >= 0 && latency != haze_latency) begin
+          fail($sformatf("haze latency %0d after core reset %0d, %0d before", latency, epoch, haze_latency));
+        end
+        haze_latency = latency;
+      end
+    end
+    if (trials == 0) begin
+      return;
+    end
+    if (record_latency < 0 || haze_latency < 0) begin
+      fail("the turn trials never let each source go first");
+    end
+    for (int epoch = 0; epoch < EPOCHS; epoch++) begin
+      int unsigned record_ready;
+      int unsigned haze_ready;
+      if (!turn_trial[epoch]) begin
+        continue;
+      end
+      record_ready = turn_record[epoch] + record_latency;
+      haze_ready = turn_haze[epoch] + haze_latency;
+      together += record_ready == haze_ready;
+      if (first_type[epoch] != (haze_ready <= record_ready ? HAZE_TYPE : RECORD_TYPE)) begin
+        fail($sformatf("after core reset %0d a packet of type %0d went first, with the record ready in cycle %0d %s",
+                       epoch, first_type[epoch], record_ready, $sformatf("and the haze packet in %0d", haze_ready)));
+      end
+    end
+    if (together == 0) begin
+      fail("no turn trial had a record and a haze packet ready in the same cycle");
+    end
+    $display("stream: %0d turn trials, record latency %0d, haze latency %0d, %0d with both ready together", trials,
+             record_latency, haze_latency, together);
+  endtask
+
   // Four-phase rules, and reg_ack under each reset
   logic previous_request = 1'b0;
   logic previous_ack = 1'b0;
@@ -781,6 +915,7 @@ module blustery_det_tb;
       end
     end
     stream.final_check();
+    check_turns();
     $display("BENCH PASS");
     $finish;
   end
