@@ -45,16 +45,17 @@ set_input_delay {*}$core -min 0 [get_ports dma_ready]
 set_output_delay {*}$core -max 500 [get_ports {dma_data[*] dma_valid dma_last}]
 set_output_delay {*}$core -min 0 [get_ports {dma_data[*] dma_valid dma_last}]
 
-# Scan ports of the core chains (clk). They are idle in this mode and get half the period.
+# Scan ports of the core chains (clk). They carry nothing in this mode, and they stand beside
+# the keep-out, up to 600 um from the collector chains that they serve, so they get 200 ps.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 26} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 200 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 500 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 200 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Register port (clk_reg)
