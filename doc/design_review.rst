@@ -5,8 +5,10 @@ The plan in *Blustery-DET specification* was reviewed against the
 requirements before design work began. Each finding is a fault shown by a
 concrete failing case, and the plan was changed to fix it. R1 to R14 come
 from the review of the architecture, and R15 to R18 from a second reading of
-the plan. The last column names the testbench run or flow run that covers the
-case. It says which run covers the case, not whether that run has passed.
+the plan. R19 to R23 were found later, by the testbenches and the flow, and
+were fixed in the RTL or the floorplan without a change to the architecture.
+The last column names the testbench run or flow run that covers the case. It
+says which run covers the case, not whether that run has passed.
 
 .. list-table:: Table 1: Findings
    :header-rows: 1
@@ -33,7 +35,7 @@ case. It says which run covers the case, not whether that run has passed.
        reversing encoder never armed at all.
      - At every boundary, armed or not, the engine first prepares bin b + s,
        with s the last step seen. Only the unarmed bin itself is lost.
-     - Collector bench, test=arming
+     - Collector bench, test=arming. Top bench, test=arming.
    * - R3
      - High
      - A short bin at a dithering bin edge closed a new snapshot about
@@ -61,8 +63,9 @@ case. It says which run covers the case, not whether that run has passed.
        jobs saw no clock edge in reset, so their synchronous reset never
        acted. Lanes left reset running with old K, C and offsets.
      - The clock-gate wrapper ORs the reset into the enable.
-     - Collector bench, test=reset. Top bench, test=core_reset. Gate
-       simulation from random starts.
+     - Collector bench, test=reset. Top bench, test=core_reset and
+       test=both_resets. The same runs on the netlists from random starts
+       in sign-off.
    * - R6
      - High
      - The register-port reset, synchronized only to ``clk_reg``, held
@@ -71,23 +74,25 @@ case. It says which run covers the case, not whether that run has passed.
      - A register-port reset alone stops only the register port. A reset
        that acts in the other domain passes a two-flop synchronizer there.
      - Clock-domain crossing check. Top bench, test=core_reset,
-       test=port_reset and test=reset_sweep.
+       test=port_reset, test=both_resets, and test=reset_sweep at two
+       phases of ``clk_reg``.
    * - R7
      - High
      - Utilization was taken as cells over the core less the SRAMs. Counted
        as the tools count it, the 115 µm outline was at 65 to 68%, and the
        20 µm lane channels would have been near 90% with no room for the
        late change.
-     - 53% is (cells + SRAMs) over the core. The collector is about
-       145 × 124 µm with 35 µm channels, and the die about 618 × 230 µm.
+     - 53% is (cells + SRAMs) over the core, and the floorplan derives the
+       collector's width from its synthesized area at that utilization.
+       R23 gives the size that followed.
      - Floorplan check in CI (utilization at the floorplan, channel density
-       after placement)
+       after placement), collector placement at G = 16
    * - R8
      - Medium
      - The reducers passed on only an OR of their flags, so a record's
        16-bit segment mask could not be built.
      - Each reducer forwards its four flag bits.
-     - Top bench, test=fusion
+     - Top bench, test=defects
    * - R9
      - Medium
      - Haze words carried no bin or collector number, and a nearly full
@@ -96,7 +101,7 @@ case. It says which run covers the case, not whether that run has passed.
      - One word per closed bin in order from each collector. The top writes
        a header entry and the four words, all or none, and counts dropped
        bins.
-     - Top bench, test=haze_overflow
+     - Top bench, test=haze and test=buffer
    * - R10
      - Medium
      - The variance as mean square less the squared truncated mean was
@@ -113,8 +118,8 @@ case. It says which run covers the case, not whether that run has passed.
      - Each map SRAM is clocked about 40 ps early. The placed count is
        compared with the estimate once G is set, and the plan is corrected
        if they differ.
-     - Collector placement and clock tree runs (hold buffers on SRAM
-       inputs, cell count by stage)
+     - Collector clock tree run (hold buffers on SRAM inputs). Cell counts
+       by stage from the collector synthesis and placement at G = 16.
    * - R12
      - Medium
      - The collector's drop analysis feeds every M6 strap, but the top's M8
@@ -144,7 +149,7 @@ case. It says which run covers the case, not whether that run has passed.
        stop the lane.
      - A map access to a running lane is answered at once. A read returns
        0, a write is ignored, and the lane's MAP_BUSY bit is set.
-     - Collector bench, test=host. Top bench, test=map_busy.
+     - Collector bench, test=map. Top bench, test=registers.
    * - R16
      - High
      - When one collector skipped a bin (its queue of closed bins was full)
@@ -155,7 +160,7 @@ case. It says which run covers the case, not whether that run has passed.
        close-event queue and the top one queue per collector. Heads with
        older tags are dropped, and each drop is counted.
      - Collector bench, test=short_bins (close-event queue full). Top bench,
-       test=haze_overflow.
+       test=haze (collectors that drop different tags).
    * - R17
      - Medium
      - The meaning of a cycle without a valid position word was undefined.
@@ -173,12 +178,67 @@ case. It says which run covers the case, not whether that run has passed.
        applied at its supply pins in the top's drop analysis, as the
        sign-off does by default for a hardened block.
      - Top power and IR drop runs, with the collector runs' power
+   * - R19
+     - High
+     - A lane stopped while its Update waited for the engine, then started
+       again before the Update was dropped. The Update that the stop should
+       have dropped then ran and wrote the map.
+     - A stop that finds the snapshot full marks the waiting Update as
+       cancelled, and a restart does not clear the mark. The Update is
+       dropped as not updated, in close order.
+     - Collector bench, test=run_changes and test=stops
+   * - R20
+     - Medium
+     - A second INIT write to a lane whose Init was running queued another
+       Init. A Host write that waited behind the first Init ran next, and
+       the second Init then overwrote it.
+     - An INIT write to a lane whose Init is running or waiting is ignored.
+     - Collector bench, test=map and test=run_changes
+   * - R21
+     - High
+     - A lane stopped between a boundary and the close of the previous bin.
+       At the close it either counted that bin in LOST or, when restarted
+       in time, loaded a snapshot that held only the samples taken before
+       the stop.
+     - The armed marks of the bins on their way to the close are cleared
+       in every cycle in which the lane is stopped, so such a bin is neither
+       loaded nor counted.
+     - Collector bench, test=stops
+   * - R22
+     - High
+     - The haze buffer's tag compare and its SRAM write each took a path
+       from queues spread across the die to the SRAM at its east end in one
+       cycle, and the top placement missed timing by 348 ps.
+     - The queue heads are registered beside the compare, each pop beside
+       its queue, and each SRAM write in front of the SRAM. Only the time at
+       which a haze packet appears changes at the ports.
+     - Top placement run
+   * - R23
+     - Medium
+     - The collector came out at about 57,000 cells against the estimate of
+       24,000, and the smallest legal G could not bring it near that. At the
+       planned 145 × 124 µm outline the block would have been at about 70%
+       utilization instead of 53%.
+     - No change to the architecture. The collector outline and the die
+       were enlarged from the synthesized area, and the specification gives
+       the corrected sizes.
+     - Collector synthesis and placement at G = 16. Top synthesis and
+       placement.
 
 Two points were checked and kept as they were. The 10 µm channel above the
 keep-out carries about 285 nets against about 340 horizontal tracks. This is
 tight, so the first top placement must show the channel's congestion map. The
 cell count is set from the first synthesis, as the requirements ask, and R11
-covers the growth after it.
+and R23 cover the growth after it.
 
 A later change to the architecture is reviewed in the same way, and its
 findings are added to this table.
+
+Known weakness
+--------------
+
+The reference model and the RTL disagree in one case, which only bins far
+below the minimum length can reach. When a lane is stopped while an Update
+waits, the RTL keeps the snapshot full until it has dropped that Update, and
+an armed bin that closes in between is counted in LOST. The model frees the
+snapshot at the stop instead. No test covers this window.

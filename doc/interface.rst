@@ -399,16 +399,18 @@ The access goes to collector segment >> 2 with
    ======  ===========================  ======================================
 
 A map write changes only the addressed half entry, by a read, merge and write
-of the SRAM word. The reserved bits are always written 0. The map window
-serves stopped lanes only. Before you read or write a lane's map, clear its
-RUN bit. Before you use the map after an Init, wait until its Init busy bit in
-STATUS is clear.
+of the SRAM word. The reserved bits are always written 0, whatever bits
+[31:24] of the write data hold for half 1. The map window serves stopped
+lanes only. Before you read or write a lane's map, clear its RUN bit. Before
+you use the map after an Init, wait until its Init busy bit in STATUS is
+clear.
 
 Top registers
 ~~~~~~~~~~~~~
 
-The bit layout of the top registers is given in Table 6. Counters marked
-saturating stop at 65,535.
+Counters marked saturating stop at 65,535, and HAZE_MISMATCH and
+HAZE_OVERFLOW can grow by up to 4 in one cycle. Each top counter counts a
+drop one cycle after it happens.
 
 .. list-table:: Table 6: Top registers
    :header-rows: 1
@@ -456,8 +458,6 @@ saturating stop at 65,535.
      - RC
      - 0
 
-The bit layout of STATUS is given in Table 7.
-
 .. table:: Table 7: Top STATUS
 
    =====  ===================================================================
@@ -467,7 +467,7 @@ The bit layout of STATUS is given in Table 7.
           only then, so a 0 here points to a decoding fault.
    1      A valid position word was seen since the core reset
           (``bin_valid``)
-   2      Record FIFO full
+   2      Record FIFO SRAMs hold 256 records, so a new record is dropped
    3      Haze buffer has fewer than 5 free entries
    =====  ===================================================================
 
@@ -568,24 +568,27 @@ the register port, collector c's register at word address A is reached at
      - RC
      - 0
 
-STATUS shows the RUN bits as running. Init busy is set from the INIT write
-until the Init has written its last word. MAP_BUSY is sticky. It is set by a
-map access or an Init start on a running lane, and you clear it by writing 1.
+STATUS shows the RUN bits as running. Init busy is set from the INIT write,
+while the Init waits for the engine and while it runs, until the Init has
+written its last word. MAP_BUSY is sticky. It is set by a map access or an
+Init start on a running lane, and you clear it by writing 1.
 
 A write of 1 to an INIT bit starts an Init on a stopped lane whose Init busy
-bit is clear. On a running lane it is ignored and sets MAP_BUSY, and on a lane
-whose Init is busy it is ignored.
+bit is clear. On a running lane it is ignored and sets MAP_BUSY. On a lane
+whose Init is busy it is ignored, so a second INIT write never queues a
+second Init.
 
-UNARMED counts each boundary of a running lane whose new bin is unarmed. The
+UNARMED counts each boundary of a running lane whose new bin is unarmed,
+including the first bin after a core reset when the lane already runs. The
 bin in progress when you set RUN started while the lane was stopped and is
-not counted. SAMPLES counts the samples with ``smp_valid`` and ``bin_valid``
-that the lane processed while running, and it is the source of the
-throughput figure.
+not counted. LOST counts each armed bin whose close loaded nothing, because
+the snapshot was still full or the close event was dropped. SAMPLES counts the
+samples with ``smp_valid`` and ``bin_valid`` that the lane processed while
+running, armed or not, and it is the source of the throughput figure.
 
-A write to K, C, BLEND, MIN_COUNT, INIT_HAZE or INIT_NOISE takes effect from
-the next job that starts after ``cfg_ack``, and a write to OFFSET from the
-sample presented in the cycle of ``cfg_ack``. Table 16 gives the outcome for
-jobs and samples in flight.
+A register write takes effect in the cycle of ``cfg_ack``. Table 16 gives
+the outcome for jobs and samples in flight, and for a clearing write that
+meets a counted event.
 
 Collector configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -594,9 +597,9 @@ The top reaches a collector over a single-clock bus on ``clk``, with one
 request outstanding. It raises ``cfg_req`` for one cycle, with ``cfg_we``,
 ``cfg_addr`` and ``cfg_wdata`` valid in that cycle and held stable until
 ``cfg_ack``. The collector answers with a one-cycle ``cfg_ack``, at least 2
-cycles after ``cfg_req``. ``cfg_rdata`` carries the read data in that cycle
-and is 0 in every other cycle and after a write. ``cfg_req`` is never raised
-again before ``cfg_ack``.
+cycles after ``cfg_req``. ``cfg_rdata`` carries the read data in that cycle.
+It is 0 in every other cycle, after a write and after a map access to a
+running lane. ``cfg_req`` is never raised again before ``cfg_ack``.
 
 .. table:: Table 9: Collector answer time
 
@@ -604,15 +607,19 @@ again before ``cfg_ack``.
    Access                                            ``cfg_ack`` after
                                                      ``cfg_req`` (cycles)
    ================================================  =========================
-   Register                                          2 to 8
-   Map access to a running lane                      2 to 8
-   Map access to a stopped lane                      2 to 300
+   Register                                          2
+   Map access to a running lane                      2
+   Map access to a stopped lane, engine idle         6
+   Map access to a stopped lane, engine busy         7 to 261
+   Any access, limit for the register port           300
    ================================================  =========================
 
 A map access to a running lane runs no job. A read returns 0, a write is
 ignored, and the lane's MAP_BUSY bit is set. A map access to a stopped lane
-runs a Host job, which may wait for the job in progress, and the longest case
-is a Host job queued behind a whole Init.
+runs a Host job, which waits for the job in progress. The longest case is a
+Host job queued behind a whole Init, which *Blustery-DET specification*
+derives in section Longest collector answer. The register port's reset drain
+assumes the limit of 300 cycles.
 
 Defect events and records
 -------------------------
@@ -660,8 +667,8 @@ written to the record FIFO as one record.
      - 9
      - The bin paired with the first flagged cycle
 
-The bit layout of the record is given in Table 11. Bits that the table does
-not list are 0. The record FIFO stores bits [127:0] in one SRAM and bits
+Table 11 places the fields in the 256-bit record, and every bit that it does
+not list is 0. The record FIFO stores bits [127:0] in one SRAM and bits
 [255:128] in the other, at the same address.
 
 .. table:: Table 11: Record layout
@@ -687,13 +694,14 @@ The stream follows the AXI-stream rules. While ``dma_valid`` is 1 and
 moves in each cycle in which ``dma_valid`` and ``dma_ready`` are both 1.
 
 Every packet is a header beat followed by 4 data beats, and ``dma_last`` is 1
-on the fifth beat. Beats of one packet may be separated by idle cycles, but a
+on the fifth beat. Beats of one packet may be separated by idle cycles, up to
+5 in a row inside a haze packet while the haze buffer writes a bin, but a
 packet is never interleaved with another. When both sources have a packet at
 a packet boundary, they take turns, and after a core reset the haze buffer
 has the first turn. A source that alone has a packet sends it.
 
-The bit layout of the stream header is given in Tables 12 and 13. The common
-part is:
+Each packet opens with the header of Table 12, and Table 13 gives its type
+field.
 
 .. table:: Table 12: Stream header
 
@@ -719,8 +727,8 @@ part is:
 
 Other bits of the type field are 0. The data beats of a record packet carry
 record bits [63:0], [127:64], [191:128] and [255:192] in that order. The data
-beats of a haze packet carry the haze words of collectors 0, 1, 2 and 3 in
-that order.
+beats of a haze packet carry the haze words (``haze_data``) of collectors 0,
+1, 2 and 3 in that order.
 
 Haze words and the haze buffer
 ------------------------------
@@ -742,21 +750,30 @@ is 1, and the top takes a word in any cycle.
    ``haze_tag``        Close count since the core reset, 8 bits, wrapping
    ==================  =====================================================
 
+In every cycle without ``haze_valid``, ``haze_data``, ``haze_updated``,
+``haze_bin`` and ``haze_tag`` are 0. The first close after a core reset has
+tag 0, because the first bin after the reset closes nothing.
+
 The top keeps one queue of 4 words for each collector. A word that arrives at
 a full queue is dropped and counted in HAZE_OVERFLOW. When all four queues
-hold a word, the top compares the head tags. Tag a is older than tag b when
-(b − a) mod 256 lies between 1 and 127.
+hold a word, the top compares the head tags. A head is behind when another
+head's tag is 1 to 128 ahead of it, counted mod 256. Two heads 128 apart are
+therefore both behind.
 
 * When the four tags are equal, the four heads leave their queues. If the
   haze buffer has at least 5 free entries, the top writes the header entry
   and then the four words, collector 0 first. Otherwise it drops the bin and
   counts it in HAZE_DROPS.
-* When the tags differ, each head whose tag is older than the newest head
-  tag is dropped and counted in HAZE_MISMATCH, once for each word.
+* When the tags differ, each head that is behind is dropped and counted in
+  HAZE_MISMATCH, once for each word.
 
-The header entry is the stream header of the haze packet (Tables 12 and 13). A bin is
-thus written to the buffer whole or not at all, and the buffer holds 51 bins
-in its 256 entries. The stream reads a bin as one packet of five beats.
+The header entry is the stream header of the haze packet (Tables 12 and 13).
+A bin is thus written to the buffer whole or not at all, and the buffer holds
+51 bins in its 256 entries. The stream reads a bin as one packet of five
+beats. While the stream is stalled, a haze packet that has begun to leave is
+held in the prefetch and output registers outside the SRAM. If the stall
+catches such a packet, 52 bins reach the host before the next one is
+dropped, and if it catches a record packet, 51.
 
 Drops
 -----
@@ -796,7 +813,7 @@ Nothing holds back the samples, so an overflow drops data and counts it.
      - The whole bin
      - Top HAZE_DROPS
    * - Record FIFO
-     - 256 records held
+     - 256 records in the SRAMs and one in the output register
      - The newest record
      - RECORD_DROPS
 
@@ -818,36 +835,46 @@ accept any outcome that the table allows.
        MAP_BUSY is set.
    * - INIT write to a running lane
      - Ignored, MAP_BUSY is set.
-   * - INIT write to a lane whose Init is busy
-     - Ignored. The Init in progress goes on.
+   * - INIT write to a lane whose Init is running or waiting
+     - Ignored. The Init goes on, and no second Init is queued.
    * - Map access to a stopped lane while its Init runs
      - Waits for the Init to end, then reads or writes the initialized
        entry.
-   * - Map access to a stopped lane while its Init is pending
-     - The Host job outranks Init and may run first. The order is free from
-       outside, so wait for Init busy to clear before using the map.
+   * - Map access to a stopped lane while its Init waits behind a job that
+       started before the stop
+     - The Host job outranks Init and runs first. A read returns the old
+       entry, and a written half is then overwritten by the Init. Wait for
+       Init busy to clear before you use the map.
    * - Map access right after RUN is cleared, while a Prepare or Update
        still runs
      - Waits for that job to end. A running job is never aborted.
    * - Setting RUN while Init is busy
      - The Init finishes. The order of its writes against the lane's first
        Prepare and Update is free, so set RUN only after Init busy clears.
-   * - Write of K or C while a Prepare reads them
+   * - Write of K or C while a Prepare runs
      - The order is free. That Prepare uses the old or the new value, and
        later Prepares the new one.
-   * - Write of BLEND or MIN_COUNT while an Update reads it
-     - The order is free, as for K and C.
+   * - Write of BLEND or MIN_COUNT while an Update runs
+     - That Update keeps the values latched at its start. Updates that
+       start from the cycle of ``cfg_ack`` on use the new ones.
    * - Write of INIT_HAZE or INIT_NOISE while an Init runs
-     - The order is free. Each word that the Init writes holds the old or
-       the new value.
+     - That Init writes the values latched at its start to every word.
    * - Write of OFFSET while samples flow
      - Samples presented before ``cfg_req`` use the old offset, and from
        the cycle of ``cfg_ack`` the new one. Samples in between use either.
    * - Write of CONTROL that changes RUN
      - Samples presented within 8 cycles of the change may or may not be
-       processed.
-   * - Clearing write to a counter while it counts
-     - The order is free. The count of that cycle may be kept or lost.
+       processed. A bin whose close falls in the cycle of ``cfg_ack`` of a
+       write that clears RUN is counted in LOST if it was armed.
+   * - Clearing write to a collector counter (UNARMED, LOST, SAMPLES,
+       FLAGS, HAZE_DROPS) in a cycle with an event
+     - The clear wins, and the event is lost.
+   * - Write of 1 to a MAP_BUSY bit in a cycle in which a new map access or
+       Init start on that running lane sets it
+     - The new event wins, and the bit stays set.
+   * - Clearing write to a top counter in a cycle with a drop
+     - The drop is counted after the clear, as are the drops of the cycle
+       before the write. No drop is lost to the clear.
    * - Update and Prepare on the two bins of one SRAM word
      - They run in turn on the lane's engine. The Update reads the word
        again just before it writes, so neither bin loses an update.
@@ -857,7 +884,8 @@ accept any outcome that the table allows.
        after it was written and is free once its read has started.
    * - Haze buffer write and read on its single-port SRAM
      - The write goes first and the read waits. A bin's five writes are
-       decided together before the first of them.
+       decided together and take five consecutive cycles, and the stream
+       may idle inside a haze packet meanwhile.
    * - Both stream sources have a packet
      - They take turns at packet boundaries.
    * - Write of ANGLE_ZERO while position words arrive
@@ -884,14 +912,17 @@ undefined state.
      - After it ends
    * - Die samples and position (``rst_n``)
      - Ignored
-     - Taken from the eighth ``clk`` cycle after ``rst_n`` rises. Those
-       presented earlier may or may not be taken. ``bin_valid`` stays 0
-       until the first valid position word.
+     - Samples and position words presented after the fourth ``clk`` edge
+       that follows the rise of ``rst_n`` are taken. Those presented
+       earlier may or may not be taken. ``bin_valid`` stays 0 until the
+       first valid position word, so a sample is processed only from 4
+       cycles after that word.
    * - Stream (``rst_n``)
-     - ``dma_valid`` is 0 from at most 4 cycles after ``rst_n`` falls. A
-       packet in progress is abandoned, so the host restarts at the next
-       header.
-     - The first packet starts with a header.
+     - ``dma_valid`` falls at the fourth or fifth ``clk`` edge after
+       ``rst_n`` falls. A packet in progress is abandoned, so the host
+       restarts at the next header.
+     - The first packet starts with a header, and the haze buffer has the
+       first turn.
    * - Register port (``rst_n`` alone)
      - ``reg_ack`` stays low for a request that is waiting or in progress.
        An access whose ``reg_ack`` is already high completes its handshake
@@ -901,9 +932,11 @@ undefined state.
        the reset is applied again.
    * - Register port (``rst_reg_n`` alone)
      - ``reg_ack`` is 0 from at most 4 ``clk_reg`` cycles after
-       ``rst_reg_n`` falls, and ``reg_req`` is ignored. An access in
-       progress is abandoned. A write in it may or may not have taken
-       effect, and its answer is discarded.
+       ``rst_reg_n`` falls. An access in progress is abandoned. A write in
+       it may or may not have taken effect, and its answer is discarded. A
+       request raised in the first 3 ``clk_reg`` cycles of the reset may or
+       may not be taken, and one raised later is ignored while the reset
+       lasts.
      - The port accepts no request until its ``clk`` side is clear, at
        most 10 ``clk_reg`` cycles plus 300 ``clk`` cycles after
        ``rst_reg_n`` rises. A request that is high before then, even from
@@ -913,12 +946,14 @@ undefined state.
      - As for each reset alone.
      - The port accepts requests once both resets have ended and the
        ``clk`` side is clear.
-   * - Collector inputs (collector ``rst_n``)
-     - ``det_flag``, ``haze_valid`` and ``cfg_ack`` are 0 from at most 3
-       cycles after ``rst_n`` is first low. ``cfg_req`` must stay low.
-     - Count cycle 0 as the first cycle with ``rst_n`` high. Inputs in
-       cycles 0 to 2 may or may not be taken, and ``cfg_req`` must stay low
-       in them. From cycle 3 on, all inputs are taken.
+   * - Collector ports (collector ``rst_n``)
+     - Count cycle 0 as the first cycle with ``rst_n`` low. ``det_flag``,
+       ``haze_valid`` and ``cfg_ack`` are 0 from cycle 2 on. Inputs,
+       ``cfg_req`` among them, are ignored.
+     - Count cycle 0 as the first cycle with ``rst_n`` high. From cycle 0 on,
+       ``smp_valid``, ``bin_valid`` and ``cfg_req`` are taken. The rest of
+       the collector leaves reset one cycle later, which the ports do not
+       show.
 
 The top drives each collector's ``rst_n`` from a register of its own, so all
 four collectors leave reset in the same cycle, and the top raises no

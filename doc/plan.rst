@@ -114,12 +114,13 @@ and it includes the crossing's own sample. It reaches across bin boundaries.
 
 The crossing is known at S3 and reaches the exclusion counter through a
 registered input one cycle later. The guard line behind S2 is therefore G + 2
-entries deep (34 at G = 32), so that a sample G cycles before a crossing is
-still in the line when the counter hears of it. Each entry holds x, valid and
-a bin-start marker (18 bits). The counter is loaded at each crossing, and the
-entries carry no exclusion bits.
+entries deep (18 at G = 16), so that a sample G cycles before a crossing is
+still in the line when the counter hears of it. Each entry holds x, a counted
+bit and a bin-start marker (18 bits). The counted bit is set when the sample
+is valid, its bin is armed and the lane runs. The counter is loaded at each
+crossing, and the entries carry no exclusion bits.
 
-Only valid, kept samples of an armed bin feed the accumulators, through a
+Only counted samples that are kept feed the accumulators, through a
 two-stage squarer.
 
 .. table:: Table 4: Accumulators of one lane
@@ -141,16 +142,16 @@ Bins and the close
 ~~~~~~~~~~~~~~~~~~
 
 A bin boundary is the first cycle with ``bin_valid`` whose bin index differs
-from the last bin index seen with ``bin_valid``. The lane handles it at S1.
-The bin step s is +1 after reset. At a boundary from bin a to bin b, s becomes
-+1 if b = a + 1 mod 512 and −1 if b = a − 1 mod 512, and it is unchanged
-after any other jump. The first cycle with ``bin_valid`` after a core reset
-starts a bin and closes none.
+from the last bin index seen with ``bin_valid``. For a boundary on the pins in
+cycle n, the lane handles it at S1 in cycle n + 2. The bin step s is +1 after
+reset. At a boundary from bin a to bin b, s becomes +1 if b = a + 1 mod 512
+and −1 if b = a − 1 mod 512, and it is unchanged after any other jump.
 
 The first cycle of a bin, valid or not, carries the bin-start marker into the
 guard line. The marker leaves the line G + 3 cycles after the boundary was
-handled at S1, and that is the close of the previous bin a. At the close the
-totals of bin a are loaded into the snapshot when all of these hold:
+handled, in cycle n + G + 5, and that is the close of the previous bin a. At
+the close the totals of bin a are loaded into the snapshot when all of these
+hold:
 
 * the lane is running,
 * bin a was armed,
@@ -162,6 +163,9 @@ was armed. Unarmed bins are counted in UNARMED at their start instead. In
 either case the accumulators restart with bin b. The close follows the marker
 and not the bin index at S1, so that each sample is counted in the bin in
 which it arrived.
+
+The first cycle with ``bin_valid`` after a core reset starts a bin but closes
+none, so it creates no close event and uses no tag.
 
 Update engine
 ~~~~~~~~~~~~~
@@ -184,7 +188,8 @@ the engine cycle by cycle.
      - 1
      - 40
      - Reads the entry of the next bin and computes T and hz. A boundary
-       handled in the cycle after the 40th can use them.
+       handled in the cycle after the 40th can use them, and one handled in
+       the 40th cycle itself cannot.
    * - Update
      - 2
      - 200, or 2 when skipped
@@ -205,6 +210,10 @@ When the engine is idle it starts the pending job of highest priority, and a
 running job is never aborted. Only one Prepare request is pending at a time,
 and a newer one replaces it. An Update may start only when the lane's result
 register is empty.
+
+K and C are read while the Prepare runs. HAZE_SHIFT, NOISE_SHIFT and
+MIN_COUNT are latched when an Update starts, and INIT_HAZE and INIT_NOISE
+when an Init starts.
 
 The Update of bin a copies the snapshot (S, Q, n) into its operand
 registers in its first cycle, which frees the snapshot. It then works as
@@ -236,8 +245,9 @@ Arming
 ~~~~~~
 
 A bin can flag and update only when it is armed, which means that its
-threshold was ready at its first sample. At each boundary of a running lane
-these steps are taken in order:
+threshold was ready at its first sample. For a boundary on the pins in cycle
+n, the Prepare of the new bin must have had its 40th cycle in cycle n + 1 or
+earlier. At each boundary of a running lane these steps are taken in order:
 
 1. The new bin b is armed when the prepared-bin register equals b and its
    ready flag is set.
@@ -260,12 +270,22 @@ and unarmed. A stopped lane raises no flag, accumulates nothing and requests
 no Prepare or Update, and all its bins are unarmed. It still follows the bin
 index, so the last bin seen and the bin step stay current.
 
-When you clear RUN, the current bin is disarmed at once. A pending Prepare or
-Update request is dropped, and the dropped Update's bin is reported as not
-updated. A job that is already running finishes. When you set RUN, the bin in
-progress stays unarmed, and a Prepare of the last bin seen plus s is
-requested at once, so that the next bin can arm. Samples presented within 8
-cycles of a change of RUN may or may not be processed.
+When you clear RUN, the current bin is disarmed at once, and so is every bin
+whose close is still on its way through the guard line. These bins are
+neither loaded nor counted in LOST, even if you set RUN again before they
+close, with one exception in the cycle of the stop that the interface
+document gives. A pending Prepare request is dropped. A waiting Update (snapshot full, job not started) is
+dropped as well, even if RUN is set again before the drop can be made, and
+its bin is reported as not updated, in close order. The drop needs an empty
+result register, and the snapshot stays full until the drop is made, so an
+armed bin that closes in between is counted in LOST. Only bins far below the
+minimum length can close that soon. A job that is already running finishes.
+
+When you set RUN, the bin in progress stays unarmed and is not counted in
+UNARMED, and a Prepare of the last bin seen plus s is requested at once, so
+that the next bin can arm. If no bin has been seen since the core reset,
+there is nothing to prepare and no Prepare is requested. Samples presented
+within 8 cycles of a change of RUN may or may not be processed.
 
 The map window and Init serve stopped lanes only. A map access or an Init
 start on a running lane is answered at once and sets the lane's MAP_BUSY
@@ -292,7 +312,7 @@ is sent when every lane whose will-update bit is set has a result, and those
 result registers are then cleared. A lane without its will-update bit sends a
 haze value of 0, marked not updated. A collector therefore sends one haze word
 for each close, in close order, except for closes that a full queue dropped.
-The word format is given in *Blustery-DET interface*.
+*Blustery-DET interface* describes the word on the pins.
 
 Top
 ---
@@ -308,9 +328,9 @@ of the word::
 
    bin = ((pos_word[31:16] - ANGLE_ZERO) mod 2^16) >> 7
 
-The bin reaches all four collectors with the same latency L_b = 4, derived
-below. Samples go from the ``smp_`` pins to the collectors through one buffer
-each, in the same cycle. The sample presented at the die pins in cycle n is
+The bin reaches all four collectors with the same latency L_b = 4 (Table 6).
+Samples go from the ``smp_`` pins to the collectors through one buffer each,
+in the same cycle. The sample presented at the die pins in cycle n is
 therefore paired with the position word presented in cycle n − 4, or with the
 word held in that cycle.
 
@@ -328,29 +348,44 @@ of the keep-out builds defect events from all sixteen segments:
   65,535 cycles.
 
 Each closed event becomes one 256-bit record in the record FIFO, which holds
-256 records in two 128-bit SRAMs at one address. The record carries the
-position word that was paired with the first flagged sample, through a delay
-line in the top. When the FIFO is full, the newest record is dropped and
-counted. The record fields are specified in *Blustery-DET interface*.
+256 records in two 128-bit SRAMs at one address and one more in its output
+register. The record carries the position word that was paired with the
+first flagged sample, through a delay line of 11 stages that matches the flag
+path (Table 7). When the SRAMs are full, the newest record is dropped and
+counted. The SRAMs have one port, so a write goes first and a read waits.
+Records are at least two cycles apart, so a read waits one cycle at most.
+*Blustery-DET interface* gives the record fields.
 
 Haze buffer
 ~~~~~~~~~~~
 
-The top keeps a queue of 4 haze words for each collector. When the four head
-words carry the same tag, it writes a header entry and the four words into
-the 256 × 64 FIFO, all five or none, so the buffer holds 51 bins. Heads that
-fall behind the others are dropped and counted, as the interface document
-describes.
+The top keeps a queue of 4 haze words for each collector, whose head is a
+register of its own. When all four queues have a head, the top compares the
+head tags. If they are equal, it checks for five free entries and then writes
+a header entry and the four words into the 256 × 64 SRAM in five consecutive
+cycles, all five or none, so the buffer holds 51 bins. Heads that fall behind
+the others are dropped and counted, as the interface document describes.
+
+Each queue takes its collector's words beside that collector, while the SRAM
+stands at the east end of the strip, up to most of the die's width away. The
+head tags are therefore registered beside the compare, each pop is registered
+again beside its queue, and each SRAM write is registered in front of the
+SRAM. These registers delay a bin by a few cycles on its way to the SRAM,
+which shows at the ports only in the time at which its packet appears. The
+stream side reads only whole packets, into a prefetch of two beats, and its
+reads wait while the writes hold the single port.
 
 Stream and register port
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The record FIFO and the haze buffer send packets of one header beat and four
-data beats on ``dma_data``. They alternate at packet boundaries, and packets
-never interleave. The register port is a four-phase handshake on ``clk_reg``,
-carried into ``clk`` by a toggle handshake and back. Its ``clk`` side serves
-the top registers, the four collectors' configuration buses and the map
-window.
+data beats on ``dma_data``. They alternate at packet boundaries, the haze
+buffer has the first turn after a core reset, and packets never interleave.
+A skid register behind the output lets ``dma_ready`` drive only the output
+and skid enables. The register port is a four-phase handshake on
+``clk_reg``, carried into ``clk`` by a toggle handshake and back. Its ``clk``
+side serves the top registers, the four collectors' configuration buses and
+the map window.
 
 Latencies and minimum lengths
 -----------------------------
@@ -366,69 +401,106 @@ Bin latency
 ~~~~~~~~~~~
 
 The bin index passes four registers between the west pins and the collector
-pins, so L_b = 4. The path to the farthest collector pins is about 520 µm
-long, and the collectors' ``bin_`` budget leaves the top 0.55 ns from its last
-register to the pin. The run is therefore split over two cycles, and the last
-register stands under each collector.
+pins, so L_b = 4. The path to the farthest collector pins is up to about
+690 µm long, and the collectors' ``bin_`` budget leaves the top 0.55 ns from
+its last register to the pin. Each collector therefore has its own copy of
+the last register, kept apart in synthesis, so that it can be placed beside
+that collector's ``bin_`` pins.
 
-.. table:: Table 6: Bin path
+.. table:: Table 6: Bin path, for a position word on the pins in cycle m
 
    ======================  ==============  =================================
-   Register                Output in       Placed
+   Register                Output in       Work
    ======================  ==============  =================================
-   Position input          m + 1           West edge, in the channel
-   Bin                     m + 2           Beside the position register
-   Broadcast               m + 3           In the channel, midway
-   Collector copy          m + 4           Under each collector's ``bin_``
-                                           pins
+   Position input          m + 1           ``pos_word`` and ``pos_valid`` at
+                                           the west edge
+   Held word               m + 2           Last valid word
+   Bin                     m + 3           Angle less ANGLE_ZERO, shifted
+   Collector copy          m + 4           One for each collector
    ======================  ==============  =================================
+
+Flag path
+~~~~~~~~~
+
+A flag passes eleven registers from the die pins to the event logic. The
+position delay line in the fusion stage has the same length, so the event
+sees the position word and bin of its own cycle.
+
+.. table:: Table 7: Flag path, for a sample on the die pins in cycle n
+
+   ==============================================  ===================
+   Stage                                           Output in
+   ==============================================  ===================
+   Collector outputs (S4)                          n + 5
+   Reducer input registers                         n + 6
+   Reducer lane pairs                              n + 7
+   Reducer output                                  n + 8
+   Fusion input registers                          n + 9
+   Fusion collector pairs                          n + 10
+   Cycle summary                                   n + 11
+   ==============================================  ===================
+
+An event opens at the end of cycle n + 11 for the first flagged die cycle n.
+For the first die cycle c without a flag, the record register loads at the
+end of cycle c + 11 and the FIFO write follows in cycle c + 12. An event that
+reaches 65,535 cycles closes one cycle later, and a flag in that cycle opens
+a new event.
 
 Minimum bin length
 ~~~~~~~~~~~~~~~~~~
 
 A bin of at least 320 cycles arms, flags and updates normally at any legal
-G. The work that one boundary gives the engine is bounded as follows, taking
-the Prepare as if it could not overlap the wait:
+G. Table 8 follows the engine of a running lane through one boundary on the
+pins in cycle n, with armed bins on both sides and the engine idle when the
+boundary arrives.
 
-.. table:: Table 7: Engine work per boundary
+.. table:: Table 8: Engine work after a boundary in cycle n
 
-   ================================================  =========  =========
-   Step                                              G = 32     G = 48
-   ================================================  =========  =========
-   Prepare of the next bin                           40         40
-   Wait for the snapshot (close at G + 3, then up    40         56
-   to 5 cycles to load it and start the Update)
-   Update of the closed bin                          200        200
-   Total, G + 248                                    280        296
-   ================================================  =========  =========
+   ==========================================  ==================  ==================
+   Step                                        G = 16              G = 48
+   ==========================================  ==================  ==================
+   Boundary handled at S1                      n + 2               n + 2
+   Prepare of the next bin                     n + 3 to n + 42     n + 3 to n + 42
+   Close of the previous bin, n + G + 5        n + 21              n + 53
+   Update of the closed bin                    n + 43 to n + 242   n + 54 to n + 253
+   Haze word of the closed bin on the pins     n + 244             n + 255
+   Engine idle from                            n + 243             n + 254
+   ==========================================  ==================  ==================
 
-At 320 cycles the engine is idle again before the next boundary, with at
-least 24 cycles to spare. In that time the haze word of the close leaves the
-result register, so the next Update never waits. Bins shorter than 320 cycles
-follow the same rules exactly, but they may start unarmed, lose their update,
-or leave the next bin unarmed.
+The Update starts when both the Prepare has ended and the snapshot is full.
+The next boundary, in cycle n + L, starts its Prepare in cycle n + L + 3, so
+the engine keeps pace with bins of L ≥ 240 cycles at G = 16 and L ≥ 251 at
+G = 48. The minimum of 320 cycles leaves at least 69 cycles to spare at any
+legal G. The haze word leaves the result register in the cycle before it
+reaches the pins, long before the next Update starts. Bins shorter than 320
+cycles follow the same rules exactly, but they may start unarmed, lose their
+update, or leave the next bin unarmed.
 
 Longest collector answer
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The longest answer on a collector's configuration bus is a map access queued
-behind an Init that has just started. The request takes 2 cycles to reach the
-engine, waits out the Init (256), runs as a Host job (4) and takes 2 cycles to
-return as ``cfg_ack``, which gives 264 cycles. A Host job can wait behind only
-one job, because it outranks Init and a stopped lane has no pending Prepare or
-Update. The specification allows at most 300 cycles for any collector answer,
-and the register port's reset drain is sized to that figure.
+behind an Init that has just started. With ``cfg_req`` in cycle q, the
+request is captured in cycle q + 1, in which the Init starts. The Host job
+becomes pending in cycle q + 2, waits out the Init (cycles q + 1 to q + 256),
+runs in cycles q + 257 to q + 260, and ``cfg_ack`` follows in cycle q + 261.
+A Host job can wait behind only one job, because it outranks Init and a
+stopped lane has no pending Prepare or Update. The specification allows at
+most 300 cycles for any collector answer, and the register port's reset
+drain is sized to that figure.
 
 Reset lengths
 ~~~~~~~~~~~~~
 
-``rst_n`` must be held low for at least 64 ``clk`` cycles. The longest
-pipeline that it clears is the guard line, up to 50 entries at G = 48, which
-may be flushed by the clock rather than reset. With 2 cycles of synchronizer
-and 2 register stages on the way to each collector's lanes, 54 cycles are
-needed. The same 64 ns cover 6 ``clk_reg`` edges, enough for the reset's copy
-to pass the two-flop synchronizer on the register port side (2 edges and up
-to 1 of phase) and act there.
+``rst_n`` must be held low for at least 64 ``clk`` cycles. The reset reaches
+the collector lanes after 4 ``clk`` edges (two synchronizer stages, the copy
+beside each collector and the collector's own register). Every register whose
+contents matter has a reset, including the valid and marker bits of the guard
+line (G + 2 entries, 50 at G = 48) and of the close delay, so no pipeline has
+to be flushed by the clock. The length is set by the other domain instead.
+The reset's copy must be seen by the two-flop synchronizer on the register
+port side, which takes 2 ``clk_reg`` edges and up to 1 of phase (30 ns). The
+64 ns of the minimum length cover 6 ``clk_reg`` edges, twice that.
 
 ``rst_reg_n`` must be held low for at least 8 ``clk_reg`` cycles. Its
 synchronizer takes 2 cycles and up to 1 of phase, and the front end's
@@ -456,7 +528,7 @@ through a two-flop synchronizer in that domain. Without it a reset of one side
 alone would leave a stale toggle, which the other side would read as a new
 request or a finished one.
 
-.. list-table:: Table 8: Reset of one domain alone
+.. list-table:: Table 9: Reset of one domain alone
    :header-rows: 1
    :widths: 14 46 40
 
@@ -470,15 +542,16 @@ request or a finished one.
        ``dma_valid`` is low and samples are ignored. The ``clk`` side of the
        register handshake is cleared, and its synchronized copy clears the
        toggle state on the ``clk_reg`` side.
-     - The register port's four-phase state. ``reg_ack`` is held low until
-       the core is out of reset, and a request that was waiting is then
-       carried out.
+     - The register port's four-phase state and ``reg_ack``. A request that
+       was accepted but not yet answered waits with ``reg_ack`` low and is
+       carried out again once the core is out of reset.
    * - ``rst_reg_n``
      - The register port's front end, and through its synchronized copy the
        ``clk`` side of the handshake. That side first waits for any
        collector request that is still outstanding and discards its answer.
        The port accepts no request until the ``clk`` side reports that it is
-       clear.
+       clear. The wait has no time limit, and only a core reset ends it
+       early.
      - Samples, flags, records, haze words, the stream and every register of
        both levels.
 
@@ -530,7 +603,7 @@ Budgets count from the mean clock arrival at the registers. The die budgets
 are the requirements' own, and ``dma_ready`` takes 0.50 ns as an input, the
 same as the stream's outputs.
 
-.. table:: Table 9: Die port budgets
+.. table:: Table 10: Die port budgets
 
    ==========================  ============  ========  =====
    Ports                       Clock         Max (ns)  Min
@@ -545,7 +618,7 @@ same as the stream's outputs.
 synchronizers. The collector's budgets share each 1.0 ns cycle between the
 levels as follows.
 
-.. table:: Table 10: Collector port budgets
+.. table:: Table 11: Collector port budgets
 
    ==========================  ========  =====  ============================
    Ports                       Max (ns)  Min    Share
@@ -570,58 +643,66 @@ Collector outline
 
 Utilization is counted as standard cells plus SRAMs over the core, as
 OpenROAD and the sign-off count it, and the collector starts at 53%. The
-cell area assumes an average of 0.163 µm² a cell. This is above the usual
-ASAP7 figure because about 7,000 of the 24,000 cells are flip-flops of about
-0.29 µm², with the rest averaging about 0.11 µm². The assumption is replaced
-by the synthesized area after the first synthesis, and the floorplan script
-derives the width from that area.
+floorplan script derives the width from the synthesized area at the fixed
+height, and rounds it up to an even number of sites so that the centre line
+falls on the site grid.
 
-.. table:: Table 11: Collector outline
+The first plan took 24,000 cells at an average of 0.163 µm² (3,912 µm²),
+which gave a core of 17,981 µm² and a width of 145 µm. The collector
+synthesis at G = 16 came out at more than twice that cell count (Size), so
+the outline was corrected from its area. Table 12 gives the corrected
+figures of the collector floorplan at G = 16.
 
-   ========================================  =====================
-   Item                                      Value
-   ========================================  =====================
-   SRAMs, 4 × 16.72 × 84 µm                  5,618 µm²
-   Cells, 24,000 × 0.163 µm²                 3,912 µm²
-   Core at 53%, (5,618 + 3,912) / 0.53       17,981 µm²
-   Height H_p                                124 µm
-   Width W_p, 17,981 / 124                   145 µm
-   ========================================  =====================
+.. table:: Table 12: Collector outline (collector floorplan at G = 16)
 
-The height holds the SRAM row with its halos (88 µm) and two bands of 18 µm
-for the pipeline registers in the north and the outputs and register block
-in the south. It also gives the die a strip tall enough for the top's SRAMs
-(see Die).
+   ==================================================  =================
+   Item                                                Value
+   ==================================================  =================
+   SRAMs, 4 × 16.72 × 84 µm                            5,618 µm²
+   Cells, as OpenROAD counts them                      6,935 µm²
+   Core at 53%, (5,618 + 6,935) / 0.53                 23,685 µm²
+   Block height H_p                                    124 µm
+   Core height, 458 rows of 0.27 µm                    123.66 µm
+   Width W_p, 23,685 / 123.66, rounded up              191.592 µm
+   Utilization, (cells + SRAMs) over the core          52.98%
+   ==================================================  =================
+
+The core starts one row above the block's south edge, so that the outer rails
+lie inside the outline and reach the straps. The height holds the SRAM row
+with its halos (88 µm) and two bands of about 18 µm for the pipeline
+registers in the north and the outputs and register block in the south. It
+also gives the die a strip tall enough for the top's SRAMs (see Die).
 
 Across the width, the four SRAMs take 66.88 µm and their channel-side halos
 8 µm. The middle pair stands back to back with nothing between them, which
-leaves two logic channels of (145 − 66.88 − 8) / 2 = 35.06 µm. After
+leaves two logic channels of (191.592 − 66.88 − 8) / 2 = 58.36 µm. After
 placement each channel must stay at or below 65% local density, which leaves
-room for the late change.
+room for the late change. The collector placement at G = 16 measured 55.0%
+in the west channel and 55.3% in the east one.
 
 Collector placement
 ~~~~~~~~~~~~~~~~~~~
 
-North is up. The four SRAMs stand unrotated in one row from y = 20 to
-y = 104 µm, each with a 2 µm halo. The outer two are flush with the west and
-east core edges, and the pins of each SRAM face a logic channel. Lanes 0 and 1
-share the west channel, and lanes 2 and 3 the east one. Their guard lines,
-accumulators and update engines sit in the channel beside their SRAMs. The
-S0 to S3 stages and the input registers sit in the north band above their
-channel, and the output registers, the register block and the bus ports in
-the south band.
+North is up. The four SRAMs stand unrotated in one row from y = 19.98 to
+y = 103.98 µm, each with a 2 µm halo. The outer two are flush with the west
+and east core edges, and the pins of each SRAM face a logic channel. Lanes 0
+and 1 share the west channel, and lanes 2 and 3 the east one. Their guard
+lines, accumulators and update engines sit in the channel beside their
+SRAMs. The S0 to S3 stages and the input registers sit in the north band
+above their channel, and the output registers, the register block and the
+bus ports in the south band.
 
-.. table:: Table 12: Collector columns (x in µm)
+.. table:: Table 13: Collector columns (x in µm)
 
    =========================  ================  ===========
    Column                     x                 Orientation
    =========================  ================  ===========
    SRAM of lane 0             0 to 16.72        MY
-   West channel               18.72 to 53.78
-   SRAM of lane 1             55.78 to 72.50    R0
-   SRAM of lane 2             72.50 to 89.22    MY
-   East channel               91.22 to 126.28
-   SRAM of lane 3             128.28 to 145.00  R0
+   West channel               18.72 to 77.08
+   SRAM of lane 1             79.08 to 95.80    R0
+   SRAM of lane 2             95.80 to 112.52   MY
+   East channel               114.52 to 172.87
+   SRAM of lane 3             174.87 to 191.59  R0
    =========================  ================  ===========
 
 The SRAM's pins lie on its west side in R0, so MY turns those of lanes 0 and 2
@@ -635,46 +716,55 @@ North is up. From south to north the die holds the strip, a 10 µm channel,
 the row of collectors and a 4 µm margin. The PLL keep-out fills x < W/5 and
 y < 2H/5 and holds no cell and no metal of any kind. The strip must be at
 least 2H/5 tall, so that the channel passes above the keep-out, and must hold
-the 84 µm SRAMs with their halos. Taking it at exactly 2H/5 gives:
+the 84 µm SRAMs with their halos. The height starts from
+H = (H_p + 10 + 4) / 0.6 = 230 µm, is snapped to the row grid, and grows by
+one row at a time until the strip reaches the keep-out's top. The collector
+pitch is rounded up to 0.432 µm, a common multiple of the site and the M5
+track pitch, so that every copy sees the same tracks over its pins. The
+corrected figures of Table 14 come from the top floorplan, which reads the
+collector outline of Table 12.
 
-.. table:: Table 13: Die
+.. table:: Table 14: Die (top floorplan)
 
-   ============================================  =============================
-   Item                                          Value
-   ============================================  =============================
-   Height, H = (H_p + 10 + 4) / 0.6              (124 + 14) / 0.6 = 230 µm
-   Width, W = 4 W_p + 3 × 10 + 2 × 4             4 × 145 + 38 = 618 µm
-   Strip, y = 0 to 2H/5                          92 µm tall, 88 µm needed
-   Channel                                       y = 92 to 102 µm
-   Collectors                                    y = 102 to 226 µm
-   Collector c                                   x = 4 + 155c µm
-   Keep-out, W/5 × 2H/5                          123.6 × 92 µm, southwest
-   Strip east of the keep-out                    494 × 92 µm
-   ============================================  =============================
+   =======================================================  =============================
+   Item                                                     Value
+   =======================================================  =============================
+   Height H                                                 230.85 µm
+   Collector pitch, 191.592 + 10 rounded up                 201.744 µm (gap 10.152 µm)
+   Width W, 4.32 + 3 × 201.744 + 191.592 + 4, on the sites  805.194 µm
+   Keep-out, W/5 × 2H/5 on the site and row grids           161.082 × 92.34 µm, southwest
+   Strip                                                    y = 0 to 92.6 µm
+   Channel                                                  y = 92.6 to 102.6 µm
+   Collectors                                               y = 102.6 to 226.6 µm
+   Collector c                                              x = 4.32 + 201.744c µm
+   Strip east of the keep-out                               644.1 × 92.6 µm
+   =======================================================  =============================
 
-The four collectors stand in one unmirrored row, 4 µm in from the edges and
-10 µm apart. No plain channel is therefore wider than 12 µm. Collector 0
-stands above the keep-out, so its south pins and the position path reach the
-strip through the channel, which runs the whole width. The channel carries
-about 285 nets against about 340 horizontal tracks, which is tight, so the
-first top placement must show its congestion map.
+The four collectors stand in one unmirrored row, about 4 µm in from the
+edges and 10.15 µm apart, so no plain channel is wider than 12 µm. Collector
+0 stands above the keep-out, so its south pins and the position path reach
+the strip through the channel, which runs the whole width. The channel
+carries about 285 nets against about 340 horizontal tracks, which is tight,
+so the top placement must show its congestion map.
 
-The strip holds the top's logic and SRAMs east of the keep-out. The top needs
-about 5,500 µm² (12,000 cells and three SRAMs), which is 12% of the strip.
-That spare area follows from the keep-out and is not filled with logic.
+The strip holds the top's logic and SRAMs east of the keep-out. The top
+floorplan counts 2,948 µm² of cells with the taps, and the three SRAMs take
+3,511 µm², which together fill about 11% of the strip east of the keep-out. That spare area
+follows from the keep-out and is not filled with logic.
 
-The reducer of collector 0 and the collector copies of the bin index sit in
-the channel under each collector's south pins, and the other reducers in the
-north of the strip. The final fusion stage, the record FIFO, the haze buffer,
-the stream unit and the register port lie in the east of the strip. The
-three SRAMs (two for records, one for haze) stand unrotated in one row, with
-their pins facing west to the FIFO logic, and only the stream and register
-paths run east past them.
+The SRAMs stand flush with the strip's south edge near its east end. The two
+record SRAMs stand back to back, the west one (R0) facing the fusion logic
+and the east one (MY) facing the stream logic. The haze SRAM (R0) stands
+40 µm further east, facing the same stream logic, and a 20 µm column east of
+it keeps room for the register port and the port registers beside the east
+pins. The flow places the pins, collectors and SRAMs by script and leaves the
+logic to the placer. Each collector has its own reducer, haze queue, bin copy
+and reset copy, so that the placer can put each beside its collector.
 
 Pins
 ~~~~
 
-.. table:: Table 14: Pin sides
+.. table:: Table 15: Pin sides
 
    ==========  ===================================  =======  ===============
    Level       Edge and group                       Pins     Layer
@@ -690,29 +780,31 @@ Pins
                ``clk``, ``rst_n``, ``scan_``
    Collector   North: ``smp_`` by lane, above the   68       M5
                lane's channel
-   Collector   South, west channel                  125      M5
+   Collector   South, west channel                  85       M5
    Collector   South, middle: ``clk``, ``rst_n``    2        M5
-   Collector   South, east channel                  132      M5
+   Collector   South, east channel                  172      M5
    ==========  ===================================  =======  ===============
 
 Each collector's ``smp_`` pins lie right under the top's ``smp_`` pins of the
-same segments. The collector's south groups are split by lane and by
-direction, which puts about 130 pins under each 35 µm channel.
+same segments, and each lane's 17 pins lie above its half of its channel. The
+collector's south groups are split by lane, which puts 85 pins under the west
+channel and 172 under the east one, both 58.36 µm wide.
 
-.. table:: Table 15: Collector south groups
+.. table:: Table 16: Collector south groups
 
    =============  ==========================================================
    Group          Ports
    =============  ==========================================================
    West channel   Lanes 0 and 1 of ``det_flag``, ``det_excess``,
-                  ``haze_data`` and ``haze_updated``
-   West channel   ``bin_index``, ``bin_valid``
-   West channel   ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata``
+                  ``haze_updated`` and ``haze_data``
+   West channel   ``bin_index``, ``bin_valid``, ``scan_en``
+   West channel   ``scan_in`` and ``scan_out`` bits 0 to 2
    East channel   Lanes 2 and 3 of ``det_flag``, ``det_excess``,
-                  ``haze_data`` and ``haze_updated``
+                  ``haze_updated`` and ``haze_data``
    East channel   ``haze_valid``, ``haze_bin``, ``haze_tag``
-   East channel   ``cfg_ack``, ``cfg_rdata``
-   East channel   ``scan_en``, ``scan_in``, ``scan_out``
+   East channel   ``cfg_req``, ``cfg_we``, ``cfg_ack``, ``cfg_addr``,
+                  ``cfg_wdata``, ``cfg_rdata``
+   East channel   ``scan_in`` and ``scan_out`` bits 3 to 5
    =============  ==========================================================
 
 Power
@@ -721,7 +813,7 @@ Power
 Static IR drop may reach 3% on each rail, and the two levels share it because
 their drops add. Each SRAM is taken at 3 mW.
 
-.. list-table:: Table 16: Power grid
+.. list-table:: Table 17: Power grid
    :header-rows: 1
    :widths: 12 64 24
 
@@ -734,27 +826,30 @@ their drops add. Each SRAM is taken at 3 mW.
      - 1.0% (7 mV at 0.70 V)
    * - Top
      - Rails and M5, M6 straps wherever the top has cells (strip, channel
-       and margins). M8 and M9 mesh over the die outside the keep-out, fed
-       at the bump sites.
+       and margins). M7 straps, and an M8 and M9 mesh over the die outside
+       the keep-out. The M9 straps are the die's supply pins.
      - 2.0% (14 mV at 0.70 V)
 
 Over the collectors, the top's M8 straps lie on every collector M6 supply
 strap, at the same pitch and offset, and each collector pin is fed by a via
 stack from M6 to M8. The collector's drop analysis feeds each M6 strap,
 so a coarser M8 pitch would leave the rails between them outside both
-analyses. The pitch and offset of the collector's M6 straps are given in
-Table 17.
+analyses. The top's M8 pattern repeats the collector's straps of Table 18
+over the whole die, measured from the collectors' placed origin, and the top
+power grid run checks that all 184 collector M6 supply straps (46 in each
+collector) have an M8 strap and a via stack on them.
 
-.. table:: Table 17: Collector M6 straps
+.. table:: Table 18: Collector M6 straps (collector power grid at G = 16)
 
    ============  ==================================================
    Item          Value
    ============  ==================================================
    Width         0.288 µm
-   Pitch         4.32 µm, one VDD and one VSS strap in each pitch
-   Spacing       0.096 µm between the VDD and the VSS strap
-   Offset        1.504 µm from the core's south edge to the first
-                 VDD strap
+   Pitch         5.4 µm, one VSS and one VDD strap in each pitch
+   Spacing       0.096 µm between the VSS and the VDD strap
+   Offset        First VSS centre at y = 0.783 µm and first VDD
+                 centre at y = 1.167 µm from the block's origin
+   Count         23 straps of each net
    ============  ==================================================
 
 In the top's drop analysis each collector draws the power of its workload
@@ -768,22 +863,24 @@ Every flip-flop is a scan flip-flop (SDFH, so the chains invert). Chains are
 stitched by location within one clock domain and hold at most 2,000 flops
 each. No chain ends on the first stage of a synchronizer.
 
-.. table:: Table 18: Scan chains
+.. table:: Table 19: Scan chains
 
    ==================  ======  ===================================  ============
    Chains              Count   Flops                                Scan ports
    ==================  ======  ===================================  ============
-   Collector c         6       7,000 at G = 32, 8,150 at G = 48     bits 6c to
-                                                                    6c + 5
+   Collector c         6       1,240 in each chain (collector       bits 6c to
+                               placement at G = 16)                 6c + 5
    Top, ``clk``        2       up to 4,000                          bits 24, 25
    Top, ``clk_reg``    1       the register port's front end        bit 26
    ==================  ======  ===================================  ============
 
-A collector has six chains. At G = 48 its four guard lines grow by 1,152
-flops to 3,600, and four chains of 2,000 would not hold the block. The late
-change cannot add scan pins, so the spare capacity is placed now. The top
-brings each collector chain to separate pins, which gives 27 scan inputs and
-27 scan outputs. ``scan_en`` also drives the clock gates' test enable.
+A collector has six chains. From G = 16 to G = 48 its four guard lines grow
+by 4 × 32 × 18 = 2,304 flops and its close delay by 32 × 14 = 448, which
+takes the block to about 10,000 flops (Table 20). Four chains of 2,000 would
+not hold it. The late change cannot add scan pins, so the spare
+capacity is placed now. The top brings each collector chain to separate
+pins, which gives 27 scan inputs and 27 scan outputs. ``scan_en`` also
+drives the clock gates' test enable.
 
 Threshold voltages
 ------------------
@@ -791,26 +888,77 @@ Threshold voltages
 Synthesis and repair may use the LVT, RVT and SLVT libraries. SLVT cells may
 make up at most 28% of the cells at each level, counted after synthesis and
 again after placement, clock tree and routing. If the share is over, SLVT
-cells on paths with slack are swapped to LVT.
+cells on paths with slack are swapped to LVT. The collector placement at
+G = 16 has 19.1% SLVT cells and the top placement 18.2%.
 
 Size
 ----
 
-.. table:: Table 19: Size
+G was set after the first synthesis, within 16 to 48, to bring the collector
+nearest 24,000 cells. Every legal G gave well over 24,000, so G is 16, the
+smallest. The first synthesis used Yosys with the RVT library alone, a
+flattened netlist and a 1,000 ps target for ABC. The flow's own synthesis
+maps for delay at the slow corner with the LVT, RVT and SLVT libraries and
+keeps the module hierarchy, because a flat netlist missed timing at global
+placement. It gives far more cells than the first synthesis. The synthesized
+and placed counts were then compared with the estimate, and the planned size
+was corrected in the floorplan (Tables 12 and 14).
 
-   ==========  ===============  ============================================
-   Level       Estimate         Largest parts
-   ==========  ===============  ============================================
-   Collector   24,000 cells,    Four guard lines ((G + 2) × 18 flops each),
-               7,000 flops      four update engines, four squarers and
-                                accumulators
-   Top         12,000 cells     Fusion and records, stream, register port,
-                                bin broadcast
-   ==========  ===============  ============================================
+.. list-table:: Table 20: Cell counts by stage
+   :header-rows: 1
+   :widths: 12 40 16 14
 
-G is set after the first synthesis, within 16 to 48, to bring the collector
-nearest 24,000 cells. The placed count is then compared with the estimate,
-and the planned size here is corrected if the two still differ.
+   * - Level
+     - Stage
+     - Cells
+     - Flops
+   * - Collector
+     - First estimate
+     - 24,000
+     - 7,000
+   * - Collector
+     - First synthesis at G = 16
+     - 35,454
+     - 7,375
+   * - Collector
+     - First synthesis at G = 32
+     - 37,082
+     - 8,707
+   * - Collector
+     - First synthesis at G = 48
+     - 38,557
+     - 10,035
+   * - Collector
+     - Collector synthesis at G = 16
+     - 57,009
+     - 7,440
+   * - Collector
+     - Collector placement at G = 16
+     - 55,320
+     - 7,440
+   * - Top
+     - First estimate
+     - 12,000
+     -
+   * - Top
+     - Top synthesis
+     - 19,445
+     -
+   * - Top
+     - Top placement
+     - 21,109
+     -
+
+Synthesis counts include the SRAMs, and at the top the four collector
+instances. Placement counts are standard cells without taps and end caps.
+Placement first removes the 4,476 buffers that synthesis put into the
+collector and then repairs the design, so the placed count is below the
+synthesized one.
+
+The largest parts of the collector are its four guard lines ((G + 2) × 18
+flops each), four update engines, and four squarers and accumulators. The
+top's are the fusion and records, the stream, the register port and the bin
+broadcast.
 
 Planned late change
 -------------------

@@ -61,13 +61,13 @@ class Scenario:
     def cycle(self, data=(0, 0, 0, 0), valid=(0, 0, 0, 0), rst_n=1, check=1):
         self.cycles.append((rst_n, check, self.bin_valid, self.bin_index, tuple(valid), tuple(data)))
 
-    # Outputs may keep their values for three cycles after rst_n falls, and
-    # inputs are only taken from the third cycle after it rises.
-    def reset(self, length=RESET_CYCLES):
+    # Outputs may keep their values for three cycles after rst_n falls. Inputs
+    # are taken from the first cycle after it rises; most cases wait three.
+    def reset(self, length=RESET_CYCLES, settle=RESET_SETTLE):
         self.bin_valid = 0
         for index in range(length):
             self.cycle(rst_n=0, check=0 if index < RESET_SETTLE else 1)
-        self.idle(RESET_SETTLE)
+        self.idle(settle)
 
     def idle(self, count):
         for _ in range(count):
@@ -767,7 +767,7 @@ def case_reset(seed):
     s.traffic(rng.randrange(40, 200), sources(200))
 
     s.phase("core reset in mid-traffic with Init and a Host read in progress")
-    s.reset()
+    s.reset(settle=0)
 
     s.phase("access in the first cycle after reset, then every register")
     s.request(False, K, exact=True)
