@@ -19,7 +19,7 @@
                          "+test=reset_sweep +reg_phase=3.9", "+test=arming", "+test=buffer"]},
   "spec": "doc/plan.rst",
   "model": "model/top.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": ["fakeram_256x128", "fakeram_256x64", "collector"],
   "platform": "asap7",
   "flow": {"config": "flow/blustery_det/config.mk", "sdc": ["constraints/blustery_det_func.sdc"]},
   "goal": {"figure": "bench_gsps", "claimed": 16.0},

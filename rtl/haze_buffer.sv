@@ -49,13 +49,31 @@ module haze_buffer (
 
   assign overflow_words = 3'(overflow[0]) + 3'(overflow[1]) + 3'(overflow[2]) + 3'(overflow[3]);
 
+  // Stage the head tags beside the decision
+  // The queues serve collectors spread over the die's width, so each head's valid bit
+  // and tag cross to the compare in a cycle of their own.
+  logic [3:0]      stage_valid;
+  logic [3:0][7:0] stage_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 4'd0;
+    end else begin
+      stage_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_tag <= head_tag;
+  end
+
   // Compare the head tags
   // A head is behind when another head is 1 to 128 closes ahead of it (mod 256).
   // Counting 128 as behind on both sides keeps two unequal heads from waiting for ever.
   logic       same_tag;
   logic [3:0] behind;
 
-  assign same_tag = (head_tag[1] == head_tag[0]) & (head_tag[2] == head_tag[0]) & (head_tag[3] == head_tag[0]);
+  assign same_tag = (stage_tag[1] == stage_tag[0]) & (stage_tag[2] == stage_tag[0]) & (stage_tag[3] == stage_tag[0]);
 
   for (genvar c = 0; c < 4; c++) begin : compare
     logic [3:0] ahead;
@@ -63,7 +81,7 @@ module haze_buffer (
     for (genvar d = 0; d < 4; d++) begin : other
       logic [7:0] lead;
 
-      assign lead = head_tag[d] - head_tag[c];
+      assign lead = stage_tag[d] - stage_tag[c];
       assign ahead[d] = (lead != 8'd0) & (lead <= 8'd128);
     end
 
@@ -71,33 +89,53 @@ module haze_buffer (
   end
 
   // Decide on the four heads
+  // A pop passes three registers (the pop register here, the pop register in the queue
+  // and the head register) before the staged heads show it, so a decision waits three
+  // cycles after each pop.
   logic       writing;
   logic [2:0] write_index;
   logic [8:0] used;
+  logic [1:0] settle;
   logic       decide;
   logic       accept_bin;
+  logic       drop_bin;
   logic       drop_behind;
   logic       read;
   logic       write_done;
+  logic       write_pop;
 
   assign low_space = used > 9'd251;
-  assign decide = !writing & (&head_valid);
+  assign decide = !writing & (settle == 2'd0) & (&stage_valid);
   assign accept_bin = decide & same_tag & !low_space;
-  assign bin_drop = decide & same_tag & low_space;
+  assign drop_bin = decide & same_tag & low_space;
   assign drop_behind = decide & !same_tag;
   assign write_done = writing & (write_index == 3'd4);
+  assign write_pop = writing & (write_index == 3'd2);
 
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      pop[c] = bin_drop | write_done | (drop_behind & behind[c]);
+  // Register the pops and the drop counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop <= 4'd0;
+      settle <= 2'd0;
+      bin_drop <= 1'b0;
+      mismatch_words <= 3'd0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        pop[c] <= drop_bin | write_pop | (drop_behind & behind[c]);
+      end
+      if (drop_bin | write_pop | drop_behind) begin
+        settle <= 2'd3;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+      bin_drop <= drop_bin;
+      mismatch_words <= drop_behind ? 3'(behind[0]) + 3'(behind[1]) + 3'(behind[2]) + 3'(behind[3]) : 3'd0;
     end
   end
 
-  assign mismatch_words = drop_behind ? 3'(behind[0]) + 3'(behind[1]) + 3'(behind[2]) + 3'(behind[3]) : 3'd0;
-
   // Write the header and the four words
-  // Writes take the SRAM port in five consecutive cycles and reads wait, so no word
-  // is lost to the port. The stream may idle inside a packet meanwhile.
+  // Pop the heads while the second word is selected. The pop reaches the head registers
+  // three cycles later, just after the last word, which saves two cycles for each bin.
   logic [7:0]  write_address;
   logic [63:0] header;
   logic [63:0] write_data;
@@ -146,6 +184,33 @@ module haze_buffer (
     end
   end
 
+  // Register each write right before the SRAM
+  // The words come from queues spread over the die's width, and the SRAM wants its
+  // inputs well ahead of the edge. Writes take the SRAM port in five consecutive cycles
+  // and reads wait, so no word is lost to the port. The stream may idle inside a packet
+  // meanwhile.
+  logic        port_write;
+  logic        port_last;
+  logic [7:0]  port_address;
+  logic [63:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_write <= 1'b0;
+      port_last <= 1'b0;
+    end else begin
+      port_write <= writing;
+      port_last <= write_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (writing) begin
+      port_address <= write_address;
+      port_data <= write_data;
+    end
+  end
+
   // Read whole packets into a two-entry prefetch
   logic [7:0] read_address;
   logic [5:0] packets;
@@ -155,7 +220,7 @@ module haze_buffer (
   logic       prefetch_room;
 
   assign prefetch_room = (prefetch_count + 2'(read_pending) < 2'd2) | beat_taken;
-  assign read = !writing & prefetch_room & ((beats_left != 3'd0) | (packets != 6'd0));
+  assign read = !port_write & prefetch_room & ((beats_left != 3'd0) | (packets != 6'd0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +238,7 @@ module haze_buffer (
       end else if (read) begin
         beats_left <= beats_left - 3'd1;
       end
-      if (write_done) begin
+      if (port_last) begin
         packets <= packets + 6'd1;
       end else if (read & (beats_left == 3'd0)) begin
         packets <= packets - 6'd1;
@@ -193,10 +258,10 @@ module haze_buffer (
 
   haze_ram u_haze_ram (
     .clk        (clk),
-    .enable     (read | writing),
-    .write      (writing),
-    .address    (writing ? write_address : read_address),
-    .write_data (write_data),
+    .enable     (read | port_write),
+    .write      (port_write),
+    .address    (port_write ? port_address : read_address),
+    .write_data (port_data),
     .read_data  (read_data)
   );
 
