@@ -1,0 +1,66 @@
+Blustery-DET runs
+=================
+
+Each row is one run of the flow that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) in the functional mode with 30 ps setup and 10 ps hold uncertainty and
+5% derates. Until the clock tree is built, clocks are ideal and parasitics are estimated from
+placement. Area is standard-cell area without SRAMs unless the row says otherwise. A dash means
+that the stage does not give the figure. Each run has a record beside this table.
+
+.. list-table:: Table 1: Runs
+   :header-rows: 1
+
+   * - Run
+     - Level and commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells, area
+   * - C1 guard depth
+     - collector, 5c7521c
+     - quick mapping (Yosys, RVT)
+     - ―
+     - ―
+     - ―
+     - ―
+     - ―
+     - 35,454 at G = 16, 37,082 at G = 32, 38,557 at G = 48
+   * - C2 synthesis
+     - collector, 0d29b74
+     - ORFS synthesis at WC
+     - ―
+     - ―
+     - ―
+     - ―
+     - ―
+     - 57,009 cells, 12,439 um2 with SRAMs
+   * - C3 placement
+     - collector, 0d29b74
+     - detailed placement with six stitched chains
+     - +56.3
+     - 0
+     - +8.6
+     - ―
+     - ―
+     - 55,320 cells, 191.6 x 124 um, 56% utilization
+   * - T1 placement
+     - top, 3cbbb42
+     - detailed placement
+     - −347.6
+     - −15,012.8
+     - +6.0
+     - ―
+     - ―
+     - 21,607 cells
+   * - T2 placement
+     - top, 7e9fb52
+     - detailed placement, channel global route
+     - +100.4
+     - 0
+     - +5.4
+     - none (worst channel tile 94.3%)
+     - ―
+     - 21,109 cells, 805.2 x 230.9 um die
