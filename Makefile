@@ -26,8 +26,9 @@ $(HASH_DIR)/%.sha256: $(HASH_DIR)/tools.txt FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # Collector
-# Stages so far: synthesis, floorplan, power grid, global placement, detailed placement. Scan chains
-# are stitched between the two placements. Clock tree, routing, final and views follow later.
+# Stages: synthesis, floorplan, power grid, global placement, detailed placement, clock tree, routing
+# and the final database with its GDS. Scan chains are stitched between the two placements. Views
+# follow later.
 COLLECTOR_BUILD := build/collector
 COLLECTOR_FLOW := flow/collector
 COLLECTOR_RTL ?= $(shell jq -r '.files[]' designs/collector.json)
@@ -41,17 +42,31 @@ INPUTS_collector-pdn := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/pdn.tcl
 INPUTS_collector-global_place := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/global_place.tcl $(COLLECTOR_CONSTRAINTS)
 INPUTS_collector-scan_chains := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/scan_chains.tcl $(COLLECTOR_CONSTRAINTS)
 INPUTS_collector-detail_place := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/detail_place.tcl $(COLLECTOR_CONSTRAINTS)
-INPUTS_collector-timing := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/report_timing.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_collector-timing := $(COLLECTOR_TCL) $(COLLECTOR_FLOW)/report_timing.tcl $(COLLECTOR_CONSTRAINTS) \
+    flow/common/corners.tcl flow/common/figures.tcl
 INPUTS_collector-image := $(COLLECTOR_FLOW)/layout_image.py
 
+# Stages after placement read both corners
+COLLECTOR_CORNERS_TCL := $(COLLECTOR_FLOW)/settings.tcl flow/common/corners.tcl flow/common/checks.tcl \
+    flow/common/figures.tcl
+INPUTS_collector-cts := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/clock_tree.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_collector-route := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/route.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_collector-final := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/final.tcl
+
 .PHONY: collector-synth collector-floorplan collector-pdn collector-place collector-timing \
-        collector-image collector-check collector-check-fails collector-early collector-bench
+        collector-image collector-check collector-check-fails collector-early collector-bench \
+        collector-cts collector-route collector-final collector-gds
 collector-synth: $(COLLECTOR_BUILD)/synth/1_synth.v
 collector-floorplan: $(COLLECTOR_BUILD)/2_floorplan.odb
 collector-pdn: $(COLLECTOR_BUILD)/3_pdn.odb
 collector-place: $(COLLECTOR_BUILD)/4_place.odb
 collector-timing: $(COLLECTOR_BUILD)/reports/4_place_func.rpt $(COLLECTOR_BUILD)/reports/4_place_shift.rpt
 collector-image: $(COLLECTOR_BUILD)/images/4_place.png
+collector-cts: $(COLLECTOR_BUILD)/5_cts.odb $(COLLECTOR_BUILD)/reports/5_cts_func.rpt $(COLLECTOR_BUILD)/reports/5_cts_shift.rpt
+collector-route: $(COLLECTOR_BUILD)/6_route.odb $(COLLECTOR_BUILD)/reports/6_route_func.rpt \
+    $(COLLECTOR_BUILD)/reports/6_route_shift.rpt
+collector-final: $(COLLECTOR_BUILD)/final.odb
+collector-gds: $(COLLECTOR_BUILD)/final.gds $(COLLECTOR_BUILD)/images/final.png
 
 # Synthesis by ORFS at the slow corner
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
@@ -92,6 +107,50 @@ $(COLLECTOR_BUILD)/images/4_place.png: $(COLLECTOR_BUILD)/4_place.odb $(HASH_DIR
 	mkdir -p $(@D)
 	$${PYTHON_EXE:-python3} $(COLLECTOR_FLOW)/layout_image.py $(COLLECTOR_BUILD)/4_place.def $@
 
+# Clock tree, with the SRAMs hung on the register tree, and repair at both corners
+$(COLLECTOR_BUILD)/5_cts.odb: $(COLLECTOR_BUILD)/4_place.odb $(HASH_DIR)/collector-cts.sha256
+	$(OPENROAD) $(COLLECTOR_FLOW)/clock_tree.tcl 2>&1 | tee $(@D)/5_cts.log
+
+# Global and detailed routing, fill and supplies
+$(COLLECTOR_BUILD)/6_route.odb: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collector-route.sha256
+	$(OPENROAD) $(COLLECTOR_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
+
+$(COLLECTOR_BUILD)/final.odb: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-final.sha256
+	$(OPENROAD) $(COLLECTOR_FLOW)/final.tcl 2>&1 | tee $(@D)/final.log
+
+# Timing at both corners on the built tree, one session a mode
+$(COLLECTOR_BUILD)/reports/5_cts_%.rpt: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collector-timing.sha256
+	mkdir -p $(@D)
+	MODE=$* STAGE=5_cts $(OPENROAD) $(COLLECTOR_FLOW)/report_timing.tcl 2>&1 | tee $(@D)/5_cts_$*.log
+
+$(COLLECTOR_BUILD)/reports/6_route_%.rpt: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-timing.sha256
+	mkdir -p $(@D)
+	MODE=$* STAGE=6_route $(OPENROAD) $(COLLECTOR_FLOW)/report_timing.tcl 2>&1 | tee $(@D)/6_route_$*.log
+
+# GDS streamed by KLayout with the platform's layer map, the cells kept as instances
+# The technology file names its LEFs relative to the DEF's folder, or the vias would be lost. The
+# SRAMs have no layout in the kit and stay empty cells.
+COLLECTOR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+COLLECTOR_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(COLLECTOR_BUILD)/final.gds: $(COLLECTOR_BUILD)/final.odb
+	mkdir -p $(COLLECTOR_BUILD)/objects
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(COLLECTOR_BUILD)/objects/klayout.lyt \
+	  --lef-files $(COLLECTOR_LEFS) --reference-dir $(COLLECTOR_BUILD)
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=collector -rd in_def=$(COLLECTOR_BUILD)/final.def \
+	  -rd in_files="$(COLLECTOR_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(COLLECTOR_BUILD)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(COLLECTOR_BUILD)/final_gds.log
+	test -s $@
+
+$(COLLECTOR_BUILD)/images/final.png: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/collector-image.sha256
+	mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} $(COLLECTOR_FLOW)/layout_image.py $(COLLECTOR_BUILD)/final.def $@
+
 # Floorplan and scan targets, and a wrong orientation that the check must reject
 collector-check: $(COLLECTOR_BUILD)/2_floorplan.odb $(COLLECTOR_BUILD)/4_place.odb
 	scripts/check_floorplan $(COLLECTOR_BUILD)
@@ -110,7 +169,7 @@ collector-bench:
 include flow/blustery_det/rules.mk
 
 .PHONY: blustery_det-early blustery_det-bench
-blustery_det-early: build/blustery_det/synth/1_synth.v
+blustery_det-early: build/blustery_det/synth/1_synth.v blustery_det-views
 	signoff run signoff/blustery_det.toml --early build/blustery_det/synth/1_synth.v
 
 blustery_det-bench:
@@ -118,7 +177,9 @@ blustery_det-bench:
 
 # What CI runs
 test: collector-bench blustery_det-bench collector-place collector-timing collector-early \
-      collector-check collector-check-fails blustery_det-synth blustery_det-early
+      collector-check collector-check-fails blustery_det-synth blustery_det-early \
+      blustery_det-place blustery_det-check blustery_det-check-fails blustery_det-check-vias \
+      blustery_det-check-vias-fails
 	@echo "make test: every step passed"
 
 # Sign-off of every level, outside CI

@@ -45,11 +45,12 @@ set_input_delay {*}$core -min 0 [get_ports dma_ready]
 set_output_delay {*}$core -max 500 [get_ports {dma_data[*] dma_valid dma_last}]
 set_output_delay {*}$core -min 0 [get_ports {dma_data[*] dma_valid dma_last}]
 
-# Scan ports of the core chains (clk). They carry nothing in this mode, and they stand beside
-# the keep-out, up to 600 um from the collector chains that they serve, so they get 200 ps.
+# Scan ports of the core chains (clk): the collectors' 24 and the top's own three. They carry
+# nothing in this mode, and they stand beside the keep-out, up to 600 um from the chains that
+# they serve, so they get 200 ps.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -66,10 +67,10 @@ set_output_delay {*}$register -max 5000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # Scan port of the register port chain (clk_reg)
-set_input_delay {*}$register -max 5000 [get_ports {scan_in[26]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[26]}]
-set_output_delay {*}$register -max 5000 [get_ports {scan_out[26]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[26]}]
+set_input_delay {*}$register -max 5000 [get_ports {scan_in[27]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$register -max 5000 [get_ports {scan_out[27]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[27]}]
 
 # Bound the asynchronous resets to their synchronizers within one core period, so that the
 # first stage keeps most of a cycle to resolve. The zero input delay only names their clock

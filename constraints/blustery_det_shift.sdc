@@ -36,7 +36,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 set core [at_mean_arrival clk]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 26} {incr chain} {
+for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -47,10 +47,10 @@ set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Scan chain of the register port
 set register [at_mean_arrival clk_reg]
-set_input_delay {*}$register -max 2000 [get_ports {scan_in[26]}]
-set_input_delay {*}$register -min 0 [get_ports {scan_in[26]}]
-set_output_delay {*}$register -max 2000 [get_ports {scan_out[26]}]
-set_output_delay {*}$register -min 0 [get_ports {scan_out[26]}]
+set_input_delay {*}$register -max 2000 [get_ports {scan_in[27]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[27]}]
+set_output_delay {*}$register -max 2000 [get_ports {scan_out[27]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[27]}]
 
 # Functional ports keep their functional budgets, which the shift period covers easily
 set_input_delay {*}$core -max 450 [get_ports {smp_data[*] smp_valid[*]}]

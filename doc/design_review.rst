@@ -5,8 +5,9 @@ The plan in *Blustery-DET specification* was reviewed against the
 requirements before design work began. Each finding is a fault shown by a
 concrete failing case, and the plan was changed to fix it. R1 to R14 come
 from the review of the architecture, and R15 to R18 from a second reading of
-the plan. R19 to R23 were found later, by the testbenches and the flow, and
-were fixed in the RTL or the floorplan without a change to the architecture.
+the plan. R19 to R24 were found later, by the testbenches and the flow. R19
+to R23 were fixed in the RTL or the floorplan without a change to the
+architecture, and R24 adds one scan chain to the top.
 The last column names the testbench run or flow run that covers the case. It
 says which run covers the case, not whether that run has passed.
 
@@ -224,6 +225,15 @@ says which run covers the case, not whether that run has passed.
        the corrected sizes.
      - Collector synthesis and placement at G = 16. Top synthesis and
        placement.
+   * - R24
+     - Medium
+     - The top's own logic has 4,805 flops on ``clk``. The plan gave it two
+       ``clk`` chains of at most 2,000 flops, and the first scan stitching
+       made them 2,402 and 2,403 long.
+     - The top has three ``clk`` chains (``scan_in`` and ``scan_out`` bits 24
+       to 26) and its ``clk_reg`` chain moves to bit 27, so the die has 28
+       scan inputs and outputs. The collector's pins are unchanged.
+     - Top floorplan check (chain lengths), top placement with scan
 
 Two points were checked and kept as they were. The 10 µm channel above the
 keep-out carries about 285 nets against about 340 horizontal tracks. This is

@@ -158,14 +158,14 @@ two-flop synchronizer.
      - Scan enable, 0 in functional use
    * - ``scan_in``
      - in
-     - 27
+     - 28
      - south
      - shift mode
-     - Bits 6c to 6c + 5 feed collector c, bits 24 and 25 the top's
-       ``clk`` chains, bit 26 the ``clk_reg`` chain
+     - Bits 6c to 6c + 5 feed collector c, bits 24 to 26 the top's
+       ``clk`` chains, bit 27 the ``clk_reg`` chain
    * - ``scan_out``
      - out
-     - 27
+     - 28
      - south
      - shift mode
      - Same order as ``scan_in``

@@ -870,8 +870,9 @@ each. No chain ends on the first stage of a synchronizer.
    ==================  ======  ===================================  ============
    Collector c         6       1,240 in each chain (collector       bits 6c to
                                placement at G = 16)                 6c + 5
-   Top, ``clk``        2       up to 4,000                          bits 24, 25
-   Top, ``clk_reg``    1       the register port's front end        bit 26
+   Top, ``clk``        3       4,805 in all, 1,602 in each chain    bits 24 to 26
+                               (top placement)
+   Top, ``clk_reg``    1       93, the register port's front end    bit 27
    ==================  ======  ===================================  ============
 
 A collector has six chains. From G = 16 to G = 48 its four guard lines grow
@@ -879,7 +880,9 @@ by 4 × 32 × 18 = 2,304 flops and its close delay by 32 × 14 = 448, which
 takes the block to about 10,000 flops (Table 20). Four chains of 2,000 would
 not hold it. The late change cannot add scan pins, so the spare
 capacity is placed now. The top brings each collector chain to separate
-pins, which gives 27 scan inputs and 27 scan outputs. ``scan_en`` also
+pins. The top's own logic has 4,805 flops on ``clk``, which two chains of
+2,000 cannot hold, so the top has three ``clk`` chains and one ``clk_reg``
+chain, which gives 28 scan inputs and 28 scan outputs. ``scan_en`` also
 drives the clock gates' test enable.
 
 Threshold voltages

@@ -20,8 +20,8 @@ module blustery_det (
   output logic         reg_ack,
   output logic [31:0]  reg_rdata,
   input  logic         scan_en,
-  input  logic [26:0]  scan_in,
-  output logic [26:0]  scan_out
+  input  logic [27:0]  scan_in,
+  output logic [27:0]  scan_out
 );
 
   // Resets
@@ -183,11 +183,11 @@ module blustery_det (
   // Scan chains
   // The top's own three chains are stitched in the flow, so their outputs are tied
   // low here and their inputs stay open.
-  assign scan_out = {3'b000, collector_scan_out};
+  assign scan_out = {4'b0000, collector_scan_out};
 
   logic unused_scan_in;
 
-  assign unused_scan_in = ^scan_in[26:24];
+  assign unused_scan_in = ^scan_in[27:24];
 
   // Flag reducers
   logic [3:0][3:0]  reduced_flags;

@@ -100,8 +100,8 @@ module blustery_det_tb;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
   logic         scan_en = 1'b0;
-  logic [26:0]  scan_in = '0;
-  logic [26:0]  scan_out;
+  logic [27:0]  scan_in = '0;
+  logic [27:0]  scan_out;
 
   blustery_det dut (
     .clk       (clk),

@@ -101,7 +101,7 @@ foreach name $collectors {
 # the stream logic, which also faces the haze SRAM. An east column keeps room for the
 # register port and the port registers beside the east pins.
 set memory_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
-set east_column 20.0
+set east_column 0.0
 set stream_width 40.0
 set haze_x [snap_down [expr {$die_width - $east_column - $memory_width}] $site_width]
 set record_east_x [snap_down [expr {$haze_x - $stream_width - $memory_width}] $site_width]

@@ -1,4 +1,4 @@
-# Top pictures at placement
+# Top congestion picture at placement
 
 # Run the steps below under catch, because the GUI would wait for a user after an error
 if {![info exists ::images_started]} {
@@ -71,26 +71,16 @@ if {$tiles == 0} {
 puts [format "images: channel congestion over %d tiles, mean %.1f%%, worst %.1f%%" \
           $tiles [expr {$total / $tiles}] $worst]
 
-# Draw the placed top
+# Draw the congestion of the channel above the keep-out
 gui::fit
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Blockages/*" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::set_display_controls "Misc/Detailed view" visible true
-set die [$block getDieArea]
-save_image -area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]] \
-    -width 1600 $image_dir/4_place.png
-puts "images: wrote $image_dir/4_place.png"
-
-# Draw the congestion of the channel above the keep-out
-gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 set margin 10.0
 save_image -area [list [expr {$left}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]] \

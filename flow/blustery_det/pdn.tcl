@@ -141,6 +141,35 @@ if {$intruders > 0} {
 }
 puts "pdn: keep-out clear of supply metal"
 
+# Keep the supply pins on M9 alone
+# Rails and straps that end on the die edge also come out as pin shapes of their own layers, while
+# the die is fed through its M9 straps only. Each net's pin is made again from its M9 shapes.
+foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    set kept {}
+    set dropped 0
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] eq "M9"} {
+                lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            } else {
+                incr dropped
+            }
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    if {[llength $kept] == 0} {
+        error "pdn: $net_name has no pin shape on M9"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+    puts "pdn: $net_name pin kept [llength $kept] M9 shapes and dropped $dropped below M9"
+}
+
 # Check every supply net
 foreach net {VDD VSS} {
     puts "pdn: checking $net"

@@ -1,8 +1,9 @@
 # Blustery-DET top, make rules
 
-# Stages: collector views, synthesis, floorplan, power grid, placement, timing and pictures.
-# Clock tree, routing, final and hand-off views follow later. Each stage depends on the content
-# stamp of its committed inputs, which the root Makefile keeps under $(HASH_DIR).
+# Stages: collector views, synthesis, floorplan, power grid, global placement, scan chains,
+# detailed placement, timing and pictures. Clock tree, routing, final and hand-off views follow
+# later. Each stage depends on the content stamp of its committed inputs, which the root
+# Makefile keeps under $(HASH_DIR).
 BLUSTERY_DET_BUILD := build/blustery_det
 BLUSTERY_DET_FLOW := flow/blustery_det
 BLUSTERY_DET_RTL ?= $(shell jq -r '.files[]' designs/blustery_det.json)
@@ -26,9 +27,13 @@ INPUTS_blustery_det-synth := $(BLUSTERY_DET_RTL) $(BLUSTERY_DET_FLOW)/config.mk 
     constraints/blustery_det_func.sdc
 INPUTS_blustery_det-floorplan := $(BLUSTERY_DET_FLOW)/floorplan.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl
 INPUTS_blustery_det-pdn := $(BLUSTERY_DET_FLOW)/pdn.tcl $(BLUSTERY_DET_FLOW)/setup.tcl
-INPUTS_blustery_det-place := $(BLUSTERY_DET_FLOW)/place.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_SDC)
+INPUTS_blustery_det-global_place := $(BLUSTERY_DET_FLOW)/global_place.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_SDC)
+INPUTS_blustery_det-scan_chains := $(BLUSTERY_DET_FLOW)/scan_chains.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_SDC)
+INPUTS_blustery_det-detail_place := $(BLUSTERY_DET_FLOW)/detail_place.tcl $(BLUSTERY_DET_FLOW)/setup.tcl \
+    flow/common/checks.tcl $(BLUSTERY_DET_SDC)
 INPUTS_blustery_det-timing := $(BLUSTERY_DET_FLOW)/report_timing.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_SDC)
-INPUTS_blustery_det-images := $(BLUSTERY_DET_FLOW)/images.tcl $(BLUSTERY_DET_FLOW)/setup.tcl
+INPUTS_blustery_det-images := $(BLUSTERY_DET_FLOW)/images.tcl $(BLUSTERY_DET_FLOW)/setup.tcl \
+    $(BLUSTERY_DET_FLOW)/layout_image.py
 INPUTS_blustery_det-check-vias := $(BLUSTERY_DET_FLOW)/check_collector_vias.tcl $(BLUSTERY_DET_FLOW)/break_collector_vias.tcl
 
 .PHONY: blustery_det-views blustery_det-synth blustery_det-floorplan blustery_det-pdn blustery_det-place \
@@ -68,6 +73,8 @@ $(BLUSTERY_DET_BUILD)/synth/1_synth.v: $(COLLECTOR_LIB) $(HASH_DIR)/blustery_det
 	cp $(@D)/1_2_yosys.v $@
 
 # Floorplan, power grid and placement, one database each
+# Flops are swapped for scan flops before global placement, and the chains are stitched by
+# location after it.
 $(BLUSTERY_DET_BUILD)/2_floorplan.odb: $(BLUSTERY_DET_BUILD)/synth/1_synth.v $(COLLECTOR_LEF) \
     $(HASH_DIR)/blustery_det-floorplan.sha256
 	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
@@ -75,8 +82,15 @@ $(BLUSTERY_DET_BUILD)/2_floorplan.odb: $(BLUSTERY_DET_BUILD)/synth/1_synth.v $(C
 $(BLUSTERY_DET_BUILD)/3_pdn.odb: $(BLUSTERY_DET_BUILD)/2_floorplan.odb $(HASH_DIR)/blustery_det-pdn.sha256
 	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/pdn.tcl 2>&1 | tee $(@D)/3_pdn.log
 
-$(BLUSTERY_DET_BUILD)/4_place.odb: $(BLUSTERY_DET_BUILD)/3_pdn.odb $(HASH_DIR)/blustery_det-place.sha256
-	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/place.tcl 2>&1 | tee $(@D)/4_place.log
+$(BLUSTERY_DET_BUILD)/4_1_global_place.odb: $(BLUSTERY_DET_BUILD)/3_pdn.odb $(HASH_DIR)/blustery_det-global_place.sha256
+	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/global_place.tcl 2>&1 | tee $(@D)/4_1_global_place.log
+
+$(BLUSTERY_DET_BUILD)/4_2_scan_chains.odb: $(BLUSTERY_DET_BUILD)/4_1_global_place.odb \
+    $(HASH_DIR)/blustery_det-scan_chains.sha256
+	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/scan_chains.tcl 2>&1 | tee $(@D)/4_2_scan_chains.log
+
+$(BLUSTERY_DET_BUILD)/4_place.odb: $(BLUSTERY_DET_BUILD)/4_2_scan_chains.odb $(HASH_DIR)/blustery_det-detail_place.sha256
+	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/detail_place.tcl 2>&1 | tee $(@D)/4_place.log
 
 # Timing at the slow corner, one session a mode
 $(BLUSTERY_DET_BUILD)/reports/4_place_%.rpt: $(BLUSTERY_DET_BUILD)/4_place.odb $(HASH_DIR)/blustery_det-timing.sha256
@@ -84,14 +98,18 @@ $(BLUSTERY_DET_BUILD)/reports/4_place_%.rpt: $(BLUSTERY_DET_BUILD)/4_place.odb $
 	$(BLUSTERY_DET_ENV) MODE=$* STAGE=4_place REPORT=$@ \
 	  $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/report_timing.tcl 2>&1 | tee $(@D)/4_place_$*.log
 
-# Pictures of the placed top and of the channel above the keep-out, drawn off screen
-# The GUI exits with status 0 whatever happens, so the pictures themselves are checked.
+# Congestion picture of the channel above the keep-out, drawn off screen by the GUI, and the
+# picture of the placed top, drawn by KLayout from the DEF. The GUI draws cells as thin outlines,
+# which vanish at the die's scale. It exits with status 0 whatever happens, so the pictures
+# themselves are checked.
 $(BLUSTERY_DET_BUILD)/images/4_place.png: $(BLUSTERY_DET_BUILD)/4_place.odb $(HASH_DIR)/blustery_det-images.sha256
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/channel_congestion.png
 	$(BLUSTERY_DET_ENV) QT_QPA_PLATFORM=offscreen IMAGE_DIR=$(@D) \
 	  openroad -no_init -threads 4 -gui $(BLUSTERY_DET_FLOW)/images.tcl 2>&1 | tee $(@D)/images.log
 	test -s $(@D)/channel_congestion.png
+	$${PYTHON_EXE:-python3} $(BLUSTERY_DET_FLOW)/layout_image.py $(BLUSTERY_DET_BUILD)/4_place.def $(COLLECTOR_LEF) $@ \
+	  2>&1 | tee -a $(@D)/images.log
 	test -s $@
 
 # Via stacks from M8 to every collector supply pin, and a broken grid that the check must reject
@@ -110,3 +128,11 @@ blustery_det-check-vias-fails: $(BLUSTERY_DET_BUILD)/3_pdn.odb
 	grep -q "^failures: 1$$" $(BLUSTERY_DET_BUILD)/broken/collector_vias.rpt
 	grep -q "has no via stack from M8" $(BLUSTERY_DET_BUILD)/broken/collector_vias.rpt
 	@echo "check_collector_vias rejected the strap that was cut off, as it must"
+
+# Floorplan and scan targets of the top, and damaged copies that the check must reject
+.PHONY: blustery_det-check blustery_det-check-fails
+blustery_det-check: $(BLUSTERY_DET_BUILD)/2_floorplan.odb $(BLUSTERY_DET_BUILD)/4_place.odb
+	scripts/check_top_floorplan $(BLUSTERY_DET_BUILD)
+
+blustery_det-check-fails: $(BLUSTERY_DET_BUILD)/4_place.odb
+	scripts/check_top_floorplan_fails

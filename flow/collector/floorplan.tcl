@@ -71,7 +71,31 @@ foreach name [lsort -dictionary [dict keys $sram_by_name]] {
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
-set sram_y [expr {$core_bottom + round(($core_height - $sram_height) / 2 / $row_height) * $row_height}]
+set middle_row [expr {round(($core_height - $sram_height) / 2 / $row_height)}]
+
+# Put the SRAM pins on M4 tracks
+# The pins are 24 nm squares on M4 at the SRAM edge. Off their tracks the detailed router reaches some
+# of them only partly and stops (DRT-0255), so the SRAM row is the row nearest the middle at which
+# the pin centres fall on the M4 track grid.
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$track_grid getGridPatternY 0] track_origin track_count track_step
+set pin_box [[lindex [[$sram_master findMTerm "rd_out\[0\]"] getMPins] 0] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set core_bottom_dbu [expr {round($core_bottom * $dbu)}]
+set row_height_dbu [expr {round($row_height * $dbu)}]
+set sram_y ""
+foreach offset {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8} {
+  set y [expr {$core_bottom_dbu + ($middle_row + $offset) * $row_height_dbu}]
+  if {($y + $pin_centre - $track_origin) % $track_step == 0} {
+    set sram_y [expr {$y / double($dbu)}]
+    break
+  }
+}
+if {$sram_y eq ""} {
+  error "no row within eight of the middle puts the SRAM pins on M4 tracks"
+}
+
+# Place the row
 set centre [expr {$width / 2}]
 set sram_x [list 0.0 [expr {$centre - $sram_width}] $centre [expr {$width - $sram_width}]]
 set sram_orient {MY R0 MY R0}
