@@ -64,3 +64,17 @@ that the stage does not give the figure. Each run has a record beside this table
      - none (worst channel tile 94.3%)
      - ―
      - 21,109 cells, 805.2 x 230.9 um die
+   * - T3 placement
+     - top, be77c47
+     - detailed placement with four stitched top chains
+     - +140.4
+     - 0
+     - +10.4
+     - ―
+     - ―
+     - 20,824 cells, SLVT 18.4%
+
+The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
+``flow/collector/layout_image.py`` from C3, ``top_place.png`` by
+``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
+``flow/blustery_det/images.tcl``, both from T3.
