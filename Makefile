@@ -183,6 +183,21 @@ test: collector-bench blustery_det-bench collector-place collector-timing collec
 	@echo "make test: every step passed"
 
 # Sign-off of every level, outside CI
-signoff:
+signoff: fourstate fourstate-fails collector-scan-shift collector-scan-shift-fails
 	signoff run signoff/collector.toml
 	signoff run signoff/blustery_det.toml
+
+# The project's own checks beside sign-off
+# Each runs on its own input and again on a damaged copy that it must reject.
+.PHONY: fourstate fourstate-fails collector-scan-shift collector-scan-shift-fails
+fourstate:
+	scripts/four_state_reset
+
+fourstate-fails:
+	scripts/four_state_reset_fails
+
+collector-scan-shift: $(COLLECTOR_BUILD)/4_place.odb
+	scripts/scan_shift
+
+collector-scan-shift-fails: $(COLLECTOR_BUILD)/4_place.odb
+	scripts/scan_shift_fails
