@@ -166,7 +166,6 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
-puts "Timing repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Legalize, and repair the hold paths that legalization moved
 detailed_placement
@@ -179,6 +178,7 @@ set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
+puts "Timing repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # Count the buffers that hold repair put between each SRAM input and its driver
 set hold_buffers 0

@@ -19,13 +19,13 @@ check_placement -verbose
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  set row_area [expr {$row_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set cell_area [expr {$cell_area + double([$box dx]) * [$box dy]}]
+  set cell_area [expr {$cell_area + double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
 }
 set empty [expr {($row_area - $cell_area) / ($dbu * $dbu)}]
 puts [format "Rows %.1f um2, cells, taps and fill %.1f um2" [expr {$row_area / $dbu / $dbu}] [expr {$cell_area / $dbu / $dbu}]]

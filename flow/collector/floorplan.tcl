@@ -118,26 +118,43 @@ tapcell -distance $tap_distance \
   -halo_width_x $macro_halo \
   -halo_width_y $macro_halo
 
-# Place pins on the M5 tracks of a span, spread evenly in the given order
+# Place pins on the free M5 tracks of a span, spread evenly in the given order
+# The M5 supply straps run to the block edges, so a pin on a track beside a strap pair breaks spacing
+# to it or shorts to it. Those tracks are skipped.
 set track_pitch 0.048
 set track_offset 0.012
 proc place_pin_group {ports edge span} {
   global track_pitch track_offset pin_layer_vertical block_height
+  global strap_pitch m5_strap_offset m5_strap_width m5_strap_spacing pin_strap_clearance
   set count [llength $ports]
   if {$count == 0} return
   lassign $span start end
-  set pitch [expr {floor(($end - $start) / $count / $track_pitch) * $track_pitch}]
-  if {$pitch < 2 * $track_pitch} {
+
+  # List the free tracks
+  set strap_start [expr {$m5_strap_offset - $m5_strap_width / 2 - $pin_strap_clearance}]
+  set strap_end [expr {$m5_strap_offset + 1.5 * $m5_strap_width + $m5_strap_spacing + $pin_strap_clearance}]
+  set tracks {}
+  set first [expr {int(ceil(($start - $track_offset) / $track_pitch))}]
+  set last [expr {int(floor(($end - $track_offset) / $track_pitch))}]
+  for {set track $first} {$track <= $last} {incr track} {
+    set x [expr {$track_offset + $track * $track_pitch}]
+    set phase [expr {fmod($x, $strap_pitch)}]
+    if {$phase < $strap_start || $phase > $strap_end} {
+      lappend tracks $x
+    }
+  }
+  if {[llength $tracks] < 2 * $count} {
     error "$count pins do not fit between $start and $end um"
   }
-  set first [expr {$start + ($end - $start - ($count - 1) * $pitch) / 2}]
+
+  # Spread the pins over them
+  set step [expr {double([llength $tracks]) / $count}]
   set y [expr {$edge eq "north" ? $block_height : 0}]
-  foreach port $ports {
-    set x [expr {round(($first - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
-    place_pin -pin_name $port -layer $pin_layer_vertical -location "$x $y" -force_to_die_boundary -placed_status
-    set first [expr {$first + $pitch}]
+  for {set index 0} {$index < $count} {incr index} {
+    set x [lindex $tracks [expr {int(($index + 0.5) * $step)}]]
+    place_pin -pin_name [lindex $ports $index] -layer $pin_layer_vertical -location "$x $y" -force_to_die_boundary -placed_status
   }
-  puts [format "%d pins on the %s edge from %.3f um at %.3f um pitch" $count $edge $start $pitch]
+  puts [format "%d pins on the %s edge between %.3f and %.3f um, on %d free tracks" $count $edge $start $end [llength $tracks]]
 }
 
 # Expand a bus into bit names, lowest bit first

@@ -10,21 +10,11 @@ if {$stage eq "4_place"} {
   set corners {}
 } else {
   source flow/common/corners.tcl
-  set ::clock_tree_built 1
 }
 source flow/common/checks.tcl
 source flow/common/figures.tcl
 read_db $build_dir/$stage.odb
 read_constraints [dict get $sdc_by_mode $mode]
-
-# Hold the scan enable at the scan flops rather than at the port in shift mode
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every flop behind a clock
-# gate would go untimed here. Sign-off, which reads the SDC as written, times them.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
-  set_input_delay -clock clk 5000 [get_ports scan_en]
-}
 source $platform_dir/setRC.tcl
 
 # Estimate the wires before routing and extract them after it
@@ -32,6 +22,7 @@ source $platform_dir/setRC.tcl
 if {$stage in {4_place 5_cts}} {
   if {$stage eq "5_cts"} {
     set_wire_rc -clock -layer $clock_wire_layer
+    set_propagated_clock [all_clocks]
   }
   estimate_parasitics -placement
   set parasitics "placement parasitics"
@@ -44,6 +35,22 @@ if {$stage in {4_place 5_cts}} {
     read_spef -corner $corner $spef
   }
   set parasitics "extracted parasitics"
+}
+
+# Read the constraints again against the built tree, once the wires are known
+# The budgets then count from the register nearest the mean arrival, which depends on the wires.
+if {$stage ne "4_place"} {
+  set ::clock_tree_built 1
+  read_constraints [dict get $sdc_by_mode $mode]
+}
+
+# Hold the scan enable at the scan flops rather than at the port in shift mode
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so every flop behind a clock
+# gate would go untimed here. Sign-off, which reads the SDC as written, times them.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+  set_input_delay -clock clk 5000 [get_ports scan_en]
 }
 check_constraints $mode
 

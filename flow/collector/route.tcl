@@ -64,6 +64,7 @@ set_thread_count $detail_route_threads
 detailed_route -output_drc $build_dir/reports/6_route_drc.rpt -output_maze $build_dir/reports/6_route_maze.log \
   -drc_report_iter_step 5 -verbose 1
 set_thread_count $thread_count
+write_db $build_dir/6_1_detail_route.odb
 set antenna_nets [check_antennas -report_file $build_dir/reports/6_route_antenna.rpt]
 puts "Nets breaking antenna rules after detailed route: $antenna_nets"
 
@@ -79,7 +80,8 @@ close $channel
 puts "Detailed route violations: $violations"
 
 # Fill every gap in the rows
-# Plain fillers only: decap cells placed after routing can break spacing to the wires.
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires. Each
+# threshold voltage needs its own, since a filler must match the implant of its neighbours.
 filler_placement $filler_masters
 check_placement -verbose
 

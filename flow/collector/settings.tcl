@@ -21,7 +21,10 @@ set supply_pin_layer M6
 set rail_pitch 0.54
 set strap_pitch 5.4
 set m5_strap_offset 0.300
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
 set m6_strap_offset 0.513
+set pin_strap_clearance 0.072
 
 # Scan
 set scan_chain_count 6
@@ -54,4 +57,5 @@ set min_clock_routing_layer M4
 set max_routing_layer M6
 set routing_adjustment 0.25
 set detail_route_threads 6
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
