@@ -73,6 +73,24 @@ that the stage does not give the figure. Each run has a record beside this table
      - ―
      - ―
      - 20,824 cells, SLVT 18.4%
+   * - C4 clock tree
+     - collector, be77c47
+     - clock tree, setup and hold repair at SS and FF
+     - +37.4 (SS)
+     - 0
+     - +5.5 (FF)
+     - ―
+     - ―
+     - 58,234 cells, 1,952 hold buffers, none on SRAM inputs
+   * - C5 routing
+     - collector, be77c47
+     - detailed route, stopped at fill
+     - ―
+     - ―
+     - ―
+     - 0
+     - 4
+     - 430,017 um of global route
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3, ``top_place.png`` by
