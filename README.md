@@ -19,10 +19,11 @@ are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit be77c47 and the runs named
-beside them (records in `runs/`). Both levels are synthesized at full size and placed on their
+The design is **not signed off**. Each figure below comes from the run named beside it, whose
+commit and record are in `runs/`. Both levels are synthesized at full size and placed on their
 designed floorplans at 1.0 GHz, and both benches pass with coverage and mutants. The collector's
-clock tree is built; its routing, the top's clock tree and routing, GDS, hand-off views, flat
+clock tree is built and its first routing reached four violations before it stopped at fill (run
+C5); a routed collector, the top's clock tree and routing, GDS, hand-off views, flat
 timing, power and IR drop, DRC and LVS have not been run to completion, so no full `signoff run`
 has been made at either level. The late change (tail threshold) has not been started. RTL is not
 frozen yet.
@@ -36,7 +37,7 @@ outline is 191.6 x 124 um and the die 805.2 x 230.9 um, not the 145 um and 620 u
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +56.3 ps at placement; top +140.4 ps at placement (ideal clocks) | C3, T3 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +37.4 ps after its clock tree (hold +5.5 ps at FF); top +140.4 ps at placement (ideal clocks) | C4, T3 |
 | Register port clock | 100 MHz, asynchronous | worst `clk_reg` path +4,673 ps; crossings bounded by `set_max_delay` | T3 |
 | Scan shift | 100 MHz, `scan_en` = 1 | collector +3,364 ps; top chains over 7.3 ns | C3, T3 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; early sign-off `sdc` passes | CI |
