@@ -21,8 +21,13 @@ $(HASH_DIR)/tools.txt: FORCE
 	@{ openroad -version; yosys -V; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Replace a written file only when its content differs
+define keep_if_same
+if cmp -s $(1) $(2); then echo "$(2) is unchanged"; rm $(1); else mv $(1) $(2); fi
+endef
+
 $(HASH_DIR)/%.sha256: $(HASH_DIR)/tools.txt FORCE
-	@sha256sum $(HASH_DIR)/tools.txt $(INPUTS_$*) > $@.new
+	@{ sha256sum $(HASH_DIR)/tools.txt $(INPUTS_$*); $(if $(STAMP_NOTE_$*),echo "$(STAMP_NOTE_$*)";) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $* changed"; fi
 
 # Collector
@@ -51,7 +56,8 @@ COLLECTOR_CORNERS_TCL := $(COLLECTOR_FLOW)/settings.tcl flow/common/corners.tcl 
     flow/common/figures.tcl
 INPUTS_collector-cts := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/clock_tree.tcl $(COLLECTOR_CONSTRAINTS)
 INPUTS_collector-route := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/route.tcl $(COLLECTOR_CONSTRAINTS)
-INPUTS_collector-final := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/final.tcl
+INPUTS_collector-eco := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/eco.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_collector-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
 
 .PHONY: collector-synth collector-floorplan collector-pdn collector-place collector-timing \
         collector-image collector-check collector-check-fails collector-early collector-bench \
@@ -115,8 +121,12 @@ $(COLLECTOR_BUILD)/5_cts.odb: $(COLLECTOR_BUILD)/4_place.odb $(HASH_DIR)/collect
 $(COLLECTOR_BUILD)/6_route.odb: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collector-route.sha256
 	$(OPENROAD) $(COLLECTOR_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
 
-$(COLLECTOR_BUILD)/final.odb: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-final.sha256
-	$(OPENROAD) $(COLLECTOR_FLOW)/final.tcl 2>&1 | tee $(@D)/final.log
+# Hold repair on the routed database, with extracted wires
+$(COLLECTOR_BUILD)/6_eco.odb: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-eco.sha256
+	$(OPENROAD) $(COLLECTOR_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco.log
+
+$(COLLECTOR_BUILD)/final.odb: $(COLLECTOR_BUILD)/6_eco.odb $(HASH_DIR)/collector-final.sha256
+	BUILD_DIR=$(COLLECTOR_BUILD) ROUTED=$< $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # Timing at both corners on the built tree, one session a mode
 $(COLLECTOR_BUILD)/reports/5_cts_%.rpt: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collector-timing.sha256
@@ -151,6 +161,33 @@ $(COLLECTOR_BUILD)/images/final.png: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/co
 	mkdir -p $(@D)
 	$${PYTHON_EXE:-python3} $(COLLECTOR_FLOW)/layout_image.py $(COLLECTOR_BUILD)/final.def $@
 
+# Hand-off views of the collector: GDS, abstract, netlist, SPEF and constraints
+# The Liberty views, one session a corner, are written by the top's rules, which read them.
+COLLECTOR_HANDOFF_DIR := build/collector/views
+INPUTS_collector-handoff := flow/common/handoff.tcl flow/common/handoff_sdc.tcl flow/blustery_det/setup.tcl \
+    $(COLLECTOR_CONSTRAINTS)
+
+.PHONY: collector-handoff
+collector-handoff: $(foreach view,collector.gds collector.spef collector_func.sdc collector_shift.sdc \
+    collector_slow.lib collector_typical.lib collector_fast.lib,$(COLLECTOR_HANDOFF_DIR)/$(view))
+
+$(COLLECTOR_HANDOFF_DIR)/collector.gds: $(COLLECTOR_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(COLLECTOR_HANDOFF_DIR)/collector.spef $(COLLECTOR_HANDOFF_DIR)/collector.v $(COLLECTOR_HANDOFF_DIR)/collector.lef: \
+    $(COLLECTOR_HANDOFF_DIR)/handoff.stamp ;
+$(COLLECTOR_HANDOFF_DIR)/handoff.stamp: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/collector-handoff.sha256
+	mkdir -p $(@D)/handoff
+	DESIGN=collector DATABASE=$< HANDOFF_DIR=$(@D)/handoff $(OPENROAD) flow/common/handoff.tcl 2>&1 | tee $(@D)/handoff.log
+	$(foreach view,collector.spef collector.v collector.lef,$(call keep_if_same,$(@D)/handoff/$(view),$(@D)/$(view));)
+	touch $@
+
+$(COLLECTOR_HANDOFF_DIR)/collector_%.sdc: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/collector-handoff.sha256
+	mkdir -p $(@D)
+	DATABASE=$< SDC=constraints/collector_$*.sdc OUT_SDC=$@ $(OPENROAD) flow/common/handoff_sdc.tcl 2>&1 \
+	  | tee $(@D)/handoff_$*.log
+
 # Floorplan and scan targets, and a wrong orientation that the check must reject
 collector-check: $(COLLECTOR_BUILD)/2_floorplan.odb $(COLLECTOR_BUILD)/4_place.odb
 	scripts/check_floorplan $(COLLECTOR_BUILD)
@@ -176,11 +213,16 @@ blustery_det-bench:
 	signoff run signoff/blustery_det.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/blustery_det.bench
 
 # What CI runs
-test: collector-bench blustery_det-bench collector-place collector-timing collector-early \
+# The top is placed against views of the placed collector, so that CI need not route it.
+.PHONY: ci-checks
+test:
+	$(MAKE) --no-print-directory ci-checks COLLECTOR_VIEW_SOURCE=place
+	@echo "make test: every step passed"
+
+ci-checks: collector-bench blustery_det-bench collector-place collector-timing collector-early \
       collector-check collector-check-fails blustery_det-synth blustery_det-early \
       blustery_det-place blustery_det-check blustery_det-check-fails blustery_det-check-vias \
       blustery_det-check-vias-fails
-	@echo "make test: every step passed"
 
 # Sign-off of every level, outside CI
 signoff: fourstate fourstate-fails collector-scan-shift collector-scan-shift-fails

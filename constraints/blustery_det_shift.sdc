@@ -69,8 +69,8 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # Bound the asynchronous resets to their synchronizers within 1 ns, as in the functional
 # mode, so that the first stage keeps time to resolve. The zero input delay only names
 # their clock domain, and hold has no meaning on them.
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$register 0 [get_ports rst_reg_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_n rst_reg_n}]
 

@@ -1,4 +1,4 @@
-include = "signoff/blustery_det.limits.toml"
+include = ["signoff/blustery_det.limits.toml", "signoff/blustery_det_bumps.toml"]
 design = "designs/blustery_det.json"
 
 [files]
@@ -15,9 +15,9 @@ name = "fakeram_256x64"
 # The hardened partition, by the views written from its own database
 [[macro]]
 name = "collector"
-lef = "build/blustery_det/collector/collector.lef"
+lef = "build/collector/views/collector.lef"
 gds = "build/collector/final.gds"
-lib = { slow = "build/blustery_det/collector/collector_slow.lib", typical = "build/blustery_det/collector/collector_typical.lib", fast = "build/blustery_det/collector/collector_fast.lib" }
+lib = { slow = "build/collector/views/collector_slow.lib", typical = "build/collector/views/collector_typical.lib", fast = "build/collector/views/collector_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -33,12 +33,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after placement"
 
-# Scan ports in the functional mode carry no data, since scan_en is held at 0
+# Scan ports in the functional mode carry no data, since scan_en is held at 0 and the tester
+# holds them still
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -110,9 +110,13 @@ set sram_places [list \
     [lindex $records 0] $record_west_x R0 \
     [lindex $records 1] $record_east_x MY \
     [lindex $hazes 0] $haze_x R0]
+# Stand the SRAMs on a multiple of the M4 track pitch, as in the collector, where the same pins
+# route cleanly. On the core's edge the clock pin of the haze SRAM fell between two tracks, and
+# the router found no path to it (DRT-0255).
+set sram_y [snap_up $core_bottom 0.048]
 foreach {name x orientation} $sram_places {
-    place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orientation -exact
-    puts [format "floorplan: %s at (%.3f, %.3f) %s" $name $x $core_bottom $orientation]
+    place_macro -macro_name $name -location [list $x $sram_y] -orientation $orientation -exact
+    puts [format "floorplan: %s at (%.3f, %.3f) %s" $name $x $sram_y $orientation]
 }
 
 # Keep the PLL corner free of cells and of metal on every layer

@@ -11,18 +11,28 @@ BLUSTERY_DET_SDC := constraints/blustery_det_func.sdc constraints/blustery_det_s
 BLUSTERY_DET_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 BLUSTERY_DET_OPENROAD := openroad -exit -no_init -threads 4
 
-# Collector database and constraints that the views are written from
-COLLECTOR_ODB ?= build/collector/4_place.odb
-COLLECTOR_SDC ?= constraints/collector_func.sdc
-COLLECTOR_VIEWS := $(BLUSTERY_DET_BUILD)/collector
-COLLECTOR_LEF := $(COLLECTOR_VIEWS)/collector.lef
+# Collector views that the top reads
+# They are written from the routed collector, or, with COLLECTOR_VIEW_SOURCE=place as in CI, from
+# the placed one, so that the top can be placed without routing the collector first.
+COLLECTOR_VIEW_SOURCE ?= final
+COLLECTOR_VIEWS := build/collector/views
+COLLECTOR_SDC := constraints/collector_func.sdc
 COLLECTOR_LIB := $(COLLECTOR_VIEWS)/collector_slow.lib
+COLLECTOR_LEF := $(COLLECTOR_VIEWS)/collector.lef
 COLLECTOR_CORNER_slow := SS
 COLLECTOR_CORNER_typical := TT
 COLLECTOR_CORNER_fast := FF
+ifeq ($(COLLECTOR_VIEW_SOURCE),place)
+COLLECTOR_ODB := build/collector/4_place.odb
+COLLECTOR_SPEF :=
+else
+COLLECTOR_ODB := build/collector/final.odb
+COLLECTOR_SPEF := $(COLLECTOR_VIEWS)/collector.spef
+endif
 BLUSTERY_DET_ENV := BUILD_DIR=$(BLUSTERY_DET_BUILD) COLLECTOR_LEF=$(COLLECTOR_LEF) COLLECTOR_LIB=$(COLLECTOR_LIB)
 
-INPUTS_blustery_det-views := $(BLUSTERY_DET_FLOW)/collector_views.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(COLLECTOR_SDC)
+INPUTS_blustery_det-views := flow/common/timing_view.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(COLLECTOR_SDC)
+STAMP_NOTE_blustery_det-views := views from $(COLLECTOR_ODB)
 INPUTS_blustery_det-synth := $(BLUSTERY_DET_RTL) $(BLUSTERY_DET_FLOW)/config.mk $(BLUSTERY_DET_FLOW)/synth_canonicalize.tcl \
     constraints/blustery_det_func.sdc
 INPUTS_blustery_det-floorplan := $(BLUSTERY_DET_FLOW)/floorplan.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl
@@ -47,14 +57,24 @@ blustery_det-timing: $(BLUSTERY_DET_BUILD)/reports/4_place_func.rpt $(BLUSTERY_D
 blustery_det-images: $(BLUSTERY_DET_BUILD)/images/4_place.png
 blustery_det-check-vias: $(BLUSTERY_DET_BUILD)/reports/collector_vias.rpt
 
-# Collector abstract and Liberty views, one session a corner, from a constraint file without
-# port drivers. The slow session also writes the abstract.
-$(COLLECTOR_LEF): $(COLLECTOR_LIB)
-$(COLLECTOR_VIEWS)/collector_%.lib: $(COLLECTOR_ODB) $(HASH_DIR)/blustery_det-views.sha256
+# Collector Liberty views, one session a corner, from a constraint file without port drivers
+# A routed collector is timed with its extracted wires, and its abstract comes with them. A placed
+# one gets its abstract from the slow session.
+ifeq ($(COLLECTOR_VIEW_SOURCE),place)
+$(COLLECTOR_LEF): $(COLLECTOR_VIEWS)/collector_slow.stamp ;
+endif
+# A view that comes out the same as before keeps its date, so that the top is not rebuilt. The
+# stamp records that the view was written.
+$(COLLECTOR_VIEWS)/collector_%.lib: $(COLLECTOR_VIEWS)/collector_%.stamp ;
+$(COLLECTOR_VIEWS)/collector_%.stamp: $(COLLECTOR_ODB) $(COLLECTOR_SPEF) $(HASH_DIR)/blustery_det-views.sha256
 	@echo "Writing the collector's $* view from $(COLLECTOR_ODB)"
-	mkdir -p $(@D)
-	LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) COLLECTOR_ODB=$(COLLECTOR_ODB) COLLECTOR_SDC=$(COLLECTOR_SDC) VIEWS_DIR=$(@D) \
-	  $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/collector_views.tcl 2>&1 | tee $(@D)/collector_views_$*.log
+	mkdir -p $(@D)/$*
+	DESIGN=collector DATABASE=$(COLLECTOR_ODB) SDC=$(COLLECTOR_SDC) VIEWS_DIR=$(@D)/$* \
+	  LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) $(if $(COLLECTOR_SPEF),SPEF=$(COLLECTOR_SPEF)) \
+	  $(BLUSTERY_DET_OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(@D)/collector_view_$*.log
+	$(call keep_if_same,$(@D)/$*/collector_$*.lib,$(@D)/collector_$*.lib)
+	$(if $(and $(filter slow,$*),$(filter place,$(COLLECTOR_VIEW_SOURCE))),$(call keep_if_same,$(@D)/$*/collector.lef,$(COLLECTOR_LEF)))
+	touch $@
 
 # Synthesis by ORFS at the slow corner, with the collector as a black box
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
@@ -136,3 +156,75 @@ blustery_det-check: $(BLUSTERY_DET_BUILD)/2_floorplan.odb $(BLUSTERY_DET_BUILD)/
 
 blustery_det-check-fails: $(BLUSTERY_DET_BUILD)/4_place.odb
 	scripts/check_top_floorplan_fails
+
+# Clock tree, routing and the final database, at both corners
+# The collectors' trunk is balanced against the insertion delay in their slow view.
+INPUTS_blustery_det-cts := $(BLUSTERY_DET_FLOW)/clock_tree.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
+    flow/common/figures.tcl constraints/blustery_det_func.sdc
+INPUTS_blustery_det-route := $(BLUSTERY_DET_FLOW)/route.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
+    flow/common/figures.tcl constraints/blustery_det_func.sdc
+INPUTS_blustery_det-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
+
+.PHONY: blustery_det-cts blustery_det-route blustery_det-final blustery_det-gds blustery_det-handoff
+blustery_det-cts: $(BLUSTERY_DET_BUILD)/5_cts.odb
+blustery_det-route: $(BLUSTERY_DET_BUILD)/6_route.odb
+blustery_det-final: $(BLUSTERY_DET_BUILD)/final.odb
+blustery_det-gds: $(BLUSTERY_DET_BUILD)/final.gds $(BLUSTERY_DET_BUILD)/images/final.png
+
+$(BLUSTERY_DET_BUILD)/5_cts.odb: $(BLUSTERY_DET_BUILD)/4_place.odb $(COLLECTOR_VIEWS)/collector_fast.lib \
+    $(HASH_DIR)/blustery_det-cts.sha256
+	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/clock_tree.tcl 2>&1 | tee $(@D)/5_cts.log
+
+$(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/blustery_det-route.sha256
+	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
+
+$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-final.sha256
+	BUILD_DIR=$(BLUSTERY_DET_BUILD) ROUTED=$< $(BLUSTERY_DET_OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
+
+# GDS streamed by KLayout, with the collector's own GDS merged in
+# The SRAMs have no layout in the kit and stay empty cells.
+BLUSTERY_DET_LEFS := $(COLLECTOR_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(COLLECTOR_LEF)
+
+$(BLUSTERY_DET_BUILD)/final.gds: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.gds
+	mkdir -p $(BLUSTERY_DET_BUILD)/objects
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BLUSTERY_DET_BUILD)/objects/klayout.lyt \
+	  --lef-files $(BLUSTERY_DET_LEFS) --reference-dir $(BLUSTERY_DET_BUILD)
+	rm -f $@
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=blustery_det -rd in_def=$(BLUSTERY_DET_BUILD)/final.def \
+	  -rd in_files="$(COLLECTOR_GDS_CELLS) $(COLLECTOR_BUILD)/final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(BLUSTERY_DET_BUILD)/objects/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BLUSTERY_DET_BUILD)/final_gds.log
+	test -s $@
+
+$(BLUSTERY_DET_BUILD)/images/final.png: $(BLUSTERY_DET_BUILD)/final.odb $(HASH_DIR)/blustery_det-images.sha256
+	mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} $(BLUSTERY_DET_FLOW)/layout_image.py $(BLUSTERY_DET_BUILD)/final.def $(COLLECTOR_LEF) $@ \
+	  2>&1 | tee $(@D)/final_image.log
+	test -s $@
+
+# Hand-off views of the top: GDS, abstract, Liberty at each corner, netlist, SPEF and constraints
+BLUSTERY_DET_VIEWS := $(BLUSTERY_DET_BUILD)/views
+INPUTS_blustery_det-handoff := flow/common/handoff.tcl flow/common/handoff_sdc.tcl flow/common/timing_view.tcl \
+    $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_SDC)
+blustery_det-handoff: $(foreach view,blustery_det.gds blustery_det.spef blustery_det_func.sdc blustery_det_shift.sdc \
+    blustery_det_slow.lib blustery_det_typical.lib blustery_det_fast.lib,$(BLUSTERY_DET_VIEWS)/$(view))
+
+$(BLUSTERY_DET_VIEWS)/blustery_det.gds: $(BLUSTERY_DET_BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BLUSTERY_DET_VIEWS)/blustery_det.spef: $(BLUSTERY_DET_BUILD)/final.odb $(HASH_DIR)/blustery_det-handoff.sha256
+	mkdir -p $(@D)
+	DESIGN=blustery_det DATABASE=$< HANDOFF_DIR=$(@D) $(BLUSTERY_DET_OPENROAD) flow/common/handoff.tcl 2>&1 \
+	  | tee $(@D)/handoff.log
+
+$(BLUSTERY_DET_VIEWS)/blustery_det_%.sdc: $(BLUSTERY_DET_BUILD)/final.odb $(HASH_DIR)/blustery_det-handoff.sha256
+	mkdir -p $(@D)
+	DATABASE=$< SDC=constraints/blustery_det_$*.sdc OUT_SDC=$@ COLLECTOR_LIB=$(COLLECTOR_LIB) \
+	  $(BLUSTERY_DET_OPENROAD) flow/common/handoff_sdc.tcl 2>&1 | tee $(@D)/handoff_$*.log
+
+$(BLUSTERY_DET_VIEWS)/blustery_det_%.lib: $(BLUSTERY_DET_VIEWS)/blustery_det.spef $(COLLECTOR_VIEWS)/collector_%.lib
+	DESIGN=blustery_det DATABASE=$(BLUSTERY_DET_BUILD)/final.odb SDC=constraints/blustery_det_func.sdc VIEWS_DIR=$(@D) \
+	  LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) SPEF=$< COLLECTOR_LIB=$(COLLECTOR_VIEWS)/collector_$*.lib \
+	  $(BLUSTERY_DET_OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(@D)/timing_view_$*.log

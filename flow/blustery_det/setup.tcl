@@ -7,21 +7,35 @@ set library_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
 
 # Read the cells of one corner in every flavour, the slow corner unless the caller names another
-set corner [expr {[info exists ::env(LIBRARY_CORNER)] ? $::env(LIBRARY_CORNER) : "SS"}]
-foreach flavour {LVT RVT SLVT} {
-    foreach library [lsort [glob $library_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_2*.lib*]] {
-        read_liberty $library
+# Stages from the clock tree on read the slow and fast corners together, each with its own
+# collector view.
+if {[info exists ::env(TWO_CORNERS)]} {
+    set corners {slow fast}
+    define_corners {*}$corners
+} else {
+    set corner [expr {[info exists ::env(LIBRARY_CORNER)] ? $::env(LIBRARY_CORNER) : "SS"}]
+    set corners [list [dict get {SS slow TT typical FF fast} $corner]]
+}
+foreach role $corners {
+    set tag [dict get {slow SS typical TT fast FF} $role]
+    set options [expr {[info exists ::env(TWO_CORNERS)] ? [list -corner $role] : {}}]
+    foreach flavour {LVT RVT SLVT} {
+        foreach library [lsort [glob $library_dir/asap7sc7p5t_*_${flavour}_${tag}_nldm_2*.lib*]] {
+            read_liberty {*}$options $library
+        }
     }
-}
 
-# Read the SRAMs, which have one view only
-foreach memory {fakeram_256x128 fakeram_256x64} {
-    read_liberty $library_dir/$memory.lib
-}
+    # Read the SRAMs, which have one view only
+    foreach memory {fakeram_256x128 fakeram_256x64} {
+        read_liberty {*}$options $library_dir/$memory.lib
+    }
 
-# Read the hardened collector at the slow corner
-if {[info exists ::env(COLLECTOR_LIB)]} {
-    read_liberty $::env(COLLECTOR_LIB)
+    # Read the hardened collector
+    if {[info exists ::env(TWO_CORNERS)]} {
+        read_liberty {*}$options [file join [file dirname $::env(COLLECTOR_LIB)] collector_$role.lib]
+    } elseif {[info exists ::env(COLLECTOR_LIB)]} {
+        read_liberty $::env(COLLECTOR_LIB)
+    }
 }
 
 # Give M8 and M9 the extraction rules' resistance, which the platform leaves at zero

@@ -56,6 +56,6 @@ set min_routing_layer M2
 set min_clock_routing_layer M4
 set max_routing_layer M6
 set routing_adjustment 0.25
-set detail_route_threads 6
+set detail_route_threads 8
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -1,11 +1,10 @@
-# Collector final database
+# Final database
 
-source flow/collector/settings.tcl
-source flow/common/corners.tcl
+set build_dir $::env(BUILD_DIR)
 source flow/common/checks.tcl
 source flow/common/figures.tcl
 
-read_db $build_dir/6_route.odb
+read_db $::env(ROUTED)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
