@@ -56,7 +56,7 @@ COLLECTOR_CORNERS_TCL := $(COLLECTOR_FLOW)/settings.tcl flow/common/corners.tcl 
     flow/common/figures.tcl
 INPUTS_collector-cts := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/clock_tree.tcl $(COLLECTOR_CONSTRAINTS)
 INPUTS_collector-route := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/route.tcl $(COLLECTOR_CONSTRAINTS)
-INPUTS_collector-eco := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/eco.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_collector-eco := $(COLLECTOR_CORNERS_TCL) $(COLLECTOR_FLOW)/eco.tcl flow/common/extract.tcl $(COLLECTOR_CONSTRAINTS)
 INPUTS_collector-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
 
 .PHONY: collector-synth collector-floorplan collector-pdn collector-place collector-timing \
@@ -123,6 +123,8 @@ $(COLLECTOR_BUILD)/6_route.odb: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collect
 
 # Hold repair on the routed database, with extracted wires
 $(COLLECTOR_BUILD)/6_eco.odb: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-eco.sha256
+	mkdir -p $(@D)/objects
+	DATABASE=$< SPEF=$(@D)/objects/6_route.spef $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(@D)/6_extract.log
 	$(OPENROAD) $(COLLECTOR_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco.log
 
 $(COLLECTOR_BUILD)/final.odb: $(COLLECTOR_BUILD)/6_eco.odb $(HASH_DIR)/collector-final.sha256

@@ -123,23 +123,14 @@ foreach collector $collectors {
         [get_property [sta::find_pin [$collector getName]/clk] arrival_max_rise]]
 }
 
-# Read the collectors' inner insertion delay at each corner from their Liberty views
-# The mean of the earliest and the latest register stands for the collector's registers.
-proc inner_delay {path} {
-    set view [open $path]
-    set text [read $view]
-    close $view
-    foreach kind {min max} {
-        set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-\d.]+)"\)}
-        if {![regexp [string map [list KIND $kind] $pattern] $text -> delay($kind)]} {
-            error "clock_tree: no ${kind}_clock_tree_path in $path"
-        }
-    }
-    return [expr {($delay(min) + $delay(max)) / 2.0}]
+# Read the mean clock arrival at the collectors' registers, written beside their views
+foreach corner {slow fast} {
+    set path [string map [list _slow.lib _$corner.arrival] $::env(COLLECTOR_LIB)]
+    set channel [open $path]
+    set inner($corner) [string trim [read $channel]]
+    close $channel
 }
-set inner(slow) [inner_delay $::env(COLLECTOR_LIB)]
-set inner(fast) [inner_delay [string map {_slow.lib _fast.lib} $::env(COLLECTOR_LIB)]]
-puts [format "clock_tree: collector inner insertion delay %.1f ps slow, %.1f ps fast" $inner(slow) $inner(fast)]
+puts [format "clock_tree: collector registers %.1f ps slow, %.1f ps fast after their clock pin" $inner(slow) $inner(fast)]
 
 # Compare the collectors' register arrival with the top's at both corners
 # The late arrival is the slow corner's and the early one the fast corner's.
@@ -166,28 +157,35 @@ proc worst_lag {lags} {
     return [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]]
 }
 
-# Delay the earlier of the two trees at its root, one buffer at a time
-# A chain of small buffers beside the clk pin moves every register of one tree together, which
-# keeps the skew inside each tree as the builder left it. The chain grows while the worse of the
-# two corners improves.
+# Delay the earlier of the two trees at its root, one stage at a time
+# A chain beside the clk pin moves every register of one tree together, which keeps the skew
+# inside each tree as the builder left it. A stage is either a small buffer beside the last one,
+# whose delay is mostly the cell's, or one 80 um away, whose delay is mostly the wire's. The two
+# scale differently from the slow to the fast corner, so mixing them can balance both corners.
+# Each step keeps the stage that improves the worse corner most, and the chain ends when neither
+# does.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set far_step [expr {round(80.0 * $dbu)}]
 set lags [collector_lags $collectors]
 puts [format "clock_tree: collector registers %.1f ps slow, %.1f ps fast after the top's before balancing" {*}$lags]
 set delay_count 0
 set collector_head collector_clock_root
-while {$delay_count < 30} {
-    set lag [expr {([lindex $lags 0] + [lindex $lags 1]) / 2.0}]
+set last_x(top) $clock_x
+set last_x(collector) $clock_x
+set kinds {}
+proc add_stage {branch x} {
+    global block delay_master delay_count clock_net clock_y collector_head
     set loads {}
     foreach iterm [$clock_net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        if {([[$iterm getInst] getName] eq $collector_head) == ($lag < 0)} {
+        if {([[$iterm getInst] getName] eq $collector_head) == ($branch eq "collector")} {
             lappend loads $iterm
         }
     }
     set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-    $delay setLocation $clock_x $clock_y
+    $delay setLocation $x $clock_y
     $delay setPlacementStatus PLACED
     set delayed [odb::dbNet_create $block clock_delay_$delay_count]
     $delayed setSigType CLOCK
@@ -198,26 +196,57 @@ while {$delay_count < 30} {
         $iterm connect $delayed
     }
     estimate_parasitics -placement
-    set previous $lags
-    set lags [collector_lags $collectors]
-    if {[worst_lag $lags] >= [worst_lag $previous]} {
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $clock_net
+    return [list $delay $delayed $loads]
+}
+proc remove_stage {stage} {
+    global clock_net
+    lassign $stage delay delayed loads
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    estimate_parasitics -placement
+}
+while {$delay_count < 30} {
+    set branch [expr {[lindex $lags 0] + [lindex $lags 1] > 0 ? "top" : "collector"}]
+    set best ""
+    foreach kind {near far} {
+        set x [expr {$kind eq "near" ? $last_x($branch) : $last_x($branch) + ($last_x($branch) == $clock_x ? $far_step : -$far_step)}]
+        set stage [add_stage $branch $x]
+        set trial [collector_lags $collectors]
+        remove_stage $stage
+        if {$best eq "" || [worst_lag $trial] < [worst_lag [lindex $best 2]]} {
+            set best [list $kind $x $trial]
         }
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $delayed
-        estimate_parasitics -placement
-        set lags [collector_lags $collectors]
+    }
+    if {[worst_lag [lindex $best 2]] >= [worst_lag $lags]} {
         break
     }
-    if {$lag < 0} {
+    lassign $best kind x lags
+    add_stage $branch $x
+    set last_x($branch) $x
+    if {$branch eq "collector"} {
         set collector_head clock_delay_$delay_count
     }
+    lappend kinds "$branch $kind"
     incr delay_count
 }
-puts [format "clock_tree: %d delay buffers at the root, collector registers %.1f ps slow, %.1f ps fast after the top's" \
+puts "clock_tree: root delay stages: $kinds"
+puts [format "clock_tree: %d delay stages at the root, collector registers %.1f ps slow, %.1f ps fast after the top's" \
     $delay_count {*}$lags]
+
+# Keep the repairs off the trunk and the delay stages
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(collector_clock_|clock_delay_)} [$inst getName]]} {
+        lappend fixed [$inst getName]
+    }
+}
+set_dont_touch [get_cells $fixed]
+set_dont_touch [get_nets -of_objects [get_cells $fixed]]
+puts "clock_tree: [llength $fixed] trunk and delay cells kept from repair"
 
 # Collect the nets of the core register tree with their drivers
 # The walk passes buffers and inverters only, so it stops at the clock gates, and it leaves out
@@ -313,42 +342,11 @@ proc register_arrival {} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Move the leaf buffers whose registers are far from the mean
-# The builder balances the long strip coarsely, and its latest leaves lie in the far corners. Only
-# leaves on the ungated tree move, and only to other nets of it, so that no register changes
-# its clock gate.
-set leaf_limit 25.0
-set candidates [tree_nets]
-set registers [register_arrival]
-set leaves {}
-foreach entry $candidates {
-    set driver [lindex $entry 1]
-    set drives_registers 0
-    foreach iterm [[lindex $entry 0] getITerms] {
-        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-            set drives_registers 1
-        }
-    }
-    if {$drives_registers} {
-        set offset [expr {[sink_arrival $driver] - $registers}]
-        if {abs($offset) > $leaf_limit} {
-            lappend leaves [list $offset $driver]
-        }
-    }
-}
-puts [format "clock_tree: %d leaf buffers more than %.0f ps from the mean arrival of %.1f ps" \
-    [llength $leaves] $leaf_limit $registers]
-set moved 0
-foreach entry [lsort -real -decreasing -index 0 $leaves] {
-    incr moved [retap [lindex $entry 1] $registers $candidates]
-}
-puts "clock_tree: moved $moved leaf buffers"
-report_clock_arrival "5_cts leaves moved" clk
-
 # Hang each SRAM on the tree net that clocks it the set lead ahead of the registers
 # The lead meets the SRAM's input hold at the fast corner without chains of hold buffers. A
 # buffer beside the clock pin keeps the SRAM's load off the tree net.
 set sram_lead 40.0
+set candidates [tree_nets]
 set registers [register_arrival]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set halo [expr {round(2.0 * $dbu)}]

@@ -65,6 +65,7 @@ $(COLLECTOR_LEF): $(COLLECTOR_VIEWS)/collector_slow.stamp ;
 endif
 # A view that comes out the same as before keeps its date, so that the top is not rebuilt. The
 # stamp records that the view was written.
+.SECONDARY: $(foreach role,slow typical fast,$(COLLECTOR_VIEWS)/collector_$(role).stamp)
 $(COLLECTOR_VIEWS)/collector_%.lib: $(COLLECTOR_VIEWS)/collector_%.stamp ;
 $(COLLECTOR_VIEWS)/collector_%.stamp: $(COLLECTOR_ODB) $(COLLECTOR_SPEF) $(HASH_DIR)/blustery_det-views.sha256
 	@echo "Writing the collector's $* view from $(COLLECTOR_ODB)"
@@ -73,6 +74,7 @@ $(COLLECTOR_VIEWS)/collector_%.stamp: $(COLLECTOR_ODB) $(COLLECTOR_SPEF) $(HASH_
 	  LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) $(if $(COLLECTOR_SPEF),SPEF=$(COLLECTOR_SPEF)) \
 	  $(BLUSTERY_DET_OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(@D)/collector_view_$*.log
 	$(call keep_if_same,$(@D)/$*/collector_$*.lib,$(@D)/collector_$*.lib)
+	$(if $(COLLECTOR_SPEF),$(call keep_if_same,$(@D)/$*/collector_$*.arrival,$(@D)/collector_$*.arrival))
 	$(if $(and $(filter slow,$*),$(filter place,$(COLLECTOR_VIEW_SOURCE))),$(call keep_if_same,$(@D)/$*/collector.lef,$(COLLECTOR_LEF)))
 	touch $@
 

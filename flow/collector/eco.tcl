@@ -12,12 +12,9 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed wires with the kit's rules, and annotate both corners
-# Read once, the extraction would annotate the slow corner alone and leave the fast one without
+# Annotate both corners with the routed wires, extracted in a session of their own
+# Read once, the parasitics would annotate the slow corner alone and leave the fast one without
 # wire load, which makes hold look about 12 ps worse than sign-off finds it.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file mkdir $build_dir/objects
-write_spef $build_dir/objects/6_route.spef
 foreach corner $corners {
   read_spef -corner $corner $build_dir/objects/6_route.spef
 }
@@ -69,7 +66,6 @@ foreach miss $misses {
 puts "6_eco: $swapped registers moved to a slower flavour"
 
 # Check the result on the same wires
-report_corner_slack "6_eco shift links free"
 set_case_analysis 0 [get_ports scan_en]
 report_corner_slack "6_eco"
 report_cell_count 6_eco

@@ -38,6 +38,26 @@ set role [dict get {SS slow TT typical FF fast} $corner]
 set liberty [file join $::env(VIEWS_DIR) ${design}_$role.lib]
 puts "timing_view: writing $liberty"
 write_timing_model -library_name ${design}_$role -cell_name $design $liberty
+# Write the mean clock arrival at the block's own registers beside the view
+# The next level's tree balances against it. The Liberty view gives only the earliest and the
+# latest arrival, whose midpoint was 80 ps below the mean on the collector. The slow corner takes
+# the late arrival and the others the early one, as the next level compares them.
+if {[info exists ::env(SPEF)]} {
+    set property [expr {$role eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            lappend arrivals [get_property $pin $property]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set arrival_file [file join $::env(VIEWS_DIR) ${design}_$role.arrival]
+    set channel [open $arrival_file w]
+    puts $channel [format "%.3f" $mean]
+    close $channel
+    puts [format "timing_view: mean clock arrival %.1f ps at %d registers, written to %s" $mean [llength $arrivals] $arrival_file]
+}
+
 if {$role eq "slow" && ![info exists ::env(SPEF)]} {
     puts "timing_view: writing [file join $::env(VIEWS_DIR) $design.lef]"
     write_abstract_lef -bloat_occupied_layers [file join $::env(VIEWS_DIR) $design.lef]
