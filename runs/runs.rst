@@ -91,8 +91,18 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 4
      - 430,017 um of global route
+   * - C6 sign-off
+     - collector, 571b084
+     - GDS after a hold ECO; ``signoff run`` gives SIGNOFF PASS
+     - +25.0 (extracted, worst corner)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 58,576 cells, 57.5% utilization, IR drop 0.69%
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
-``flow/collector/layout_image.py`` from C3, ``top_place.png`` by
+``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
+C6, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
 ``flow/blustery_det/images.tcl``, both from T3.

@@ -81,3 +81,39 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# Crossings between clk and clk_reg, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.answer_toggle", "u_reg_bridge.bridge_ready", "u_reg_port.request_toggle"]
+reason = "request and answer toggles and the bridge's ready flag, each through a two-flop synchronizer in the receiving clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_unit.u_core_sync.first_stage"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously, into its two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reset_unit.u_port_sync.first_stage"]
+modes = ["func"]
+reason = "register port reset pin, asserted asynchronously, into its two-flop synchronizer on clk_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_unit.core_reset_n", "u_reset_unit.u_port_sync.data_out"]
+modes = ["func"]
+reason = "each synchronized reset reaches the other domain's side of the handshake through a two-flop synchronizer there"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_data", "u_reg_port.request_write", "u_reg_port.request_address"]
+reason = "request fields are held in clk_reg from before the request toggle changes until the answer toggle returns, and the bridge samples them on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer_data"]
+reason = "read data is held in clk from before the answer toggle changes until the next request, and the port loads it on the synchronized toggle"
