@@ -227,9 +227,42 @@ ci-checks: collector-bench blustery_det-bench collector-place collector-timing c
       blustery_det-check-vias-fails
 
 # Sign-off of every level, outside CI
-signoff: fourstate fourstate-fails collector-scan-shift collector-scan-shift-fails
+# Each level is built to GDS and its hand-off views, signed off, and then held to the project's own
+# checks: flat timing across the levels, scan shift through every chain, the targets on the
+# routed databases and the four-state reset, each beside a run on a damaged input that must fail.
+# Run with -k, so that a failing step leaves the others to run.
+.PHONY: signoff-collector signoff-blustery_det flat-timing flat-timing-fails top-scan-shift \
+        top-scan-shift-fails final-checks final-checks-fails
+signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails top-scan-shift \
+    top-scan-shift-fails final-checks final-checks-fails fourstate fourstate-fails \
+    collector-scan-shift collector-scan-shift-fails
+	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
+
+signoff-collector: collector-gds collector-handoff
 	signoff run signoff/collector.toml
+
+signoff-blustery_det: signoff-collector blustery_det-gds blustery_det-handoff
 	signoff run signoff/blustery_det.toml
+
+flat-timing: signoff-blustery_det
+	scripts/flat_timing
+
+flat-timing-fails: signoff-blustery_det
+	scripts/flat_timing_fails
+
+top-scan-shift: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/top_scan_shift
+
+top-scan-shift-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/top_scan_shift_fails
+
+final-checks: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/check_floorplan $(COLLECTOR_BUILD) final
+	scripts/check_top_floorplan $(BLUSTERY_DET_BUILD) final
+
+final-checks-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/check_floorplan_final_fails
+	scripts/check_top_floorplan_final_fails
 
 # The project's own checks beside sign-off
 # Each runs on its own input and again on a damaged copy that it must reject.

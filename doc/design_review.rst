@@ -5,9 +5,9 @@ The plan in *Blustery-DET specification* was reviewed against the
 requirements before design work began. Each finding is a fault shown by a
 concrete failing case, and the plan was changed to fix it. R1 to R14 come
 from the review of the architecture, and R15 to R18 from a second reading of
-the plan. R19 to R24 were found later, by the testbenches and the flow. R19
-to R23 were fixed in the RTL or the floorplan without a change to the
-architecture, and R24 adds one scan chain to the top.
+the plan. R19 to R26 were found later, by the testbenches and the flow. R19
+to R23, R25 and R26 were fixed in the RTL, the floorplan or the clock tree
+without a change to the architecture, and R24 adds one scan chain to the top.
 The last column names the testbench run or flow run that covers the case. It
 says which run covers the case, not whether that run has passed.
 
@@ -234,6 +234,29 @@ says which run covers the case, not whether that run has passed.
        to 26) and its ``clk_reg`` chain moves to bit 27, so the die has 28
        scan inputs and outputs. The collector's pins are unchanged.
      - Top floorplan check (chain lengths), top placement with scan
+   * - R25
+     - High
+     - The tree builder put the collectors' clock pins on one macro tree
+       with the top's 26 clock gates and balanced the top's registers to
+       the collectors' inner insertion delay with delay buffers: the top's
+       registers arrived at 941 ps on average at the slow corner, spread
+       over 320 ps, and hold repair ran out of buffers (RSZ-0060). With
+       the collectors on a trunk of their own and a root delay chosen at
+       the slow corner only, the collectors' registers came 60 ps after
+       the top's at the fast corner, so the sample paths, which have 50 ps
+       between the two levels' budgets, could meet neither setup nor hold.
+     - The plan's intent is unchanged, and its clock section describes how
+       it is built: a repeated trunk to the collectors, the mean register
+       arrival written beside each collector view, and a root delay chosen
+       for the worse of both corners.
+     - Top clock tree runs T4 and T5. Flat timing across both levels.
+   * - R26
+     - Medium
+     - The top's SRAMs stood on the core's south edge, off the M4 track
+       pitch that the collector uses, and the router found no path to the
+       haze SRAM's clock pin (DRT-0255).
+     - No change to the architecture. The SRAMs stand on the M4 track pitch.
+     - Top routing run T5
 
 Two points were checked and kept as they were. The 10 µm channel above the
 keep-out carries about 285 nets against about 340 horizontal tracks. This is

@@ -581,12 +581,19 @@ SRAM, and 1000 − 40 − 30 − 55 (SRAM setup) still leaves 875 ps for
 clock-to-output and wire. The read path gains the same 40 ps. These SRAM
 figures rest on a typical-only model and are estimates.
 
-The top's tree starts at ``clk`` on the south edge east of the keep-out. It
-balances the top's registers, its three SRAMs and the four collector clock
-pins against each collector's insertion delay from its Liberty view, so that
-collector and top registers meet at one mean arrival. A flat timing run
-across both levels checks this. ``clk_reg`` drives a small tree on the east
-side.
+The top's tree starts at ``clk`` on the south edge east of the keep-out, and
+it has two branches. The builder makes the register tree of the top's own
+registers and clock gates. The four collector clock pins get a trunk of
+their own, which rises into the channel under the collectors and splits in
+the middle of the row and again between each pair, so that the four
+branches are alike, with a repeater every 60 µm. Each collector's view
+carries the mean clock arrival at its registers at each corner. A short
+chain of delay stages at the root of the earlier branch then brings both
+kinds of register to one mean arrival. Its length is chosen for the worse
+of the slow and the fast corner, because the trunk and the register tree
+scale differently between them. The three SRAMs hang on the register tree
+about 40 ps early, as in the collector. A flat timing run across both
+levels checks the result. ``clk_reg`` drives a small tree on the east side.
 
 The only data crossing between the clocks is the register handshake. The
 request fields are held stable in ``clk_reg`` while the toggle crosses, and
@@ -855,6 +862,15 @@ collector) have an M8 strap and a via stack on them.
 In the top's drop analysis each collector draws the power of its workload
 run, applied at its supply pins, which is how the sign-off treats a hardened
 block by default. The top's 2.0% is measured with that current in place.
+
+The die is fed through flip-chip bumps on a 40 µm grid, VDD and VSS
+alternating in both directions, so that each rail has a bump every 80 µm
+along a row and one 57 µm away on the diagonal. Each bump is a 16 µm pad
+that lands on the nearest M9 strap of its rail and feeds it at four points,
+because M9 is thin in this kit and a single feed point would overstate the
+drop next to it. No bump stands over the keep-out or within a pad of it,
+which leaves 92 bumps. ``scripts/bump_sources.tcl`` writes their feed points from
+the power grid into the sign-off configuration.
 
 Scan
 ----

@@ -238,6 +238,8 @@ puts [format "clock_tree: %d delay stages at the root, collector registers %.1f 
     $delay_count {*}$lags]
 
 # Keep the repairs off the trunk and the delay stages
+# Their supplies are connected first, since global_connect passes over cells kept from change.
+global_connect
 set fixed {}
 foreach inst [$block getInsts] {
     if {[regexp {^(collector_clock_|clock_delay_)} [$inst getName]]} {
@@ -342,11 +344,42 @@ proc register_arrival {} {
     return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Move the leaf buffers whose registers are far from the mean
+# The builder balances the long strip coarsely, and its latest leaves lie in the far corners. Only
+# leaves on the ungated tree move, and only to other nets of it, so that no register changes
+# its clock gate.
+set leaf_limit 25.0
+set candidates [tree_nets]
+set registers [register_arrival]
+set leaves {}
+foreach entry $candidates {
+    set driver [lindex $entry 1]
+    set drives_registers 0
+    foreach iterm [[lindex $entry 0] getITerms] {
+        if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+            set drives_registers 1
+        }
+    }
+    if {$drives_registers} {
+        set offset [expr {[sink_arrival $driver] - $registers}]
+        if {abs($offset) > $leaf_limit} {
+            lappend leaves [list $offset $driver]
+        }
+    }
+}
+puts [format "clock_tree: %d leaf buffers more than %.0f ps from the mean arrival of %.1f ps" \
+    [llength $leaves] $leaf_limit $registers]
+set moved 0
+foreach entry [lsort -real -decreasing -index 0 $leaves] {
+    incr moved [retap [lindex $entry 1] $registers $candidates]
+}
+puts "clock_tree: moved $moved leaf buffers"
+report_clock_arrival "5_cts leaves moved" clk
+
 # Hang each SRAM on the tree net that clocks it the set lead ahead of the registers
 # The lead meets the SRAM's input hold at the fast corner without chains of hold buffers. A
 # buffer beside the clock pin keeps the SRAM's load off the tree net.
 set sram_lead 40.0
-set candidates [tree_nets]
 set registers [register_arrival]
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set halo [expr {round(2.0 * $dbu)}]
