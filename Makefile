@@ -231,11 +231,14 @@ ci-checks: collector-bench blustery_det-bench collector-place collector-timing c
 # checks: flat timing across the levels, scan shift through every chain, the targets on the
 # routed databases and the four-state reset, each beside a run on a damaged input that must fail.
 # Run with -k, so that a failing step leaves the others to run.
-.PHONY: signoff-collector signoff-blustery_det flat-timing flat-timing-fails top-scan-shift \
-        top-scan-shift-fails final-checks final-checks-fails
-signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails top-scan-shift \
-    top-scan-shift-fails final-checks final-checks-fails fourstate fourstate-fails \
-    collector-scan-shift collector-scan-shift-fails
+.PHONY: signoff-collector signoff-blustery_det flat-timing flat-timing-fails collector-check-final \
+        collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
+        collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
+        blustery_det-scan-shift-fails
+signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails collector-check-final \
+    collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
+    collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
+    blustery_det-scan-shift-fails fourstate fourstate-fails
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
@@ -244,25 +247,39 @@ signoff-collector: collector-gds collector-handoff
 signoff-blustery_det: signoff-collector blustery_det-gds blustery_det-handoff
 	signoff run signoff/blustery_det.toml
 
+# Flat timing across both levels, from the sign-off runs' netlists and parasitics
 flat-timing: signoff-blustery_det
 	scripts/flat_timing
 
 flat-timing-fails: signoff-blustery_det
 	scripts/flat_timing_fails
 
-top-scan-shift: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
-	scripts/top_scan_shift
-
-top-scan-shift-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
-	scripts/top_scan_shift_fails
-
-final-checks: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+# Targets on the routed databases
+collector-check-final: $(COLLECTOR_BUILD)/2_floorplan.odb $(COLLECTOR_BUILD)/4_place.odb $(COLLECTOR_BUILD)/final.odb
 	scripts/check_floorplan $(COLLECTOR_BUILD) final
+
+collector-check-final-fails: $(COLLECTOR_BUILD)/final.odb
+	scripts/check_floorplan_fails final
+
+blustery_det-check-final: $(BLUSTERY_DET_BUILD)/2_floorplan.odb $(BLUSTERY_DET_BUILD)/4_place.odb \
+    $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
 	scripts/check_top_floorplan $(BLUSTERY_DET_BUILD) final
 
-final-checks-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
-	scripts/check_floorplan_final_fails
-	scripts/check_top_floorplan_final_fails
+blustery_det-check-final-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/check_top_floorplan_fails final
+
+# Scan shift through every chain of the routed collector and of the top with its collectors
+collector-scan-shift-final: $(COLLECTOR_BUILD)/final.odb
+	SCAN_SHIFT_DATABASE=$< SCAN_SHIFT_DIR=build/checks_own/scan_shift_final scripts/scan_shift
+
+collector-scan-shift-final-fails: $(COLLECTOR_BUILD)/final.odb
+	SCAN_SHIFT_DATABASE=$< SCAN_SHIFT_DIR=build/checks_own/scan_shift_final scripts/scan_shift_fails
+
+blustery_det-scan-shift: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/top_scan_shift
+
+blustery_det-scan-shift-fails: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.odb
+	scripts/top_scan_shift_fails
 
 # The project's own checks beside sign-off
 # Each runs on its own input and again on a damaged copy that it must reject.

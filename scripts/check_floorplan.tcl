@@ -160,6 +160,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 judge [expr {[llength $wrong_side] == 0}] "smp_ pins on the north edge, all others on the south ([llength $wrong_side] wrong)"
+
+# Port groups of the final database
+if {$stage eq "final"} {
+  set ungrouped {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![regexp {^(smp_|bin_|det_|haze_|cfg_|scan_)|^(clk|rst_n)$} [$bterm getName]]} {
+      lappend ungrouped [$bterm getName]
+    }
+  }
+  judge [expr {[llength $ungrouped] == 0}] \
+    "every signal pin in the smp_, bin_, det_, haze_, cfg_, scan_, clk or rst_n group ([llength $ungrouped] not[expr {[llength $ungrouped] ? ": [join [lrange $ungrouped 0 2] {, }]" : ""}])"
+}
 judge [expr {[llength $wrong_channel] == 0}] "lane pins within their channel ([llength $wrong_channel] outside)"
 judge [expr {[llength $wrong_layer] == 0}] "pins on $target_top_layer or below ([llength $wrong_layer] above)"
 foreach name $clock_ports {
@@ -196,7 +209,7 @@ foreach channel_name {west east} span [list $west_channel $east_channel] {
   set y0 [$y0 yMin]
   set area 0.0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
     set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
     set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]

@@ -252,6 +252,79 @@ foreach bterm [$block getBTerms] {
 judge [expr {$supply_shapes + $wire_points + $pin_shapes == 0}] \
   "no metal in the keep-out ($supply_shapes supply shapes, $wire_points signal wire points, $pin_shapes pin shapes)"
 
+# Look for metal of any kind in the keep-out of the routed database
+# Wires are taken shape by shape, with their width, vias and patches, because a wire whose centre
+# line stays outside can still reach into the keep-out.
+if {$stage eq "final"} {
+  set metal [dict create "signal wire" 0 "signal via" 0 "signal patch" 0 "supply wire" 0 "supply via" 0 fill 0 pin 0]
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [odb::dbWirePathShape_shape_get $path_shape]
+          if {[overlaps $shape {*}$keepout]} {
+            dict incr metal [expr {[$shape isVia] ? "signal via" : "signal wire"}]
+          }
+        }
+      }
+
+      # Place the router's patches, which the path iterator skips, at the point before them
+      # The decoder cannot return a patch's offsets in Tcl, so they are read from the wire's
+      # own code, where a patch is opcode 14 followed by three operands.
+      set patches {}
+      set code_length [$wire length]
+      for {set index 0} {$index < $code_length} {incr index} {
+        if {([$wire getOpcode $index] & 31) == 14} {
+          lappend patches [lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]
+        }
+      }
+      $decoder begin $wire
+      while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint] x y
+        } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+          if {[llength $patches] == 0} {
+            error "the wire of [$net getName] has a patch whose offsets were not found"
+          }
+          set patches [lassign $patches offsets]
+          lassign $offsets x0 y0 x1 y1
+          if {$x + $x0 < $keepout_x1 && $x + $x1 > $keepout_x0 && $y + $y0 < $keepout_y1 && $y + $y1 > $keepout_y0} {
+            dict incr metal "signal patch"
+          }
+        }
+      }
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[overlaps $box {*}$keepout]} {
+          dict incr metal [expr {[$box isVia] ? "supply via" : "supply wire"}]
+        }
+      }
+    }
+  }
+  foreach fill [$block getFills] {
+    if {[overlaps [$fill getRect] {*}$keepout]} {
+      dict incr metal fill
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[overlaps $box {*}$keepout]} {
+          dict incr metal pin
+        }
+      }
+    }
+  }
+  set counts [join [lmap {kind count} $metal {format "%d %s" $count $kind}] ", "]
+  judge [expr {[tcl::mathop::+ {*}[dict values $metal]] == 0}] "no metal of any kind in the keep-out, on any layer ($counts)"
+}
+
 # Check the strip below the collectors
 set collector_bottom [lindex $bottoms 0]
 set strip_top [expr {$collector_bottom - round($target_channel_height * $dbu)}]
@@ -516,6 +589,53 @@ foreach name [dict get $groups north] {
 judge [expr {[llength $misplaced] == 0 && [um $largest_offset] <= $alignment_allowance}] \
   [format "smp_ pins above the collector that they feed (%d not%s, largest offset from the collector pin %.3f um, at most %.1f um)" \
     [llength $misplaced] [examples $misplaced] [um $largest_offset] $alignment_allowance]
+
+# Compare the collector's abstract with the collector's own database
+# The sample pins line up with the abstract only, so the abstract must still hold the pins
+# of the database that the collector was signed off from.
+if {$stage eq "final"} {
+  set collector_database [expr {[info exists ::env(COLLECTOR_DATABASE)] ? $::env(COLLECTOR_DATABASE) : "build/collector/final.odb"}]
+  set collector_db [odb::dbDatabase_create]
+  if {[catch {odb::read_db $collector_db $collector_database} message]} {
+    judge 0 "cannot read $collector_database ($message)"
+  } else {
+    set collector_block [[$collector_db getChip] getBlock]
+    set collector_die [$collector_block getDieArea]
+    set same_outline [expr {[$collector_block getDbUnitsPerMicron] == $dbu \
+      && [$collector_die dx] == [$collector_master getWidth] && [$collector_die dy] == [$collector_master getHeight]}]
+    judge $same_outline [format "collector abstract %.3f x %.3f um, database %.3f x %.3f um" \
+      $collector_width $collector_height [um [$collector_die dx]] [um [$collector_die dy]]]
+
+    set pin_count 0
+    set moved {}
+    set missing {}
+    foreach bterm [$collector_block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      incr pin_count
+      set boxes [concat {*}[lmap pin [$bterm getBPins] {$pin getBoxes}]]
+      set mterm [$collector_master findMTerm [$bterm getName]]
+      set shapes [expr {$mterm eq "NULL" ? {} : [concat {*}[lmap pin [$mterm getMPins] {$pin getGeometry}]]}]
+      if {[llength $shapes] == 0 || [llength $boxes] == 0} {
+        lappend missing [$bterm getName]
+        continue
+      }
+      set database_box [list \
+        [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - [$collector_die xMin]}] \
+        [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - [$collector_die yMin]}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] - [$collector_die xMin]}] \
+        [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] - [$collector_die yMin]}]]
+      set abstract_box [list \
+        [tcl::mathfunc::min {*}[lmap box $shapes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $shapes {$box yMin}]] \
+        [tcl::mathfunc::max {*}[lmap box $shapes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $shapes {$box yMax}]]]
+      if {$database_box ne $abstract_box} {
+        lappend moved [$bterm getName]
+      }
+    }
+    judge [expr {$pin_count > 0 && [llength $moved] + [llength $missing] == 0}] \
+      "collector abstract holds the $pin_count signal pins of $collector_database where it has them\
+       ([llength $moved] moved[examples $moved], [llength $missing] missing[examples $missing])"
+  }
+}
 
 # Count the SLVT share of the top's own cells
 set slvt 0
