@@ -177,8 +177,11 @@ $(COLLECTOR_HANDOFF_DIR)/collector.gds: $(COLLECTOR_BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(COLLECTOR_HANDOFF_DIR)/collector.spef $(COLLECTOR_HANDOFF_DIR)/collector.v $(COLLECTOR_HANDOFF_DIR)/collector.lef: \
-    $(COLLECTOR_HANDOFF_DIR)/handoff.stamp ;
+# With views from the placed collector, as in CI, the abstract comes from the placed database.
+$(COLLECTOR_HANDOFF_DIR)/collector.spef $(COLLECTOR_HANDOFF_DIR)/collector.v: $(COLLECTOR_HANDOFF_DIR)/handoff.stamp ;
+ifneq ($(COLLECTOR_VIEW_SOURCE),place)
+$(COLLECTOR_HANDOFF_DIR)/collector.lef: $(COLLECTOR_HANDOFF_DIR)/handoff.stamp ;
+endif
 $(COLLECTOR_HANDOFF_DIR)/handoff.stamp: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/collector-handoff.sha256
 	mkdir -p $(@D)/handoff
 	DESIGN=collector DATABASE=$< HANDOFF_DIR=$(@D)/handoff $(OPENROAD) flow/common/handoff.tcl 2>&1 | tee $(@D)/handoff.log

@@ -47,17 +47,17 @@ set_output_delay {*}$core -min 0 [get_ports {dma_data[*] dma_valid dma_last}]
 
 # Scan ports of the core chains (clk)
 # The collectors' 24 and the top's own three carry nothing in this mode, since the tester holds
-# them while scan_en is low, so they are timed as settled at the clock edge. They stand beside
-# the keep-out, up to 600 um from the chains that they serve.
+# them while scan_en is low, so they are timed as settled 10 ps after the clock edge. They stand
+# beside the keep-out, up to 600 um from the chains that they serve.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 27} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
     lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 10 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 10 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # Register port (clk_reg)

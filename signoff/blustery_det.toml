@@ -38,8 +38,8 @@ reason = "scan flops are swapped in and the chains stitched after placement"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -71,7 +71,7 @@ proc trunk_buffer {name x y input} {
     set buffer [odb::dbInst_create $block $trunk_master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
@@ -187,7 +187,7 @@ proc add_stage {branch x} {
     set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
     $delay setLocation $x $clock_y
     $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clock_delay_$delay_count]
+    set delayed [odb::dbNet_create $block clock_delay_${delay_count}_net]
     $delayed setSigType CLOCK
     [$delay findITerm A] connect $clock_net
     [$delay findITerm Y] connect $delayed

@@ -99,9 +99,11 @@ foreach name $collectors {
 # Place the SRAMs flush with the south core edge near the east end of the strip. The record
 # pair stands back to back: the west one faces the fusion logic and the east one faces
 # the stream logic, which also faces the haze SRAM. An east column keeps room for the
-# register port and the port registers beside the east pins.
+# register port and the port registers beside the east pins. Without it, the haze SRAM's
+# supply pins touched the east edge, and 30 of the east pins shorted to them or broke their
+# spacing in detailed routing.
 set memory_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
-set east_column 0.0
+set east_column 10.0
 set stream_width 40.0
 set haze_x [snap_down [expr {$die_width - $east_column - $memory_width}] $site_width]
 set record_east_x [snap_down [expr {$haze_x - $stream_width - $memory_width}] $site_width]

@@ -165,6 +165,8 @@ INPUTS_blustery_det-cts := $(BLUSTERY_DET_FLOW)/clock_tree.tcl $(BLUSTERY_DET_FL
     flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-route := $(BLUSTERY_DET_FLOW)/route.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
     flow/common/figures.tcl constraints/blustery_det_func.sdc
+INPUTS_blustery_det-eco := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/extract.tcl \
+    flow/common/checks.tcl flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
 
 .PHONY: blustery_det-cts blustery_det-route blustery_det-final blustery_det-gds blustery_det-handoff
@@ -180,7 +182,13 @@ $(BLUSTERY_DET_BUILD)/5_cts.odb: $(BLUSTERY_DET_BUILD)/4_place.odb $(COLLECTOR_V
 $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/blustery_det-route.sha256
 	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
 
-$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-final.sha256
+# Hold repair on the routed database, with wires extracted in a session of their own
+$(BLUSTERY_DET_BUILD)/6_eco.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-eco.sha256
+	mkdir -p $(@D)/objects
+	DATABASE=$< SPEF=$(@D)/objects/6_route.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 | tee $(@D)/6_extract.log
+	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco.log
+
+$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-final.sha256
 	BUILD_DIR=$(BLUSTERY_DET_BUILD) ROUTED=$< $(BLUSTERY_DET_OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # GDS streamed by KLayout, with the collector's own GDS merged in
