@@ -100,6 +100,24 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0
      - 58,576 cells, 57.5% utilization, IR drop 0.69%
+   * - T4 clock trees
+     - top, 2483ffa
+     - clock tree trials; first routing stopped (DRT-0255)
+     - −190.6 to +8.7
+     - ―
+     - −43.6 (FF)
+     - 0
+     - ―
+     - register spread 112 to 320 ps at SS
+   * - T5 routing
+     - top, 7d55cd2
+     - detailed route, 30 markers at the east pins
+     - +2.9 (global route)
+     - 0
+     - −43.9 (FF, global route)
+     - 0
+     - 30
+     - 24,565 cells after the tree, SLVT 15.7%
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

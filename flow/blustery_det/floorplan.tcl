@@ -83,8 +83,13 @@ puts [format "floorplan: die %.3f x %.3f um, keep-out %.3f x %.3f um, strip top 
 # Keep the rows two rows in from the south and north edges, or the outer rails lose their vias
 set core_bottom [expr {2 * $row_height}]
 set core_top [expr {$die_height - 2 * $row_height}]
+
+# End the core ten sites short of the east edge, so that no supply strap and none of its via
+# stacks stands at the edge. There the last M5 strap pair fell on the east pins, and 30 of them
+# shorted to its M4 landing pads or broke their spacing in detailed routing.
+set core_right [expr {$die_width - 10 * $site_width}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 $core_bottom $die_width $core_top] -site asap7sc7p5t
+    -core_area [list 0 $core_bottom $core_right $core_top] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Place the collectors in one unmirrored row along the north edge
@@ -99,9 +104,7 @@ foreach name $collectors {
 # Place the SRAMs flush with the south core edge near the east end of the strip. The record
 # pair stands back to back: the west one faces the fusion logic and the east one faces
 # the stream logic, which also faces the haze SRAM. An east column keeps room for the
-# register port and the port registers beside the east pins. Without it, the haze SRAM's
-# supply pins touched the east edge, and 30 of the east pins shorted to them or broke their
-# spacing in detailed routing.
+# register port and the port registers beside the east pins.
 set memory_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
 set east_column 10.0
 set stream_width 40.0
@@ -188,7 +191,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Check the macros and report the floorplan
 check_macros
-set core_area [expr {$die_width * ($core_top - $core_bottom)}]
+set core_area [expr {$core_right * ($core_top - $core_bottom)}]
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
