@@ -759,12 +759,15 @@ floorplan counts 2,948 µm² of cells with the taps, and the three SRAMs take
 3,511 µm², which together fill about 11% of the strip east of the keep-out. That spare area
 follows from the keep-out and is not filled with logic.
 
-The SRAMs stand flush with the strip's south edge near its east end. The two
-record SRAMs stand back to back, the west one (R0) facing the fusion logic
-and the east one (MY) facing the stream logic. The haze SRAM (R0) stands
-40 µm further east, facing the same stream logic, and a 20 µm column east of
-it keeps room for the register port and the port registers beside the east
-pins. The flow places the pins, collectors and SRAMs by script and leaves the
+The SRAMs stand on the strip's south edge near its east end, raised to the
+next multiple of the M4 track pitch as in the collector, so that their pins
+meet the tracks. The two record SRAMs stand back to back, the west one (R0)
+facing the fusion logic and the east one (MY) facing the stream logic. The
+haze SRAM (R0) stands 40 µm further east, facing the same stream logic, and a
+10 µm column east of it keeps room for the register port and the port
+registers beside the east pins. The core ends ten sites (0.54 µm) short of
+the die's east edge, so that no supply strap or via stack stands under the
+east pins. The flow places the pins, collectors and SRAMs by script and leaves the
 logic to the placer. Each collector has its own reducer, haze queue, bin copy
 and reset copy, so that the placer can put each beside its collector.
 

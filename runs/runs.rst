@@ -118,9 +118,18 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 30
      - 24,565 cells after the tree, SLVT 15.7%
+   * - T5 sign-off
+     - top, 7d55cd2
+     - ``signoff run`` on the routed top; flat timing
+     - met (sign-off); +31.2 (flat, SS)
+     - 0
+     - −45.4 (FF, sign-off); −60.3 (FF, flat)
+     - 0
+     - 30
+     - 24,884 cells routed, SLVT 15.5%
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C6, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3.
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T5.

@@ -65,7 +65,7 @@ in. A second top run from that commit (T6) ended with the same 30 markers, which
 cause: the core reached the die's edge, so the last M5 strap pair of the grid stood at
 x = 804.84 and 805.03 µm, and the via stacks from the rails up to the VDD strap put M4 landing
 pads on the pins' tracks. The core now ends ten sites short of the east edge, which leaves the
-nearest strap 5.5 µm from the pins. No run with that fix was made in this session.
+nearest strap 5.5 µm from the pins. No run with that fix has been made yet.
 
 The same commit names the trunk's nets apart from their drivers. In T5 a trunk buffer and its
 output net shared a name, which a Verilog netlist cannot hold: Icarus refused the netlist, and

@@ -102,7 +102,7 @@ foreach {group ports} {
 }
 
 # Measure the clock arrival at both levels' registers
-# The latencies come from the helper that the SDC sources, so each register counts as the port
+# The latencies come from the procedure that the SDC sources, so each register counts as the port
 # budgets count it, midway between its early and late arrival.
 set arrivals {collectors {} top {}}
 dict for {pin latency} [dict get [::clock_arrival::latencies {fakeram_256x128 fakeram_256x64}] clk] {

@@ -4,7 +4,7 @@ read_db $::env(DATABASE)
 source flow/blustery_det/setup.tcl
 
 # Read the mode's constraints against the built tree, and write them out resolved
-# The written file holds the port delays as numbers, so it needs none of the helper procedures
+# The written file holds the port delays as numbers, so it needs none of the procedures
 # that the committed constraints source.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

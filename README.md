@@ -19,8 +19,14 @@ are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The collector is: `signoff run` on its routed database gives
-SIGNOFF PASS (run C6, recorded in `runs/signoff.csv`). TOP_STATUS
+The design is **not signed off**. The collector is signed off: `signoff run` on its routed
+database gives SIGNOFF PASS (run C6, recorded in `runs/signoff.csv`). The top is routed (run T5) but not clean.
+Detailed routing ended with 30 markers at the east pins, and its first `signoff run` fails, mainly
+on hold across the collector boundary (−45.4 ps at FF) and on a final netlist that yosys cannot
+read, which stopped the gate-level, equivalence, crossing, power and drop checks. Flat timing
+across both levels runs and fails on the same hold paths. The causes and fixes are in
+`runs/t5_top_route.rst` and `runs/t5_top_signoff.rst`. The fixes are committed, but no top run
+has been made with them yet.
 
 Each figure below comes from the run named beside it, whose commit and record are in `runs/`.
 Open items stand in `signoff/pending` with their figures. The late change (tail threshold) has not
@@ -28,10 +34,14 @@ been started.
 
 ### RTL freeze
 
-The RTL is frozen at commit be77c47 (`rtl/`, `tb/`, `designs/`). The runs of this first full pass
-asked for no RTL change, so none was made after it. A later RTL change needs a reason from a
-report, a review or a failing test. The floorplan derives these outlines from 53% utilization
-(cells and SRAMs over the core) at the first synthesis:
+The RTL is frozen at commit be77c47 (`rtl/`, `tb/`, `designs/`). A later RTL change needs a
+reason from a report, a review or a failing test. One such reason stands and has not been acted
+on yet: in the top's gate-level runs on its synthesized netlist (T5), the collector's
+flag-latency assertion fires at the first clock edge from a random or all-ones start, before its
+reset has acted, so it needs a guard for those cycles.
+
+The floorplan derives these outlines from 53% utilization (cells and SRAMs over the core) at the
+first synthesis:
 
 | Level | Width | Height | Area |
 |---|---|---|---|
@@ -45,22 +55,22 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +25.0 ps setup, +2.7 ps hold (sign-off, extracted, SS and FF); TOP_CLOCK | C6, T5 |
-| Register port clock | 100 MHz, asynchronous | TOP_CLK_REG | T5 |
-| Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; TOP_SHIFT; every chain of both levels flushed in simulation (SCAN_RESULT) | C6, T5 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +25.0 ps setup, +2.7 ps hold (sign-off, extracted, SS and FF); top setup met at SS and FF, hold −45.4 ps at FF and −25.4 ps at SS (sign-off); flat timing across both levels hold −60.3 ps at FF | C6, T5 |
+| Register port clock | 100 MHz, asynchronous | met in the top's sign-off (`clk_reg` paths and crossings bounded by `set_max_delay`) | T5 |
+| Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C6, T5 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off `sdc` passes on the collector | C6 |
 | Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 27 ps | C6 |
-| SLVT share | at most 28% of cells | collector 18.3%, top TOP_SLVT (final databases) | C6, T5 |
+| SLVT share | at most 28% of cells | collector 18.3%, top 15.5% (final databases) | C6, T5 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C6 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C6 |
 | Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T5 |
-| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; KEEPOUT_RESULT | T5 |
-| Top routing | signals to M7, power on M8 and M9 | TOP_ROUTING | T5 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.69%; TOP_IR | C6, T5 |
+| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T5 |
+| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 30 router markers at the east pins | T5 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.69%; top not measured: run T5's power and drop analyses could not read its final netlist | C6, T5 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,009 after synthesis, 58,576 placed and routed; top TOP_SIZE | C2, C6, T5 |
-| Power | (none stated) | collector 37.5 mW in its workload; TOP_POWER | C6, T5 |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,009 after synthesis, 58,576 placed and routed; top 19,445 after synthesis, 24,884 routed (fill and taps aside) | C2, C6, T5 |
+| Power | (none stated) | collector 37.5 mW in its workload; top not measured (as for the drop) | C6, T5 |
 
 ## Tools
 
@@ -96,7 +106,7 @@ and then the project's own checks, each beside a run on a damaged input that mus
 timing across both levels (`scripts/flat_timing`), scan shift through every chain of both
 levels (`scripts/scan_shift`, `scripts/top_scan_shift`), the targets on the routed databases
 (`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`) and the
-four-state reset simulation (`scripts/four_state_reset`). It takes about three hours on eight
+four-state reset simulation (`scripts/four_state_reset`). It takes about four hours on eight
 cores. Every result is written under `build/`, which is not committed; stages rerun when the
 content of their inputs changes.
 
