@@ -114,7 +114,8 @@ The hand-off views of each level are in `build/collector/views` and `build/blust
 GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
-registers at each corner, which the top's clock tree balances against.
+registers at each corner, which the top's clock tree balances against. The collector's views are
+built from run C6; the top's have not been built yet (`signoff/pending`).
 
 | Folder | Contents |
 |---|---|
