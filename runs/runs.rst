@@ -118,6 +118,15 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 30
      - 24,565 cells after the tree, SLVT 15.7%
+   * - T6 routing
+     - top, 82eac45
+     - detailed route stopped by hand at 30 markers (recorded with T5)
+     - +4.8 (clock tree)
+     - 0
+     - −17.9 (FF, clock tree)
+     - 0
+     - 30
+     - 24,259 cells after the tree
    * - T5 sign-off
      - top, 7d55cd2
      - ``signoff run`` on the routed top; flat timing
