@@ -205,12 +205,26 @@ module collector #(
     .haze_tag       (haze_tag)
   );
 
+  // The assertions below judge the collector only once its reset has acted
+  // A simulation that starts from random or all-ones state can hold reset_n high, with every
+  // register at an arbitrary value, for the cycles that the reset needs to reach the collector.
+  // This flag starts low, is set by the first cycle in reset, and feeds only the assertions, which
+  // synthesis leaves out, so that it has no cells.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A flag leaves exactly five cycles after its sample was on the pins
   for (genvar i = 0; i < 4; i++) begin : g_flag_latency
-    assert property (@(posedge clk) disable iff (!reset_n) !det_flag[i] || $past(smp_valid[i] && bin_valid, 5));
+    assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+      !det_flag[i] || $past(smp_valid[i] && bin_valid, 5));
   end
 
   // One register request is outstanding at a time
-  assert property (@(posedge clk) disable iff (!reset_n) !cfg_req || !request_outstanding);
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !cfg_req || !request_outstanding);
 
 endmodule
