@@ -207,6 +207,11 @@ collector-early: $(COLLECTOR_BUILD)/4_place.odb
 collector-bench:
 	signoff run signoff/collector.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/collector.bench
 
+# The collector's assertions, quiet before its reset has acted and firing on a broken protocol
+.PHONY: collector-assertions
+collector-assertions:
+	scripts/collector_assertions
+
 # Top level
 include flow/blustery_det/rules.mk
 
@@ -224,7 +229,7 @@ test:
 	$(MAKE) --no-print-directory ci-checks COLLECTOR_VIEW_SOURCE=place
 	@echo "make test: every step passed"
 
-ci-checks: collector-bench blustery_det-bench collector-place collector-timing collector-early \
+ci-checks: collector-bench blustery_det-bench collector-assertions collector-place collector-timing collector-early \
       collector-check collector-check-fails blustery_det-synth blustery_det-early \
       blustery_det-place blustery_det-check blustery_det-check-fails blustery_det-check-vias \
       blustery_det-check-vias-fails
@@ -241,7 +246,7 @@ ci-checks: collector-bench blustery_det-bench collector-place collector-timing c
 signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails collector-check-final \
     collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
     collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
-    blustery_det-scan-shift-fails fourstate fourstate-fails
+    blustery_det-scan-shift-fails fourstate fourstate-fails collector-assertions
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
