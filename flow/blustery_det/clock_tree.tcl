@@ -123,39 +123,8 @@ foreach collector $collectors {
         [get_property [sta::find_pin [$collector getName]/clk] arrival_max_rise]]
 }
 
-# Read the mean clock arrival at the collectors' registers, written beside their views
-foreach corner {slow fast} {
-    set path [string map [list _slow.lib _$corner.arrival] $::env(COLLECTOR_LIB)]
-    set channel [open $path]
-    set inner($corner) [string trim [read $channel]]
-    close $channel
-}
-puts [format "clock_tree: collector registers %.1f ps slow, %.1f ps fast after their clock pin" $inner(slow) $inner(fast)]
-
-# Compare the collectors' register arrival with the top's at both corners
-# The late arrival is the slow corner's and the early one the fast corner's.
-proc mean_arrival {pins property} {
-    set arrivals [lmap pin $pins {get_property $pin $property}]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-proc collector_lags {collectors} {
-    global inner
-    set registers {}
-    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
-        if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-            lappend registers $pin
-        }
-    }
-    set clock_pins [lmap collector $collectors {sta::find_pin [$collector getName]/clk}]
-    set lags {}
-    foreach corner {slow fast} property {arrival_max_rise arrival_min_rise} {
-        lappend lags [expr {[mean_arrival $clock_pins $property] + $inner($corner) - [mean_arrival $registers $property]}]
-    }
-    return $lags
-}
-proc worst_lag {lags} {
-    return [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]]
-}
+# Read the collectors' inner arrival and the balance procedures
+source [file dirname [info script]]/clock_balance.tcl
 
 # Delay the earlier of the two trees at its root, one stage at a time
 # A chain beside the clk pin moves every register of one tree together, which keeps the skew
@@ -173,50 +142,16 @@ set collector_head collector_clock_root
 set last_x(top) $clock_x
 set last_x(collector) $clock_x
 set kinds {}
-proc add_stage {branch x} {
-    global block delay_master delay_count clock_net clock_y collector_head
-    set loads {}
-    foreach iterm [$clock_net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        if {([[$iterm getInst] getName] eq $collector_head) == ($branch eq "collector")} {
-            lappend loads $iterm
-        }
-    }
-    set delay [odb::dbInst_create $block $delay_master clock_delay_$delay_count]
-    $delay setLocation $x $clock_y
-    $delay setPlacementStatus PLACED
-    set delayed [odb::dbNet_create $block clock_delay_${delay_count}_net]
-    $delayed setSigType CLOCK
-    [$delay findITerm A] connect $clock_net
-    [$delay findITerm Y] connect $delayed
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $delayed
-    }
-    estimate_parasitics -placement
-    return [list $delay $delayed $loads]
-}
-proc remove_stage {stage} {
-    global clock_net
-    lassign $stage delay delayed loads
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $clock_net
-    }
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delayed
-    estimate_parasitics -placement
-}
 while {$delay_count < 30} {
     set branch [expr {[lindex $lags 0] + [lindex $lags 1] > 0 ? "top" : "collector"}]
     set best ""
     foreach kind {near far} {
         set x [expr {$kind eq "near" ? $last_x($branch) : $last_x($branch) + ($last_x($branch) == $clock_x ? $far_step : -$far_step)}]
-        set stage [add_stage $branch $x]
+        set stage [add_stage clock_delay_$delay_count $branch $delay_master $x $clock_y]
+        estimate_parasitics -placement
         set trial [collector_lags $collectors]
         remove_stage $stage
+        estimate_parasitics -placement
         if {$best eq "" || [worst_lag $trial] < [worst_lag [lindex $best 2]]} {
             set best [list $kind $x $trial]
         }
@@ -225,7 +160,8 @@ while {$delay_count < 30} {
         break
     }
     lassign $best kind x lags
-    add_stage $branch $x
+    add_stage clock_delay_$delay_count $branch $delay_master $x $clock_y
+    estimate_parasitics -placement
     set last_x($branch) $x
     if {$branch eq "collector"} {
         set collector_head clock_delay_$delay_count
@@ -294,8 +230,8 @@ proc sink_arrival {buffer} {
 # Move a buffer's input to the tree net that brings its sinks nearest a target arrival
 # The nets are ranked by the arrival that they would give, guessed from their own arrival and the
 # wire to the buffer, and the best few are tried and measured. The buffer stays where it is when
-# no net does better.
-proc retap {buffer target candidates} {
+# no net does better. Only drivers within the reach are tried.
+proc retap {buffer target candidates reach} {
     global dbu
     set input [$buffer findITerm A]
     set current [$input getNet]
@@ -313,6 +249,9 @@ proc retap {buffer target candidates} {
         set driver_location [$driver getLocation]
         set distance [expr {(abs([lindex $driver_location 0] - [lindex $location 0]) + \
             abs([lindex $driver_location 1] - [lindex $location 1])) / double($dbu)}]
+        if {$distance > $reach} {
+            continue
+        }
         set guess [expr {[get_property [sta::find_pin "[$driver getName]/Y"] arrival_max_rise] + 0.3 * $distance}]
         lappend ranked [list [expr {abs($guess - $wanted)}] $net]
     }
@@ -369,9 +308,13 @@ foreach entry $candidates {
 }
 puts [format "clock_tree: %d leaf buffers more than %.0f ps from the mean arrival of %.1f ps" \
     [llength $leaves] $leaf_limit $registers]
+
+# Move them, each at most 30 um
+# A longer wire passed the estimate but broke the 60 ps clock slew limit at the registers once
+# routed (run T5).
 set moved 0
 foreach entry [lsort -real -decreasing -index 0 $leaves] {
-    incr moved [retap [lindex $entry 1] $registers $candidates]
+    incr moved [retap [lindex $entry 1] $registers $candidates 30.0]
 }
 puts "clock_tree: moved $moved leaf buffers"
 report_clock_arrival "5_cts leaves moved" clk
@@ -419,7 +362,7 @@ foreach sram $srams {
     [$buffer findITerm A] connect $nearest
 
     estimate_parasitics -placement
-    retap $buffer [expr {$registers - $sram_lead}] $candidates
+    retap $buffer [expr {$registers - $sram_lead}] $candidates 100.0
     puts [format "clock_tree: %s on %s, lead %.1f ps" [$sram getName] [[[$buffer findITerm A] getNet] getName] \
         [expr {$registers - [sink_arrival $buffer]}]]
 }

@@ -1,4 +1,4 @@
-# Top hold repair on the routed database
+# Top ECO on the routed database
 
 set build $::env(BUILD_DIR)
 read_db $build/6_route.odb
@@ -16,22 +16,8 @@ foreach corner $corners {
 }
 report_corner_slack "6_eco extracted"
 
-# List the hold endpoints below the margin at the fast corner
-# The scan enable is left free, so that the scan links are timed as in the shift mode. The names
-# are taken first, since an edit invalidates the timer's path objects.
-set eco_hold_margin 4.0
-unset_case_analysis [get_ports scan_en]
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin -group_path_count 5000 \
-        -endpoint_path_count 1] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-puts "6_eco: [llength $endpoints] hold endpoints below $eco_hold_margin ps"
-
-# Put delay cells in front of each of them, as many as the miss needs
-# Every other cell is locked, so that legalization moves none of the routed cells. A delay cell
-# adds about 30 ps at the fast corner and up to 80 ps at the slow one, so an endpoint keeps its
-# path when its setup slack could not take them with 20 ps to spare.
+# Open the routed database for edits
+# Every placed cell is locked, so that legalization moves only the cells that this stage adds.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -40,25 +26,160 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-set delay_cell HB4xp67_ASAP7_75t_L
-set delay_step 30.0
-set slow_delay 80.0
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Find the clk net, the collectors and the first cell of their trunk
+set clock_net [[$block findBTerm clk] getNet]
+set collectors {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "collector"} {
+        lappend collectors $inst
+    }
+}
+set collector_head [$block findInst collector_clock_root]
+while {[[[$collector_head findITerm A] getNet] getName] ne [$clock_net getName]} {
+    set collector_head [[[[$collector_head findITerm A] getNet] getFirstOutput] getInst]
+}
+set collector_head [$collector_head getName]
+source [file dirname [info script]]/clock_balance.tcl
+
+# Balance the two trees again on the extracted wires
+# The clock tree stage balanced them on placement estimates, which put the top's register tree
+# about 14% slower and the trunk about 7% faster than routing did, so the collectors arrived
+# 115 ps late at SS in run T6. Stages go at the root of the earlier tree, beside the clk pin,
+# where their own short nets need no parasitics. Buffers of the three flavours and two sizes
+# scale differently from the slow to the fast corner, and each step keeps the one that helps the
+# worse corner most. The stages scale about twice from the fast corner to the slow one, more than
+# the lag does, so the fast corner is left late where setup across the collectors' pins at the
+# slow corner would otherwise drop below 5 ps, and the hold misses that this leaves are mended
+# below. The constraints are read
+# again after each stage, since the port budgets count from the registers' mean arrival.
+set clock_pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set clock_y [expr {[$clock_pin_box yMax] + round(2.0 * [$block getDbUnitsPerMicron])}]
+set stage_masters {}
+foreach name {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_L BUFx4f_ASAP7_75t_R
+        BUFx4f_ASAP7_75t_SL} {
+    lappend stage_masters [[ord::get_db] findMaster $name]
+}
+set kept [list $clock_net]
+foreach iterm [$clock_net getITerms] {
+    lappend kept [$iterm getInst]
+}
+foreach object $kept {
+    $object setDoNotTouch 0
+}
+set lags [collector_lags $collectors]
+puts [format "6_eco: collector registers %.1f ps slow, %.1f ps fast after the top's, extracted" {*}$lags]
+proc crossing_setup {collectors} {
+    set pins [get_pins -of_objects [get_cells [lmap collector $collectors {$collector getName}]]]
+    set path [lindex [find_timing_paths -path_delay max -corner slow -through $pins -group_path_count 1] 0]
+    return [get_property $path slack]
+}
+set balance_limit 10.0
+set setup_floor 5.0
+set stage_count 0
+set balance_nets [list $clock_net]
+while {$stage_count < 8 && [worst_lag $lags] > $balance_limit} {
+    set branch [expr {[lindex $lags 0] + [lindex $lags 1] > 0 ? "top" : "collector"}]
+    set best ""
+    foreach master $stage_masters {
+        set stage [add_stage eco_clock_delay_$stage_count $branch $master $clock_x $clock_y]
+        set trial [collector_lags $collectors]
+        remove_stage $stage
+        if {$best eq "" || [worst_lag $trial] < [worst_lag [lindex $best 1]]} {
+            set best [list $master $trial]
+        }
+    }
+    if {[worst_lag [lindex $best 1]] >= [worst_lag $lags]} {
+        break
+    }
+    set setup_before [crossing_setup $collectors]
+    set stage [add_stage eco_clock_delay_$stage_count $branch [lindex $best 0] $clock_x $clock_y]
+    read_constraints constraints/blustery_det_func.sdc
+    set setup_after [crossing_setup $collectors]
+    if {$setup_after < min($setup_floor, $setup_before)} {
+        remove_stage $stage
+        read_constraints constraints/blustery_det_func.sdc
+        puts [format "6_eco: a %s stage would leave setup across the collectors' pins at %.1f ps at SS, so balancing ends" \
+            $branch $setup_after]
+        break
+    }
+    lassign $best master lags
+    lappend balance_nets [lindex $stage 1]
+    if {$branch eq "collector"} {
+        set collector_head eco_clock_delay_$stage_count
+    }
+    puts [format "6_eco: %s stage %s, collector registers %.1f ps slow, %.1f ps fast after the top's" \
+        $branch [$master getName] {*}$lags]
+    incr stage_count
+}
+puts [format "6_eco: %d balance stages, collector registers %.1f ps slow, %.1f ps fast after the top's" \
+    $stage_count {*}$lags]
+foreach object $kept {
+    $object setDoNotTouch 1
+}
+report_corner_slack "6_eco balanced"
+
+# Repair setup on the extracted wires
+# Port paths move with the registers' mean arrival, so the stages above can cost them a few ps.
+repair_timing -setup -setup_margin 5.0
+report_corner_slack "6_eco setup repaired"
+
+# List the hold endpoints below the margin at either corner
+# The scan enable is left free, so that the scan links are timed as in the shift mode. The names
+# are taken first, since an edit invalidates the timer's path objects.
+set eco_hold_margin 5.0
+unset_case_analysis [get_ports scan_en]
+set endpoints {}
+foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_hold_margin \
+            -group_path_count 5000 -endpoint_path_count 1] {
+        dict set endpoints [get_full_name [get_property $path endpoint]] $corner [get_property $path slack]
+    }
+}
+puts "6_eco: [dict size $endpoints] hold endpoints below $eco_hold_margin ps"
+
+# Put delay cells in front of each of them, as many as the miss needs
+# A delay cell adds about 30 ps at the fast corner and 80 ps at the slow one, a small buffer about
+# 10 and 25. Each endpoint takes the first kind that its setup slack can carry with 10 ps to spare,
+# and keeps its path when neither fits.
+set delay_cells {
+    {HB4xp67_ASAP7_75t_L 30.0 80.0}
+    {BUFx2_ASAP7_75t_R 10.0 25.0}
+}
 set touched {}
 set inserted 0
 set index 0
-foreach entry $endpoints {
-    lassign $entry endpoint slack
+dict for {endpoint slacks} $endpoints {
+    set slack [tcl::mathfunc::min {*}[dict values $slacks]]
     set pin [get_pins -quiet $endpoint]
-    set count [expr {int(ceil(($eco_hold_margin - $slack) / $delay_step))}]
-    if {$pin eq "" || [get_property $pin slack_max] < 20.0 + $count * $slow_delay} {
+    set chosen ""
+    foreach option $delay_cells {
+        lassign $option cell fast_delay slow_delay
+        set count 1
+        foreach corner [dict keys $slacks] {
+            set delay [expr {$corner eq "fast" ? $fast_delay : $slow_delay}]
+            set count [expr {max($count, int(ceil(($eco_hold_margin - [dict get $slacks $corner]) / $delay)))}]
+        }
+        if {$pin ne "" && [get_property $pin slack_max] >= 10.0 + $count * $slow_delay} {
+            set chosen [list $cell $count]
+            break
+        }
+    }
+    if {$chosen eq ""} {
         puts [format "6_eco: %s keeps its path (hold %.1f ps)" $endpoint $slack]
         continue
     }
+    lassign $chosen cell count
     set load [sta::sta_to_db_pin $pin]
     set location [$load getBBox]
     for {set step 0} {$step < $count} {incr step} {
         set old_net [$load getNet]
-        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
             -location [list [expr {[$location xMin] / 1000.0}] [expr {[$location yMin] / 1000.0}]] \
             -buffer_name hold_eco_$index -net_name hold_eco_net_$index
         if {[$load getNet] eq $old_net} {
@@ -69,7 +190,17 @@ foreach entry $endpoints {
         incr inserted
     }
 }
-puts "6_eco: $inserted delay cells ($delay_cell) inserted"
+puts "6_eco: $inserted delay cells inserted"
+
+# Repair the slew misses that the extracted wires show
+# Only nets over a limit are touched, and their changed cells are routed again below.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+if {[regexp {VIOLATED} $slew_report]} {
+    puts -nonewline $slew_report
+    repair_design
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -79,6 +210,21 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Route the changed nets again
+# These are the nets of every added or resized cell, and the clk net with its new stages.
+set touched [concat $touched $balance_nets]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
+set touched [lsort -unique $touched]
+puts "6_eco: [llength $touched] nets to route again"
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

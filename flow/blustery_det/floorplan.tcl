@@ -186,7 +186,9 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_*}] -region bottom:$
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.144 -corner_avoidance 1.0
 
 # Insert taps and end caps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+# The master is the collector's, because sign-off's well check counts as taps only the master that
+# the top itself uses, and it flagged all 1,568 of the collectors' n-wells when the two differed.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 2 -halo_width_y 2
 
 # Check the macros and report the floorplan

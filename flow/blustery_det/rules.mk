@@ -161,11 +161,11 @@ blustery_det-check-fails: $(BLUSTERY_DET_BUILD)/4_place.odb
 
 # Clock tree, routing and the final database, at both corners
 # The collectors' trunk is balanced against the insertion delay in their slow view.
-INPUTS_blustery_det-cts := $(BLUSTERY_DET_FLOW)/clock_tree.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
+INPUTS_blustery_det-cts := $(BLUSTERY_DET_FLOW)/clock_tree.tcl $(BLUSTERY_DET_FLOW)/clock_balance.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
     flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-route := $(BLUSTERY_DET_FLOW)/route.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
     flow/common/figures.tcl constraints/blustery_det_func.sdc
-INPUTS_blustery_det-eco := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/extract.tcl \
+INPUTS_blustery_det-eco := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/clock_balance.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/extract.tcl \
     flow/common/checks.tcl flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
 

@@ -35,10 +35,16 @@ been started.
 ### RTL freeze
 
 The RTL is frozen at commit be77c47 (`rtl/`, `tb/`, `designs/`). A later RTL change needs a
-reason from a report, a review or a failing test. One such reason stands and has not been acted
-on yet: in the top's gate-level runs on its synthesized netlist (T5), the collector's
-flag-latency assertion fires at the first clock edge from a random or all-ones start, before its
-reset has acted, so it needs a guard for those cycles.
+reason from a report, a review or a failing test. One change has been made since:
+
+| Commit | Change | Reason |
+|---|---|---|
+| dfc2477 | The collector's two assertions are judged only once its reset has acted. | In run T5's gate-level runs of the top, every run on the synthesized netlist stopped at the first clock edge on the collector's request assertion, because a random or all-ones start holds `reset_n` high before the reset reaches the collector. |
+
+The change adds no cells: the collector's synthesized netlist keeps its 57,005 cells and differs
+from the one before only in the names of two nets, but the collector was built again from it (run C7).
+`scripts/collector_assertions` shows the assertions quiet before the reset and firing on a second
+register request while one is outstanding.
 
 The floorplan derives these outlines from 53% utilization (cells and SRAMs over the core) at the
 first synthesis:
