@@ -1,4 +1,4 @@
-# Collector hold repair on the routed database
+# Collector ECO on the routed database
 
 source flow/collector/settings.tcl
 source flow/common/corners.tcl
@@ -65,8 +65,52 @@ foreach miss $misses {
 }
 puts "6_eco: $swapped registers moved to a slower flavour"
 
-# Check the result on the same wires
+# Speed up the drivers of the nets near the slew limit
+# Run C7 left eight pins up to 351 ps against 320 at SS once extracted. Pins over 300 ps are
+# searched for, to keep some margin to sign-off's own extraction. A driver moves to the SLVT
+# flavour of its cell, which needs no new routing either, and moves back when that leaves its
+# output under the hold margin.
 set_case_analysis 0 [get_ports scan_en]
+set_max_transition 300 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [sta::sta_to_db_pin [sta::find_pin $name]]
+  set driver [expr {[$pin isOutputSignal] ? [$pin getInst] : [[[$pin getNet] getFirstOutput] getInst]}]
+  dict set drivers [$driver getName] $name
+}
+set sped 0
+dict for {name pin} $drivers {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_(?:R|L)$} $master -> base]} {
+    puts "6_eco: $name ($master) drives $pin over the slew limit and has no faster flavour"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  set output [lindex [get_pins -of_objects [get_cells $name] -filter "direction == output"] 0]
+  if {[get_property $output slack_min] < $eco_hold_margin} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "6_eco: $name keeps its flavour, because hold at its output would drop under $eco_hold_margin ps"
+    continue
+  }
+  incr sped
+  puts "6_eco: $name from $master to ${base}_ASAP7_75t_SL for $pin"
+}
+puts "6_eco: $sped drivers moved to SLVT for slew"
+report_check_types -max_slew -violators
+
+# Read the wires again, since the timer's view of the swapped cells' nets is not kept up to date
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/objects/6_route.spef
+}
+
+# Check the result on the same wires
 report_corner_slack "6_eco"
 report_cell_count 6_eco
 check_placement -verbose
