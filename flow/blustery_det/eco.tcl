@@ -201,6 +201,14 @@ if {[regexp {VIOLATED} $slew_report]} {
     puts -nonewline $slew_report
     repair_design
 }
+
+# Legalize the new cells, and the resized ones, which may now overlap a neighbour
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -210,29 +218,79 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Route the changed nets again
-# These are the nets of every added or resized cell, and the clk net with its new stages.
+# These are the nets of every added or resized cell, the clk net with its new stages, and the nets
+# of the cells beside a changed one. The router stopped on a pin of such a neighbour that it had
+# left alone (DRT-1231, "does not have access point") in a trial of this stage.
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
 set touched [concat $touched $balance_nets]
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
         continue
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend touched [$iterm getNet]
+    lappend changed $inst
+    lappend touched {*}[signal_nets $inst]
+}
+set bin [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+set reach [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+set bins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+    }
+}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set column [expr {[$box xMin] / $bin}]
+    set row [expr {[$box yMin] / $bin}]
+    foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+            set key "[expr {$column + $dx}],[expr {$row + $dy}]"
+            if {![dict exists $bins $key]} {
+                continue
+            }
+            foreach neighbour [dict get $bins $key] {
+                set other [$neighbour getBBox]
+                if {[$other xMax] >= [$box xMin] - $reach && [$other xMin] <= [$box xMax] + $reach && \
+                        [$other yMax] >= [$box yMin] - $reach && [$other yMin] <= [$box yMax] + $reach} {
+                    lappend touched {*}[signal_nets $neighbour]
+                }
+            }
         }
     }
 }
 set touched [lsort -unique $touched]
-puts "6_eco: [llength $touched] nets to route again"
+puts "6_eco: [llength $changed] cells added or changed, [llength $touched] nets to route again"
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
+
+# Route in detail
+# Should the router still stop on a pin, every signal wire is taken up and routed again along the
+# global routes that stand.
 set_thread_count 8
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+if {[catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1} message]} {
+    puts "6_eco: detailed route stopped ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+}
 set_thread_count 4
 set violations 0
 set channel [open $build/reports/6_eco_drc.rpt]
