@@ -7,6 +7,7 @@ source flow/common/checks.tcl
 source flow/common/figures.tcl
 set ::clock_tree_built 1
 read_constraints constraints/blustery_det_func.sdc
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 file mkdir $build/reports
 
