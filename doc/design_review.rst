@@ -5,9 +5,10 @@ The plan in *Blustery-DET specification* was reviewed against the
 requirements before design work began. Each finding is a fault shown by a
 concrete failing case, and the plan was changed to fix it. R1 to R14 come
 from the review of the architecture, and R15 to R18 from a second reading of
-the plan. R19 to R26 were found later, by the testbenches and the flow. R19
-to R23, R25 and R26 were fixed in the RTL, the floorplan or the clock tree
-without a change to the architecture, and R24 adds one scan chain to the top.
+the plan. R19 to R29 were found later, by the testbenches, the flow and
+sign-off. R19 to R23 and R25 to R29 were fixed in the RTL, the floorplan, the
+clock tree or the ECO stage without a change to the architecture, and R24
+adds one scan chain to the top.
 The last column names the testbench run or flow run that covers the case. It
 says which run covers the case, not whether that run has passed.
 
@@ -257,6 +258,38 @@ says which run covers the case, not whether that run has passed.
        haze SRAM's clock pin (DRT-0255).
      - No change to the architecture. The SRAMs stand on the M4 track pitch.
      - Top routing run T5
+   * - R27
+     - High
+     - The clock tree stage balanced the collectors against the top's
+       registers on placement estimates. Routed and extracted (with the
+       trunk's nets named apart from their drivers), the collectors'
+       registers arrived 115 ps after the top's at SS and 87 ps at FF in
+       run T6, and 146 and 100 ps in T7, where the estimate gave about 10:
+       the estimate puts the top's register tree about 14% slower than
+       routing does, and the trunk a little faster.
+     - No change to the architecture. The ECO stage measures the lag on
+       the extracted wires, adds buffer stages at the root of the earlier
+       tree while setup across the collectors' pins keeps 5 ps, and mends
+       the remaining hold misses with delay cells.
+     - Top ECO stage of run T7. Flat timing across both levels.
+   * - R28
+     - Medium
+     - Sign-off's well check at the top counted as taps only the tap master
+       that the top placed (TAPCELL_ASAP7_75t_R), so all 1,568 n-wells of
+       the four collectors, tapped by TAPCELL_ASAP7_75t_L, were reported
+       in run T5 although each holds taps.
+     - No change to the architecture. Both levels place
+       TAPCELL_ASAP7_75t_L.
+     - Top sign-off of run T7 (``lvs``)
+   * - R29
+     - Medium
+     - In gate-level runs of the top from a random or all-ones start, the
+       collector's assertions fired at the first clock edge, because
+       ``reset_n`` starts high before the reset reaches the collector.
+     - No change to the architecture. The assertions are judged only once
+       the collector's reset has acted (commit dfc2477).
+     - ``scripts/collector_assertions``; top sign-off of run T7
+       (``gatesim``)
 
 Two points were checked and kept as they were. The 10 µm channel above the
 keep-out carries about 285 nets against about 340 horizontal tracks. This is

@@ -137,8 +137,45 @@ that the stage does not give the figure. Each run has a record beside this table
      - 30
      - 24,884 cells routed, SLVT 15.5%
 
+   * - C7 rebuild
+     - collector, dfc2477
+     - GDS after the assertion guard; ``signoff run`` gives SIGNOFF FAIL on slew
+     - +22.7 (extracted, worst corner)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 58,580 cells; 8 pins over the slew limit, worst 351 ps
+   * - C8 sign-off
+     - collector, b348fdd
+     - GDS after a hold and slew ECO; ``signoff run`` gives SIGNOFF PASS
+     - +22.7 (extracted, worst corner)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 58,580 cells, 57.5% utilization, IR drop 0.61%
+   * - T7 rebuild
+     - top, 0b9984c and fb00cc6
+     - GDS after the post-route balance and hold ECO; hand-off views
+     - +7.8 (global route); +55.4 (ECO's own estimate)
+     - 0
+     - +8.5 (SS, global route)
+     - 0
+     - 0
+     - 24,946 cells routed, SLVT 15.6%
+   * - T7 sign-off
+     - top, fb00cc6
+     - ``signoff run`` on the routed top; flat timing
+     - −57.0 (sign-off, SS); +10.1 (flat, SS)
+     - ―
+     - −107.3 (SS, sign-off); −118.7 (SS, flat)
+     - 0
+     - 0
+     - lvs, gatesim, equivalence, crossings and power pass
+
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
-C6, ``top_place.png`` by
+C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T5.
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T7.

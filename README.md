@@ -11,7 +11,9 @@ The design is built in ASAP7 for 1.0 GHz at the slow corner as four copies of on
 partition, `collector` (four lanes and four map SRAMs each), and the top level `blustery_det`
 (bin unit, fusion, record FIFO, haze buffer, stream and register port, three SRAMs).
 
-![Routed collector (run C6)](runs/images/collector_final.png)
+![Routed collector (run C8)](runs/images/collector_final.png)
+
+![Routed top (run T7)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
@@ -20,13 +22,14 @@ are in `doc/`.
 ## Status
 
 The design is **not signed off**. The collector is signed off: `signoff run` on its routed
-database gives SIGNOFF PASS (run C6, recorded in `runs/signoff.csv`). The top is routed (run T5) but not clean.
-Detailed routing ended with 30 markers at the east pins, and its first `signoff run` fails, mainly
-on hold across the collector boundary (−45.4 ps at FF) and on a final netlist that yosys cannot
-read, which stopped the gate-level, equivalence, crossing, power and drop checks. Flat timing
-across both levels runs and fails on the same hold paths. The causes and fixes are in
-`runs/t5_top_route.rst` and `runs/t5_top_signoff.rst`. The fixes are committed, but no top run
-has been made with them yet.
+database gives SIGNOFF PASS (run C8, recorded in `runs/signoff.csv`). The top was rebuilt to GDS
+and hand-off views (run T7), and its `signoff run` ends in SIGNOFF FAIL. Every check that T5
+could not run now runs, and LVS, the gate-level runs, equivalence, crossings, power and routing
+pass. What fails is timing across the collector boundary (hold −107.3 ps and setup −57.0 ps at SS,
+with the collectors' registers 132.9 ps before the top's), clock pin slew, 11 pins over the slew
+limit, and the VDD drop at the haze SRAM (3.42% against 2%). DRC passes. Flat timing across both
+levels runs and fails on the same hold paths. The causes, and the fixes that have not been run,
+are in `runs/t7_top_rebuild.rst`.
 
 Each figure below comes from the run named beside it, whose commit and record are in `runs/`.
 Open items stand in `signoff/pending` with their figures. The late change (tail threshold) has not
@@ -61,22 +64,22 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +25.0 ps setup, +2.7 ps hold (sign-off, extracted, SS and FF); top setup met at SS and FF, hold −45.4 ps at FF and −25.4 ps at SS (sign-off); flat timing across both levels hold −60.3 ps at FF | C6, T5 |
-| Register port clock | 100 MHz, asynchronous | met in the top's sign-off (`clk_reg` paths and crossings bounded by `set_max_delay`) | T5 |
-| Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C6, T5 |
-| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off `sdc` passes on the collector | C6 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 27 ps | C6 |
-| SLVT share | at most 28% of cells | collector 18.3%, top 15.5% (final databases) | C6, T5 |
-| Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C6 |
-| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C6 |
-| Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T5 |
-| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T5 |
-| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 30 router markers at the east pins | T5 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.69%; top not measured: run T5's power and drop analyses could not read its final netlist | C6, T5 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup −57.0 ps at SS on the sample ports into the collectors, hold −107.3 ps at SS, −31.7 ps at FF (sign-off); flat timing across both levels setup +10.1 ps, hold −118.7 ps at SS | C8, T7 |
+| Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
+| Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
+| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps, top 50.07 ps against 50 | C8, T7 |
+| SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
+| Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
+| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
+| Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
+| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
+| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 3.42% at the haze SRAM (over its 2.0%), VSS within it, fed at the bump sites | C8, T7 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,009 after synthesis, 58,576 placed and routed; top 19,445 after synthesis, 24,884 routed (fill and taps aside) | C2, C6, T5 |
-| Power | (none stated) | collector 37.5 mW in its workload; top not measured (as for the drop) | C6, T5 |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,946 routed (fill and taps aside) | C7, C8, T7 |
+| Power | (none stated) | collector 37.4 mW in its workload; top 177 mW with the four collectors at 37.4 mW each | C8, T7 |
 
 ## Tools
 
@@ -98,7 +101,8 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs both benches with coverage and mutants (`signoff run ... --only lock,design,bench,coverage,mutants`),
+It runs both benches with coverage and mutants (`signoff run ... --only lock,design,bench,coverage,mutants`)
+and the probe of the collector's assertions (`scripts/collector_assertions`),
 synthesizes both levels, takes the collector through placement with its timing reports and the
 top through placement against views of the placed collector, runs `signoff run --early` on the
 placed collector and on the top's synthesized netlist, and holds both placed levels to the
@@ -111,8 +115,8 @@ It rebuilds both levels from the checkout to GDS and hand-off views, runs `signo
 and then the project's own checks, each beside a run on a damaged input that must fail: flat
 timing across both levels (`scripts/flat_timing`), scan shift through every chain of both
 levels (`scripts/scan_shift`, `scripts/top_scan_shift`), the targets on the routed databases
-(`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`) and the
-four-state reset simulation (`scripts/four_state_reset`). It takes about four hours on eight
+(`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`), the
+four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. It takes about four hours on eight
 cores. Every result is written under `build/`, which is not committed; stages rerun when the
 content of their inputs changes.
 
@@ -121,7 +125,7 @@ GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written i
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
 registers at each corner, which the top's clock tree balances against. The collector's views are
-built from run C6; the top's have not been built yet (`signoff/pending`).
+built from run C8 and the top's from run T7.
 
 | Folder | Contents |
 |---|---|
