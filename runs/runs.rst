@@ -166,7 +166,7 @@ that the stage does not give the figure. Each run has a record beside this table
      - 24,946 cells routed, SLVT 15.6%
    * - T7 sign-off
      - top, fb00cc6
-     - ``signoff run`` on the routed top; flat timing
+     - ``signoff run`` on the routed top (SIGNOFF OPEN, 25 passed); flat timing
      - −57.0 (sign-off, SS); +10.1 (flat, SS)
      - ―
      - −107.3 (SS, sign-off); −118.7 (SS, flat)

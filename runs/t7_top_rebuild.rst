@@ -58,7 +58,8 @@ Sign-off
 --------
 
 ``signoff run signoff/blustery_det.toml --record`` ran on six jobs. The pending list of T5 was in
-force, so every check that now passes but still had a row fails on that row alone.
+force, so every check that now passes but still had a row failed on that row alone, and the
+verdict was SIGNOFF FAIL.
 
 .. list-table:: Table 1: Top sign-off by check (T7)
    :header-rows: 1
@@ -93,6 +94,11 @@ force, so every check that now passes but still had a row fails on that row alon
    * - routing, drc
      - pass, but for the T5 rows still on the pending list: no router marker, and no DRC marker
        of a judged rule on the 389 of 1,944 windows that the deck ran on
+
+A second run on the same databases, with the pending list rewritten for T7, ended in SIGNOFF OPEN
+with 25 checks passed and ``ir``, ``slack``, ``clocks`` and ``electrical`` open, each with the
+figure above. It gives 177 mW for the top with the four collectors, 807 ps of mean clock latency
+and 124 ps of register skew at SS.
 
 The lvs check now passes: the tap master is the same at both levels, and the east pins are clear of
 the grid. The gate-level runs, equivalence, the RTL and structure checks, crossings and power ran
@@ -138,8 +144,12 @@ What follows
 ------------
 
 The balance has to be measured on a fresh extraction after each ECO round, and the round
-repeated until the two levels meet. From T7's figures, four of the eight stages should come out
-again, which would leave about −6 ps at SS and +35 ps at FF, the rest for hold repair. The SRAM
+repeated until the two levels meet. A scratch session took four of the eight stages out of T7's
+ECO database and routed it again (not a stage of the flow, and not signed off). Extracted by the
+flow's own rules, it has the collectors 49.1 ps early at SS and 16.0 ps late at FF, with hold at
+−23.5 ps at SS and +1.7 ps at FF, and setup at −13.4 ps at SS. A stage that came out moved the lag
+by about 21 ps at SS and 10 ps at FF, less than one that went in had, so each round must be
+judged on its own extraction. The SRAM
 clock buffers must hang on nets near them, at the cost of a smaller lead and more hold buffers on
 the SRAM inputs, and the drop at the haze SRAM needs the grid near the east edge looked at. None
 of this has been run.

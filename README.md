@@ -23,7 +23,8 @@ are in `doc/`.
 
 The design is **not signed off**. The collector is signed off: `signoff run` on its routed
 database gives SIGNOFF PASS (run C8, recorded in `runs/signoff.csv`). The top was rebuilt to GDS
-and hand-off views (run T7), and its `signoff run` ends in SIGNOFF FAIL. Every check that T5
+and hand-off views (run T7), and its `signoff run` ends in SIGNOFF OPEN: 25 checks pass, and four
+are open on the pending list. Every check that T5
 could not run now runs, and LVS, the gate-level runs, equivalence, crossings, power and routing
 pass. What fails is timing across the collector boundary (hold −107.3 ps and setup −57.0 ps at SS,
 with the collectors' registers 132.9 ps before the top's), clock pin slew, 11 pins over the slew
