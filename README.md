@@ -117,9 +117,11 @@ and then the project's own checks, each beside a run on a damaged input that mus
 timing across both levels (`scripts/flat_timing`), scan shift through every chain of both
 levels (`scripts/scan_shift`, `scripts/top_scan_shift`), the targets on the routed databases
 (`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`), the
-four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. It takes about four hours on eight
-cores. Every result is written under `build/`, which is not committed; stages rerun when the
-content of their inputs changes.
+four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. It takes
+about four hours on eight cores. Runs C7, C8 and T7 were built through these targets, and their
+sign-off and own checks ran as the targets run them, but `make signoff` has not been run in one
+piece from a clean checkout. Every result is written under `build/`, which is not committed;
+stages rerun when the content of their inputs changes.
 
 The hand-off views of each level are in `build/collector/views` and `build/blustery_det/views`:
 GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of
