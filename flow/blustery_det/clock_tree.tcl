@@ -181,8 +181,12 @@ delete_clock [get_clocks clk]
 foreach root $roots {
     create_clock -name [$root getName] -period 1.0 [get_pins [$root getName]/Y]
 }
+# Build on M5's wire model with sink clustering, as the collector does. With the platform's clock
+# wire model, nearly three times as resistive, the registers of a trial on T8's placement spread
+# over 72 ps at SS, against 62 ps with these two settings.
+set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L \
-    -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 foreach root $roots {
     delete_clock [get_clocks [$root getName]]
 }
@@ -280,6 +284,9 @@ foreach sram $srams {
     set ranked {}
     foreach entry $candidates {
         lassign $entry net driver
+        if {[$net isDoNotTouch]} {
+            continue
+        }
         set nearest {}
         foreach iterm [$net getITerms] {
             lassign [[$iterm getInst] getLocation] pin_x pin_y

@@ -167,7 +167,8 @@ dict for {endpoint slacks} $endpoints {
         }
     }
     if {$chosen eq ""} {
-        puts [format "6_eco: %s keeps its path (hold %.1f ps)" $endpoint $slack]
+        puts [format "6_eco: %s keeps its path (hold %.1f ps, setup %.1f ps)" $endpoint $slack \
+            [expr {$pin eq "" ? 0.0 : [get_property $pin slack_max]}]]
         continue
     }
     lassign $chosen cell count
@@ -189,17 +190,58 @@ dict for {endpoint slacks} $endpoints {
 puts "6_eco: $inserted delay cells inserted"
 
 # Repair the slew misses that the extracted wires show
-# The repair runs on placement estimates, since the nets that this round adds have no extracted
-# wires, and with no wire model the repair chose an HB1xp67 for a 158 um net in run T7. The next
-# round checks its result on its own extraction.
+# Each load pin over the limit is given a buffer halfway along the wire from its driver. A repair
+# on placement estimates saw one of the eight misses of run T8's sign-off (403.6 ps on 44 fF of
+# wire into u_reg_bridge/bus[0].data[5]), since the routed wire was far longer than its estimate.
+# The next round checks the result on its own extraction.
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
-set slew_repaired [regexp {VIOLATED} $slew_report]
+set slew_loads {}
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin ne "" && [get_property $pin direction] eq "input"} {
+            dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+}
+set slew_repaired [expr {[dict size $slew_loads] > 0}]
 if {$slew_repaired} {
     puts -nonewline $slew_report
-    estimate_parasitics -placement
-    repair_design -slew_margin 20 -cap_margin 20
+}
+set dbu [$block getDbUnitsPerMicron]
+set slew_index 0
+dict for {net_name loads} $slew_loads {
+    set net [get_nets $net_name]
+    set driver ""
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+            set driver [sta::sta_to_db_pin $pin]
+        }
+    }
+    if {$driver eq ""} {
+        puts "6_eco: $net_name has no driving cell, so its slew is left to the next round"
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $loads {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+    }
+    set count [llength $loads]
+    set box [$driver getBBox]
+    set x [expr {([$box xCenter] + $x / $count) / 2.0 / $dbu}]
+    set y [expr {([$box yCenter] + $y / $count) / 2.0 / $dbu}]
+    set old_net [$block findNet $net_name]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -load_pins $loads -location [list $x $y] \
+        -buffer_name slew_eco_${round}_$slew_index -net_name slew_eco_net_${round}_$slew_index
+    lappend touched $old_net [$block findNet slew_eco_net_${round}_$slew_index]
+    puts [format "6_eco: buffer slew_eco_%s_%d at (%.1f, %.1f) for %d loads of %s" $round $slew_index $x $y \
+        $count $net_name]
+    incr slew_index
 }
 
 # End the loop once a round has nothing to change
@@ -304,11 +346,102 @@ foreach net $touched {
 global_route -end_incremental
 
 # Route in detail
-# Should the router still stop on a pin, every signal wire is taken up, routed globally and routed
-# again. Along the global routes of before, the router was left with 249 violations in run T8.
+# The router can stop on a pin that has no access point (DRT-1231). Its log is kept, each pin
+# that it names is read from it, and the cells that this stage added or changed within 3 um of
+# that pin's cell are listed and moved two sites clear of it; the wires of every net on those
+# cells and on the cells within 1 um are taken up, and the route runs again, at most three times.
+# Should it still stop, every signal wire is taken up, routed globally and routed again. Along the
+# global routes of before, the router was left with 249 violations in run T8.
+proc cells_near {block inst reach} {
+    set box [$inst getBBox]
+    set near {}
+    foreach other [$block getInsts] {
+        if {[[$other getMaster] isBlock] || $other eq $inst} {
+            continue
+        }
+        set b [$other getBBox]
+        if {[$b xMax] >= [$box xMin] - $reach && [$b xMin] <= [$box xMax] + $reach && \
+                [$b yMax] >= [$box yMin] - $reach && [$b yMin] <= [$box yMax] + $reach} {
+            lappend near $other
+        }
+    }
+    return $near
+}
 set_thread_count 8
-if {[catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1} message]} {
-    puts "6_eco: detailed route stopped ($message), so every signal net is routed again"
+set routed 0
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    set route_log $build/6_eco_${round}_route_$attempt.log
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} {
+        set routed 1
+        break
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        string map {\\ ""} $pin
+    }]]
+    puts "6_eco: detailed route attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
+    if {[llength $pins] == 0} {
+        break
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set again {}
+    set moved {}
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "6_eco: no cell for pin $pin"
+        }
+        lappend again {*}[signal_nets $inst]
+        foreach other [cells_near $block $inst [expr {3 * $dbu}]] {
+            set name [$other getName]
+            set new [expr {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$other getMaster] getName]}]
+            lassign [$other getLocation] x y
+            puts [format "6_eco:   beside %s: %s %s at (%.3f, %.3f)%s" [$inst getName] $name \
+                [[$other getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+                [expr {$new ? ", added or changed here" : ""}]]
+            if {$new && [$other getPlacementStatus] ne "FIRM"} {
+                lappend moved $other
+            }
+        }
+        foreach other [cells_near $block $inst [expr {1 * $dbu}]] {
+            lappend again {*}[signal_nets $other]
+        }
+    }
+    set moved [lsort -unique $moved]
+    if {[llength $moved] > 0} {
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
+        set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 2 -right 2
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} {
+                $inst setPlacementStatus PLACED
+            }
+        }
+        foreach inst $moved {
+            lappend again {*}[signal_nets $inst]
+        }
+    }
+    set again [lsort -unique $again]
+    puts "6_eco: [llength $moved] added cells moved, [llength $again] nets to route again"
+    global_route -start_incremental
+    foreach net $again {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+}
+if {!$routed} {
+    puts "6_eco: detailed route did not complete, so every signal net is routed again"
     foreach net [$block getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
