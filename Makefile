@@ -87,9 +87,18 @@ $(COLLECTOR_BUILD)/synth/1_synth.v: $(HASH_DIR)/collector-synth.sha256
 	  VERILOG_FILES="$(abspath $(COLLECTOR_RTL))" \
 	  DONT_USE_CELLS="$(COLLECTOR_DONT_USE)" NUM_CORES=4 \
 	  $(abspath $(@D))/1_2_yosys.v
-	cp $(@D)/1_2_yosys.v $@
+	cp $(@D)/1_2_yosys.v $@.new
+	$(call keep_if_same,$@.new,$@)
+	touch $@
 
-$(COLLECTOR_BUILD)/2_floorplan.odb: $(COLLECTOR_BUILD)/synth/1_synth.v $(HASH_DIR)/collector-floorplan.sha256
+# Start the floorplan from the netlist's content
+# A change to the RTL that synthesis leaves out, such as an assertion, then rebuilds nothing after
+# synthesis.
+INPUTS_collector-netlist := $(COLLECTOR_BUILD)/synth/1_synth.v
+$(HASH_DIR)/collector-netlist.sha256: $(COLLECTOR_BUILD)/synth/1_synth.v
+
+$(COLLECTOR_BUILD)/2_floorplan.odb: $(HASH_DIR)/collector-netlist.sha256 $(HASH_DIR)/collector-floorplan.sha256 \
+    | $(COLLECTOR_BUILD)/synth/1_synth.v
 	$(OPENROAD) $(COLLECTOR_FLOW)/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
 $(COLLECTOR_BUILD)/3_pdn.odb: $(COLLECTOR_BUILD)/2_floorplan.odb $(HASH_DIR)/collector-pdn.sha256
@@ -246,7 +255,8 @@ ci-checks: collector-bench blustery_det-bench collector-assertions collector-pla
 signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails collector-check-final \
     collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
     collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
-    blustery_det-scan-shift-fails fourstate fourstate-fails collector-assertions
+    blustery_det-scan-shift-fails fourstate fourstate-fails collector-assertions \
+    eco-collector-signoff eco-collector-check eco-top-signoff flat-timing-eco
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
@@ -306,3 +316,4 @@ collector-scan-shift-fails: $(COLLECTOR_BUILD)/4_place.odb
 
 # Tail threshold ECO
 include eco/rules.mk
+include eco/top.mk

@@ -288,9 +288,11 @@ says which run covers the case, not whether that run has passed.
        collector's assertions fired at the first clock edge, because
        ``reset_n`` starts high before the reset reaches the collector.
      - No change to the architecture. The assertions are judged only once
-       the collector's reset has acted (commit dfc2477).
-     - ``scripts/collector_assertions``; top sign-off of run T7
-       (``gatesim``)
+       the collector's reset has acted (commit dfc2477), and since run T8's
+       gate-level miss only once ``reset_n`` has been low at 4 clock edges in
+       a row, so that a one-cycle pulse from a random start does not arm them.
+     - ``scripts/collector_assertions`` (with the one-cycle pulse cases);
+       top ``gatesim`` on run T8's final netlist
    * - R30
      - High
      - The redesigned top clock matched mean arrivals, but hold is checked at
@@ -450,4 +452,6 @@ The collector's assertions are judged once the collector has seen its reset (R29
 gate-level runs of T8's final netlist from the random start of seed 3, the reset copy that drives
 the collector's reset_n was low for one clock edge before the synchronizer had settled, which
 armed the assertions while the request registers still held random values, and the request
-assertion fired at 2 ns. The flag should be set only after a reset of the minimum length.
+assertion fired at 2 ns. The flag is now set only after 4 low edges in a row. With that change,
+the top's ``gatesim`` on T8's final netlist passes from every start, and
+``scripts/collector_assertions`` passes its pulse cases, which fail on the former gating.

@@ -208,12 +208,21 @@ module collector #(
   // The assertions below judge the collector only once its reset has acted
   // A simulation that starts from random or all-ones state can hold reset_n high, with every
   // register at an arbitrary value, for the cycles that the reset needs to reach the collector.
-  // This flag starts low, is set by the first cycle in reset, and feeds only the assertions, which
-  // synthesis leaves out, so that it has no cells.
-  logic reset_seen = 1'b0;
+  // This flag starts low and is set once reset_n has been low at 4 clock edges in a row. A single
+  // low edge, which a reset copy can show while its synchronizer settles from a random start, does
+  // not arm the assertions (run T8's gate-level sign-off). The top holds the reset for at least 64
+  // cycles (specification, section Reset lengths), so every reset of the design arms them. The flag
+  // and its count feed only the assertions, which synthesis leaves out, so that they have no cells.
+  logic       reset_seen = 1'b0;
+  logic [2:0] reset_length = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_length <= 3'd0;
+    end else if (reset_length != 3'd4) begin
+      reset_length <= reset_length + 3'd1;
+    end
+    if (!reset_n && reset_length == 3'd3) begin
       reset_seen <= 1'b1;
     end
   end

@@ -50,12 +50,22 @@ module collector_assertions_tb;
     end
 
     // Release the reset and wait
-    repeat (8) @(posedge clk);
-    rst_n <= 1'b1;
+    // A pulse case starts out of reset and gives a reset of one cycle only, as a reset copy can
+    // while its synchronizer settles from a random start. That must not arm the assertions.
+    if (test.substr(0, 4) == "pulse") begin
+      rst_n = 1'b1;
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b0;
+      @(posedge clk);
+      rst_n <= 1'b1;
+    end else begin
+      repeat (8) @(posedge clk);
+      rst_n <= 1'b1;
+    end
     repeat (8) @(posedge clk);
 
     // Break the register protocol: a second request while the first is outstanding
-    if (test == "double_request") begin
+    if (test == "double_request" || test == "pulse_double_request") begin
       cfg_req <= 1'b1;
       repeat (2) @(posedge clk);
       cfg_req <= 1'b0;

@@ -95,12 +95,18 @@ $(BLUSTERY_DET_BUILD)/synth/1_synth.v: $(COLLECTOR_LIB) $(HASH_DIR)/blustery_det
 	  COLLECTOR_LEF=$(abspath $(COLLECTOR_LEF)) COLLECTOR_LIB=$(abspath $(COLLECTOR_LIB)) \
 	  DONT_USE_CELLS="$(BLUSTERY_DET_DONT_USE)" NUM_CORES=4 \
 	  $(abspath $(@D))/1_2_yosys.v
-	cp $(@D)/1_2_yosys.v $@
+	cp $(@D)/1_2_yosys.v $@.new
+	$(call keep_if_same,$@.new,$@)
+	touch $@
+
+# Start the floorplan from the netlist's content, as the collector's rules do
+INPUTS_blustery_det-netlist := $(BLUSTERY_DET_BUILD)/synth/1_synth.v
+$(HASH_DIR)/blustery_det-netlist.sha256: $(BLUSTERY_DET_BUILD)/synth/1_synth.v
 
 # Floorplan, power grid and placement, one database each
 # Flops are swapped for scan flops before global placement, and the chains are stitched by
 # location after it.
-$(BLUSTERY_DET_BUILD)/2_floorplan.odb: $(BLUSTERY_DET_BUILD)/synth/1_synth.v $(COLLECTOR_LEF) \
+$(BLUSTERY_DET_BUILD)/2_floorplan.odb: $(HASH_DIR)/blustery_det-netlist.sha256 $(COLLECTOR_LEF) \
     $(HASH_DIR)/blustery_det-floorplan.sha256
 	$(BLUSTERY_DET_ENV) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/floorplan.tcl 2>&1 | tee $(@D)/2_floorplan.log
 
