@@ -256,7 +256,7 @@ signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails co
     collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
     collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
     blustery_det-scan-shift-fails fourstate fourstate-fails collector-assertions \
-    eco-collector-signoff eco-collector-check eco-top-signoff flat-timing-eco
+    eco-collector-signoff eco-collector-check eco-top-signoff flat-timing-eco handoff-views handoff-views-eco
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
@@ -317,3 +317,13 @@ collector-scan-shift-fails: $(COLLECTOR_BUILD)/4_place.odb
 # Tail threshold ECO
 include eco/rules.mk
 include eco/top.mk
+
+# Pin order and keep-out views
+include flow/handoff_views.mk
+
+.PHONY: handoff-views handoff-views-eco
+handoff-views: collector-pin-order blustery_det-pin-order collector-keep-out blustery_det-keep-out
+
+handoff-views-eco: eco-top
+	$(MAKE) --no-print-directory eco-collector-pin-order eco-collector-keep-out eco-blustery_det-pin-order \
+	  eco-blustery_det-keep-out

@@ -92,13 +92,39 @@ foreach {group ports} {
 } {
     set pins [get_pins [lmap collector $collectors { string cat $collector / $ports }]]
     report_checks -path_delay max -through $pins -format full_clock_expanded -digits 2
+    sta::redirect_string_begin
     report_checks -path_delay min -through $pins -format full_clock_expanded -digits 2
+    set hold_report [sta::redirect_string_end]
+    puts -nonewline $hold_report
     set slack {}
     foreach side {max min} {
         set path [lindex [find_timing_paths -path_delay $side -through $pins] 0]
         lappend slack [expr {$path eq "" ? "none" : [format %.2f [get_property $path slack]]}]
     }
     puts "flat_timing: boundary $group setup [lindex $slack 0] hold [lindex $slack 1]"
+
+    # Estimate the non-common clock delay of the worst hold path from its report
+    # The clock pins' lines give the launch and capture arrivals. With derates of 5% early and
+    # late, the reconvergence credit is a tenth of the common delay.
+    set clock_times {}
+    foreach {all time} [regexp -all -inline {([-\d.]+) [\^v] \S+/(?:CLK|clk) \(} $hold_report] {
+        lappend clock_times $time
+    }
+    if {[lindex $slack 1] eq "none"} {
+        continue
+    }
+    if {![regexp {([-\d.]+)\s+[-\d.]+\s+clock reconvergence pessimism} $hold_report -> credit]} {
+        error "no reconvergence line in the $group hold report"
+    }
+    if {[regexp {Startpoint: \S+ \(input port} $hold_report] || [llength $clock_times] < 2} {
+        puts "flat_timing: boundary $group hold path starts at a port, so it has no launch clock"
+        continue
+    }
+    set launch [lindex $clock_times 0]
+    set capture [lindex $clock_times end]
+    set common [expr {abs($credit) / 0.10}]
+    puts [format "flat_timing: boundary %s hold path clock %.2f launch, %.2f capture, about %.2f common, %.2f non-common" \
+        $group $launch $capture $common [expr {$launch + $capture - 2.0 * $common}]]
 }
 
 # Measure the clock arrival at both levels' registers

@@ -1,0 +1,514 @@
+Blustery-DET integration notes
+==============================
+
+Blustery-DET (``blustery_det``) is a hard block of 805.194 × 230.850 µm in
+ASAP7, built for 1.0 GHz at the slow corner. Four copies of the ``collector``
+partition (191.592 × 124.000 µm each) stand in one unmirrored row along its
+north edge, and the top logic with its three SRAMs fills a strip along the
+south edge. The southwest corner is kept free for the die's PLL and analog
+column. You connect the block through signal pins on all four edges, feed it
+through flip-chip bumps on its M9 supply straps, and clock it from one
+``clk`` pin on the south edge. The function and sizes are given in
+*Blustery-DET specification*, and the ports and protocols in *Blustery-DET
+interface*.
+
+The block is not signed off. The collector passed its sign-off in run C8. The
+top's sign-off of run T8 ran on its routed database without the ECO round and
+gave SIGNOFF FAIL (section What has not been run). Every figure below names the
+run that gave it.
+
+Pins
+----
+
+Table 1 gives the block's signal pins as the pin-order view reads them from
+run T8's routed database. The view numbers the pins from west to east along
+the north and south edges and from south to north along the east and west
+edges, and gives each pin's layer, centre and size.
+
+.. list-table:: Table 1: Block pins (run T8)
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+     - Span (µm)
+     - Pin size (µm)
+   * - North
+     - ``smp_data``, ``smp_valid``
+     - 272
+     - M5
+     - x = 23.820 to 781.644
+     - 0.024 × 0.192
+   * - West
+     - ``pos_word``, ``pos_valid``
+     - 33
+     - M4
+     - y = 97.932 to 102.540
+     - 0.084 × 0.024
+   * - East
+     - ``dma_``, ``reg_``, ``clk_reg``, ``rst_reg_n``
+     - 152
+     - M4
+     - y = 70.716 to 92.460
+     - 0.084 × 0.024
+   * - South
+     - ``clk``, ``rst_n``, ``scan_``
+     - 59
+     - M5
+     - x = 163.164 to 203.052
+     - 0.024 × 0.084
+
+The 68 sample pins of collector c lie straight above that collector's own
+sample pins, between x = 23.820 + 201.744c and 176.412 + 201.744c µm, and the
+north pins follow the bit order of ``smp_data`` from west to east. The pin
+placer ordered the west, east and south pins, so their order does not follow
+the bit numbers. Take it from the view. ``clk`` is at x = 164.028 µm and
+``rst_n`` at x = 197.292 µm on the south edge, and ``clk_reg`` at
+y = 87.420 µm on the east edge.
+
+The collector's 327 signal pins are all on M5, 0.024 × 0.084 µm. Its pin-order
+view of run C8 matches the sides of *Blustery-DET interface* and the south
+groups of *Blustery-DET specification*, section Pins. Every group lies on its
+edge and within its channel, and its bits run from west to east in the
+specification's order (Table 2). The ECO database of the collector has the
+same 327 pins at the same places and layers.
+
+.. list-table:: Table 2: Collector pin groups (run C8)
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - x (µm)
+   * - North
+     - Lane i: ``smp_data[16i+15:16i]``, then ``smp_valid[i]``
+     - 17 each
+     - 19.500 to 47.100, 48.684 to 76.284, 115.308 to 142.908 and 144.492
+       to 172.092 for lanes 0 to 3
+   * - South
+     - West channel: outputs of lanes 0 and 1, ``bin_index``,
+       ``bin_valid``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - 85
+     - 19.020 to 76.764
+   * - South
+     - Middle: ``clk``, ``rst_n``
+     - 2
+     - 95.292 and 96.300
+   * - South
+     - East channel: outputs of lanes 2 and 3, ``haze_valid``,
+       ``haze_bin``, ``haze_tag``, ``cfg_``, ``scan_in[5:3]``,
+       ``scan_out[5:3]``
+     - 172
+     - 114.684 to 172.716
+
+Clocks
+------
+
+``clk`` drives a root buffer beside its pin. A trunk of BUFx12f rises from
+there into the channel above the keep-out, runs east, and splits to a tap under
+each collector's clock pin. Every ``clk`` register of the block hangs below one
+of the four taps. ``clk_reg`` drives a small tree beside the register port on the
+east side and is asynchronous to ``clk``.
+
+The port budgets of *Blustery-DET interface* count from the mean clock arrival
+at the block's registers, not from the pin. Your registers that drive or
+capture the block's ports must therefore be clocked at the block's mean
+arrival, which means that your tree must reach ``clk`` earlier than those
+registers by the insertion delay of Table 3. The flat figures give the spread
+over the top's and the collectors' registers.
+
+.. list-table:: Table 3: Clock insertion delay, pin to registers (ps)
+   :header-rows: 1
+
+   * - Clock and registers
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, top registers, mean
+     - 582.3
+     - 458.2
+     - 387.9
+     - T8 sign-off
+   * - ``clk_reg``, register port, mean
+     - 147.9
+     - 105.5
+     - 82.1
+     - T8 sign-off
+   * - ``clk``, top registers, flat
+     - 579.7 (548.2 to 621.0)
+     - not run
+     - 386.1 (365.9 to 440.2)
+     - T8 flat timing
+   * - ``clk``, collector registers, flat
+     - 590.2 (573.8 to 615.9)
+     - not run
+     - 393.9 (380.2 to 417.8)
+     - T8 flat timing
+
+The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
+clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
+are typical only.
+
+Resets
+------
+
+Both resets are active low, may be asserted at any time, and are released
+through a two-flop synchronizer in their own domain. Both clocks must run
+while either reset is low. The path from each reset pin to its synchronizer is
+bounded to 1.0 ns. *Blustery-DET interface*, section Resets at the ports, gives
+what you see at the ports during and after each reset.
+
+.. list-table:: Table 4: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles
+     - Every ``clk`` register of both levels. It reaches the collector lanes
+       after 4 ``clk`` edges, and all four collectors leave reset in the same
+       cycle.
+   * - ``rst_reg_n``
+     - ``clk_reg``
+     - 8 ``clk_reg`` cycles
+     - The register port's front end and the ``clk`` side of its handshake.
+       Samples, flags, records and the stream carry on.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 1.6 µm wide, in VDD and VSS pairs
+0.4 µm apart with VDD to the west. There are 40 pairs to a collector pitch of
+201.744 µm, one of them centred on each collector. The M8 and M9 mesh covers
+the block outside the keep-out, and via stacks from M8 feed every M6 supply
+strap of the collectors.
+
+Place the bumps on a square grid of 40.349 µm (a fifth of the collector pitch),
+with VDD and VSS alternating in both directions and the columns centred on the
+collectors, so that each 16 µm pad lands on the strap of its rail 1 µm from its
+centre. No bump stands over the keep-out or within a pad of it, which leaves 92
+bumps in five rows, 46 on each rail. The drop figures below assume these
+bumps, each feeding its strap at four points. The feed points are in
+``signoff/blustery_det_bumps.toml``, which ``scripts/bump_sources.tcl`` writes
+from the top's power grid.
+
+The static drop limit of 3% on each rail is shared between the levels, 1.0% for
+the collector and 2.0% for the top, because their drops add. The top's analysis
+applies each collector's workload power (37.42 mW, run C8) at the collector's
+supply pins and 3 mW to each SRAM, and the block draws 176.0 mW in all (run
+T8 sign-off). The drops are against 0.70 V.
+
+.. list-table:: Table 5: Static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - Collector
+     - 1.0%
+     - 0.61% (4.28 mV), worse rail
+     - 0.61% or less
+     - C8 sign-off
+   * - Top
+     - 2.0%
+     - 1.20% (8.38 mV)
+     - 0.96% (6.70 mV)
+     - T8 sign-off
+   * - Both, if the worst points coincide
+     - 3.0%
+     - 1.81%
+     - 1.57%
+     - sum of the above
+
+Keep-out
+--------
+
+The PLL keep-out is the rectangle from the block's southwest corner to
+x = 161.082 µm and y = 92.340 µm (run T8), a fifth of the width by two fifths
+of the height on the site and row grids. The top's floorplan check on run T8's
+routed database found no cell, row, wire, via, patch, fill or pin inside it on
+any layer.
+
+The keep-out view is a DEF. Its outline is the block's, its region
+``keep_out_0`` is the keep-out, and its blockages cover the outline less the
+keep-out for placement and on every layer that the level draws on (M1 to M9 in
+run T8). The block draws nothing on the Pad layer, so the view leaves it
+unblocked for your bumps. Note that the block's LEF abstract (run T7) blocks
+the whole outline on every layer, the keep-out included, because its occupied
+layers are drawn to the outline. Replace the abstract's obstructions with the
+view's blockages where you place the PLL.
+
+The collector's keep-out view of run C8 blocks its whole outline for placement
+and on M1 to M6, and it has no keep-out region. Over the collectors the top
+may route signals on M7 and runs its supply on M8 and M9.
+
+Modes and scan chains
+---------------------
+
+The block has two modes. In ``func`` you hold ``scan_en`` at 0 and run ``clk``
+at 1.0 ns and ``clk_reg`` at 10 ns. In ``shift`` you set ``scan_en`` to 1 and
+run both clocks at 10 ns. ``scan_en`` also enables the clock gates. Every chain
+stays within one clock domain and starts and ends at the block's pins.
+
+.. list-table:: Table 6: Scan chains (run T8 scan shift)
+   :header-rows: 1
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Flops per chain
+     - ``scan_out`` gives
+   * - 6c to 6c + 5
+     - Collector c, six chains
+     - 1,240
+     - the bits as shifted in
+   * - 24
+     - Top, ``clk``
+     - 1,601
+     - the bits inverted
+   * - 25 and 26
+     - Top, ``clk``
+     - 1,602
+     - the bits as shifted in
+   * - 27
+     - Top, ``clk_reg``
+     - 93
+     - the bits inverted
+
+The scan shift simulation of run T8 flushed all 28 chains through the four
+collectors at 10 ns. After the ECO each collector chain holds 1,294 or 1,295
+flops by the specification's estimate, and the top's chains do not change.
+
+Partition budgets
+-----------------
+
+The collector's port budgets are set in its sign-off configuration as external
+delays against the mean clock arrival at its registers. Its limits file holds
+the clocks, its 1.0% drop share, the M6 routing limit and its cell count. In
+shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
+5.5 ns (all other ports) from outside.
+
+Table 7 sets each functional budget beside the worst path through that group
+in flat timing across both levels (run T8 flat timing, ``func`` mode). Times
+are counted from the ``clk`` edge at the block's pin to the data pin of the
+receiving register, so they include the clock insertion delay. Setup uses the
+next edge, 1,000 ps later.
+
+.. list-table:: Table 7: Collector port budgets and flat timing (ps)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Budget max / min (ns)
+     - Corner
+     - Setup arrival
+     - Setup required
+     - Hold arrival
+     - Hold required
+   * - Samples
+     - ``smp_data``, ``smp_valid`` in
+     - 0.50 / 0.0
+     - SS
+     - 1,353.83
+     - 1,490.01
+     - 650.51
+     - 624.54
+   * -
+     -
+     -
+     - FF
+     - 996.46
+     - 1,324.49
+     - 431.62
+     - 435.71
+   * - Bins
+     - ``bin_index``, ``bin_valid`` in
+     - 0.55 / 0.0
+     - SS
+     - 1,073.60
+     - 1,545.67
+     - 794.32
+     - 596.12
+   * -
+     -
+     -
+     - FF
+     - 622.17
+     - 1,359.12
+     - 488.07
+     - 407.89
+   * - Reset
+     - ``rst_n`` in
+     - 0.55 / 0.0
+     - SS, FF
+     - no group in flat timing
+     - no group in flat timing
+     - no group in flat timing
+     - no group in flat timing
+   * - Configuration
+     - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in,
+       ``cfg_ack``, ``cfg_rdata`` out
+     - 0.55 / 0.0
+     - SS
+     - 1,078.44
+     - 1,560.48
+     - 664.88
+     - 611.43
+   * -
+     -
+     -
+     - FF
+     - 668.19
+     - 1,368.75
+     - 429.53
+     - 409.44
+   * - Flags
+     - ``det_flag``, ``det_excess`` out
+     - 0.55 / 0.0
+     - SS
+     - 840.90
+     - 1,545.00
+     - 635.27
+     - 609.64
+   * -
+     -
+     -
+     - FF
+     - 521.75
+     - 1,356.47
+     - 412.41
+     - 407.11
+   * - Haze
+     - ``haze_valid``, ``haze_data``, ``haze_updated``, ``haze_bin``,
+       ``haze_tag`` out
+     - 0.55 / 0.0
+     - SS
+     - 837.23
+     - 1,544.81
+     - 631.26
+     - 612.34
+   * -
+     -
+     -
+     - FF
+     - 514.04
+     - 1,350.00
+     - 409.87
+     - 405.26
+   * - Scan
+     - ``scan_en``, ``scan_in`` in, ``scan_out`` out
+     - 0.55 / 0.0
+     - SS, FF
+     - no group in flat timing
+     - no group in flat timing
+     - no group in flat timing
+     - no group in flat timing
+
+Every group meets setup at both corners with at least 136 ps to spare
+(samples at SS). Hold fails in one group, the samples at FF, by 4.09 ps
+(``smp_data[189]`` into collector 2), and holds with 4.62 ps to spare in the
+haze group at FF. The worst setup path of the configuration group is an input
+(``cfg_wdata`` into collector 2), and its worst hold path is an output
+(``cfg_rdata`` of collector 1). The ``scan_`` and ``rst_n`` ports are timed in
+each level's own sign-off but not across the boundary.
+
+Views
+-----
+
+Make writes each level's views into its own folder (Table 8). The collector's
+views were written from run C8, and its port arrivals again from the same
+database for run T8. The top's views in its folder are still those of run T7,
+because they have not been written again from T8's database. The pin-order and
+keep-out figures in this document come from the two view scripts run on the
+routed databases of C8 and T8, and make has not yet written those views into
+the folders.
+
+.. list-table:: Table 8: Views of the closed design
+   :header-rows: 1
+
+   * - View
+     - Collector, ``build/collector/views``
+     - Top, ``build/blustery_det/views``
+     - Make target
+   * - GDS
+     - ``collector.gds``
+     - ``blustery_det.gds``
+     - ``collector-handoff``, ``blustery_det-handoff``
+   * - LEF abstract, netlist, SPEF
+     - ``collector.lef``, ``collector.v``, ``collector.spef``
+     - ``blustery_det.lef``, ``blustery_det.v``, ``blustery_det.spef``
+     - ``collector-handoff``, ``blustery_det-handoff``
+   * - SDC by mode
+     - ``collector_func.sdc``, ``collector_shift.sdc``
+     - ``blustery_det_func.sdc``, ``blustery_det_shift.sdc``
+     - ``collector-handoff``, ``blustery_det-handoff``
+   * - Liberty at SS, TT and FF
+     - ``collector_slow.lib``, ``collector_typical.lib``,
+       ``collector_fast.lib``
+     - ``blustery_det_slow.lib``, ``blustery_det_typical.lib``,
+       ``blustery_det_fast.lib``
+     - ``blustery_det-views``, ``blustery_det-handoff``
+   * - Mean clock arrival by corner
+     - ``collector_slow.arrival`` and its twins, and
+       ``collector_slow.port_arrival`` and ``collector_fast.port_arrival``
+       for the port registers
+     - ``blustery_det_slow.arrival`` and its twins
+     - ``blustery_det-views``, ``blustery_det-handoff``
+   * - Pin order
+     - ``collector_pin_order.csv``
+     - ``blustery_det_pin_order.csv``
+     - ``collector-pin-order``, ``blustery_det-pin-order``
+   * - Keep-out
+     - ``collector_keep_out.def``
+     - ``blustery_det_keep_out.def``
+     - ``collector-keep-out``, ``blustery_det-keep-out``
+
+The keep-out rule reads each view back into OpenROAD on the technology alone
+and stops unless the outline, every blocked rectangle and the regions come
+back as written.
+
+The ECO views are written under ``build/eco`` (Table 9). Their rules read an
+ECO database only where it exists and stop with a message otherwise.
+
+.. list-table:: Table 9: Views of the ECO
+   :header-rows: 1
+
+   * - Level
+     - Views
+     - Make target
+   * - Collector
+     - ``build/eco/collector/final.gds`` and ``final.v``
+     - ``eco-collector``
+   * - Collector
+     - ``collector_pin_order.csv`` and ``collector_keep_out.def`` in
+       ``build/eco/collector/views``
+     - ``eco-collector-pin-order``, ``eco-collector-keep-out``
+   * - Top
+     - ``blustery_det_pin_order.csv`` and ``blustery_det_keep_out.def`` in
+       ``build/eco/blustery_det/views``
+     - ``eco-blustery_det-pin-order``, ``eco-blustery_det-keep-out``
+
+What has not been run
+---------------------
+
+* The top with the ECO'd collector has not been built, so no ECO database,
+  sign-off or view of the top exists.
+* The collector ECO is spliced and its logic proven, but the detailed route of
+  its changed nets has not completed. Its database has the frozen outline and
+  pins, and its views are not for hand-off until its own sign-off passes.
+* Run T8's ECO round did not complete. Its sign-off on the routed database
+  without that round leaves hold at FF (−15.0 ps on 5 endpoints behind
+  ``dma_ready``), clock pin slew at TT (75.9 ps against 60 ps), port register
+  skew at FF (53.8 ps against 50 ps), data slew at SS on collector 0's
+  configuration bus, four M6 width markers on the clock trunk, and the
+  gate-level runs from one random start.
+* Flat timing was run at SS and FF only, and it reports no boundary group for
+  the ``rst_n`` and ``scan_`` ports.
+* The top's views have not been written from run T8, and the pin-order and
+  keep-out views have not been written into the views folders by make.
