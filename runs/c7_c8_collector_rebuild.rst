@@ -69,3 +69,26 @@ C7's (265.9 ps at SS, 142.2 ps at FF after the clock pin), so the top kept them.
 
 The picture ``images/collector_final.png`` is drawn from C8. Not checked here: whether the flavour
 swaps hold in shift mode beyond what sign-off's shift-mode timing shows, which passed.
+
+Sign-off again after the assertion change
+-----------------------------------------
+
+The collector's reset gating for its assertions changed after run T8's gate-level sign-off (R29 in
+the design review): the assertions are armed only after four low edges of ``reset_n`` in a row.
+The change is in ``rtl/collector.sv``, outside what synthesis keeps, so the collector was
+synthesized again and its netlist came out byte for byte the same as C8's. The floorplan and every
+later stage follow the netlist's content, so none of them ran again, and C8's database and views
+stand.
+
+Because the top's ``levels`` check wants the collector's sign-off on the RTL that the top reads,
+``signoff run signoff/collector.toml --record`` ran again on C8's database with the new RTL, at
+a5d40b3 with a clean work tree for the collector's files:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 890 s
+   PASS  mutants      2 of 2 items passed, 1104 s
+   SIGNOFF PASS collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals C8's (setup +22.7 ps, hold +2.7 ps, 37.42 mW), so ``runs/signoff.csv`` did not
+change.
