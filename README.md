@@ -47,14 +47,17 @@ the patched RTL, but its detailed route has not completed. The runs are recorded
 ### RTL freeze
 
 The RTL is frozen at commit be77c47 (`rtl/`, `tb/`, `designs/`). A later RTL change needs a
-reason from a report, a review or a failing test. One change has been made since:
+reason from a report, a review or a failing test. Two changes have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | dfc2477 | The collector's two assertions are judged only once its reset has acted. | In run T5's gate-level runs of the top, every run on the synthesized netlist stopped at the first clock edge on the collector's request assertion, because a random or all-ones start holds `reset_n` high before the reset reaches the collector. |
+| a5d40b3 | The assertions are armed only after `reset_n` has been low at 4 clock edges in a row. | In run T8's gate-level runs from seed 3, a one-cycle low on the collector's reset copy from a random start armed them while the request registers held random values. |
 
-The change adds no cells: the collector's synthesized netlist keeps its 57,005 cells and differs
-from the one before only in the names of two nets, but the collector was built again from it (run C7).
+Neither change adds cells. The first left the collector's synthesized netlist at 57,005 cells,
+differing only in the names of two nets, and the collector was built again from it (run C7). The
+second left the netlist byte for byte the same, so nothing after synthesis ran again, and the
+collector was signed off again on C8's database (SIGNOFF PASS).
 `scripts/collector_assertions` shows the assertions quiet before the reset and firing on a second
 register request while one is outstanding.
 
