@@ -209,5 +209,4 @@ close $channel
 puts "collector_eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted"
 
 write_db $eco_dir/work/2_place.odb
-write_def $eco_dir/work/2_place.def
-puts "collector_eco: wrote $eco_dir/work/2_place.odb and $eco_dir/work/2_place.def"
+puts "collector_eco: wrote $eco_dir/work/2_place.odb"

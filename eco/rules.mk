@@ -71,14 +71,21 @@ eco-signoff-bench: $(ECO_SOURCE)/source.stamp
 ECO_COLLECTOR := $(ECO_BUILD)/collector
 ifneq ($(COLLECTOR_BUILD),$(ECO_COLLECTOR))
 ECO_WORK := $(ECO_COLLECTOR)/work
-INPUTS_eco-collector := eco/flatten.tcl eco/tail_splice.py eco/collector_eco.tcl eco/hold_wires.py \
-    eco/route_changed.tcl eco/merge_routes.py eco/collector_eco_finish.tcl eco/collector_eco_timing.tcl \
-    eco/collector_eco_views.tcl eco/changed_area.py $(COLLECTOR_CORNERS_TCL) flow/common/extract.tcl \
-    flow/common/final.tcl $(COLLECTOR_CONSTRAINTS) eco/rules.mk
+ECO_VIEWS := $(ECO_COLLECTOR)/views
+ECO_VIEW_ROLES := slow typical fast
+INPUTS_eco-collector := eco/flatten.tcl eco/tail_splice.py eco/collector_eco.tcl $(COLLECTOR_CORNERS_TCL) \
+    $(COLLECTOR_CONSTRAINTS)
+INPUTS_eco-collector-route := eco/collector_eco_global_route.tcl eco/collector_eco_route.tcl \
+    $(COLLECTOR_CORNERS_TCL)
+INPUTS_eco-collector-timing := eco/collector_eco_timing.tcl $(COLLECTOR_CORNERS_TCL) flow/common/extract.tcl \
+    flow/common/final.tcl $(COLLECTOR_CONSTRAINTS)
+INPUTS_eco-collector-views := eco/collector_eco_views.tcl eco/changed_area.py flow/common/timing_view.tcl \
+    flow/blustery_det/setup.tcl $(COLLECTOR_SDC)
 
 .PHONY: eco-collector eco-collector-check eco-collector-signoff
 eco-collector: $(ECO_COLLECTOR)/final.odb $(ECO_COLLECTOR)/final.gds $(ECO_COLLECTOR)/final.v \
-    $(ECO_COLLECTOR)/images/changed_area.png
+    $(ECO_COLLECTOR)/images/changed_area.png $(ECO_VIEWS)/collector.lef \
+    $(foreach role,$(ECO_VIEW_ROLES),$(ECO_VIEWS)/collector_$(role).lib $(ECO_VIEWS)/collector_$(role).port_arrival)
 
 # Synthesize the patched collector when its sources change
 $(ECO_COLLECTOR)/synth/1_synth.v: $(ECO_SOURCE)/source.stamp FORCE
@@ -100,22 +107,28 @@ $(ECO_WORK)/1_splice_edits.tcl: $(ECO_WORK)/0_flat.odb $(COLLECTOR_BUILD)/synth/
 
 # Place and repair the change, and route it globally
 $(ECO_WORK)/2_place.odb: $(ECO_WORK)/1_splice_edits.tcl $(ECO_WORK)/0_flat.odb
+	rm -f $(ECO_WORK)/3_access_nets.txt
 	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco.tcl 2>&1 | tee $(ECO_COLLECTOR)/6_place.log
 
-# Route the changed nets in detail beside the frozen wires, held as fixed shapes
-# The router on the whole block, with every frozen wire loaded as its own, needed over 10 GB a tenth
-# into its first pass. Only the changed nets' wiring is taken back into the placed design.
-$(ECO_WORK)/3_routed.def: $(ECO_WORK)/2_place.odb
-	PLACED=$< NETS=$(ECO_COLLECTOR)/reports/eco_nets.txt HELD=$(ECO_WORK)/3_held.odb \
-	  openroad -python -exit -no_init eco/hold_wires.py 2>&1 | tee $(ECO_COLLECTOR)/6_hold.log
-	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/route_changed.tcl 2>&1 | tee $(ECO_COLLECTOR)/6_route_changed.log
-
-$(ECO_COLLECTOR)/6_route.odb: $(ECO_WORK)/3_routed.def
-	PLACED_DEF=$(ECO_WORK)/2_place.def ROUTED_DEF=$< MERGED_DEF=$(ECO_WORK)/4_merged.def python3 eco/merge_routes.py
-	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_finish.tcl 2>&1 | tee $(@D)/6_route.log
+# Route the changed nets again, with every frozen wire kept as it is
+# Each attempt starts from the placed database. An attempt that stops on a pin without access point
+# adds the nets of that pin's cell to work/3_access_nets.txt, and the next one routes them again too.
+ECO_ROUTE_ATTEMPTS := 3
+$(ECO_COLLECTOR)/6_route.odb: $(ECO_WORK)/2_place.odb $(ECO_HASH_DIR)/eco-collector-route.sha256
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  echo "Routing the ECO, attempt $$attempt"; \
+	  ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_global_route.tcl 2>&1 \
+	    | tee $(@D)/6_global_route.log; \
+	  if ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_route.tcl 2>&1 | tee $(@D)/6_route.log; then \
+	    exit 0; \
+	  fi; \
+	  mv $(@D)/6_route.log $(@D)/6_route_attempt$$attempt.log; \
+	  grep -q 'DRT-1231' $(@D)/6_route_attempt$$attempt.log || exit 1; \
+	done; \
+	exit 1
 
 # Repair timing on the extracted wires by flavour swaps
-$(ECO_COLLECTOR)/6_eco.odb: $(ECO_COLLECTOR)/6_route.odb
+$(ECO_COLLECTOR)/6_eco.odb: $(ECO_COLLECTOR)/6_route.odb $(ECO_HASH_DIR)/eco-collector-timing.sha256
 	mkdir -p $(@D)/objects
 	DATABASE=$< SPEF=$(@D)/objects/6_route.spef $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(@D)/6_extract.log
 	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_timing.tcl 2>&1 | tee $(@D)/6_eco.log
@@ -123,8 +136,17 @@ $(ECO_COLLECTOR)/6_eco.odb: $(ECO_COLLECTOR)/6_route.odb
 $(ECO_COLLECTOR)/final.odb: $(ECO_COLLECTOR)/6_eco.odb
 	BUILD_DIR=$(ECO_COLLECTOR) ROUTED=$< $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
-$(ECO_COLLECTOR)/final.v: $(ECO_COLLECTOR)/final.odb
-	DATABASE=$< NETLIST=$@ $(OPENROAD) eco/collector_eco_views.tcl 2>&1 | tee $(@D)/final_views.log
+# Hand-off views: netlist, parasitics and abstract, then Liberty and port arrivals one session a corner
+# With several corners loaded, the fast view would get the slow clock-to-output.
+$(ECO_COLLECTOR)/final.v $(ECO_VIEWS)/collector.spef $(ECO_VIEWS)/collector.lef &: $(ECO_COLLECTOR)/final.odb \
+    $(ECO_HASH_DIR)/eco-collector-views.sha256
+	DATABASE=$< NETLIST=$(ECO_COLLECTOR)/final.v VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) eco/collector_eco_views.tcl 2>&1 \
+	  | tee $(ECO_COLLECTOR)/final_views.log
+
+$(ECO_VIEWS)/collector_%.lib $(ECO_VIEWS)/collector_%.port_arrival: $(ECO_COLLECTOR)/final.odb $(ECO_VIEWS)/collector.spef \
+    $(ECO_HASH_DIR)/eco-collector-views.sha256
+	DESIGN=collector DATABASE=$< SDC=$(COLLECTOR_SDC) VIEWS_DIR=$(ECO_VIEWS) LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) \
+	  SPEF=$(ECO_VIEWS)/collector.spef $(OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(ECO_VIEWS)/collector_view_$*.log
 
 # GDS streamed as the frozen collector's is
 $(ECO_COLLECTOR)/final.gds: $(ECO_COLLECTOR)/final.odb
@@ -139,7 +161,7 @@ $(ECO_COLLECTOR)/final.gds: $(ECO_COLLECTOR)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_COLLECTOR)/final_gds.log
 	test -s $@
 
-$(ECO_COLLECTOR)/images/changed_area.png: $(ECO_COLLECTOR)/final.odb
+$(ECO_COLLECTOR)/images/changed_area.png: $(ECO_COLLECTOR)/final.odb $(ECO_HASH_DIR)/eco-collector-views.sha256
 	mkdir -p $(@D)
 	$${PYTHON_EXE:-python3} eco/changed_area.py $(ECO_COLLECTOR)/final.def $(ECO_COLLECTOR)/reports/eco_cells.txt $@
 
