@@ -156,17 +156,23 @@ COLLECTOR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 COLLECTOR_GDS_CELLS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# Stream a level's final DEF to GDS with KLayout
+# The arguments are the design, its build folder, the LEF files and the GDS files merged in.
+define stream_gds
+mkdir -p $(2)/objects
+$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(2)/objects/klayout.lyt \
+  --lef-files $(3) --reference-dir $(2)
+rm -f $@
+GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(1) -rd in_def=$(2)/final.def \
+  -rd in_files="$(4)" -rd seal_file="" -rd out_file=$@ \
+  -rd tech_file=$(2)/objects/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(2)/final_gds.log
+test -s $@
+endef
+
 $(COLLECTOR_BUILD)/final.gds: $(COLLECTOR_BUILD)/final.odb
-	mkdir -p $(COLLECTOR_BUILD)/objects
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(COLLECTOR_BUILD)/objects/klayout.lyt \
-	  --lef-files $(COLLECTOR_LEFS) --reference-dir $(COLLECTOR_BUILD)
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=collector -rd in_def=$(COLLECTOR_BUILD)/final.def \
-	  -rd in_files="$(COLLECTOR_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(COLLECTOR_BUILD)/objects/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(COLLECTOR_BUILD)/final_gds.log
-	test -s $@
+	$(call stream_gds,collector,$(COLLECTOR_BUILD),$(COLLECTOR_LEFS),$(COLLECTOR_GDS_CELLS))
 
 $(COLLECTOR_BUILD)/images/final.png: $(COLLECTOR_BUILD)/final.odb $(HASH_DIR)/collector-image.sha256
 	mkdir -p $(@D)

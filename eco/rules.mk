@@ -150,16 +150,7 @@ $(ECO_VIEWS)/collector_%.lib $(ECO_VIEWS)/collector_%.port_arrival: $(ECO_COLLEC
 
 # GDS streamed as the frozen collector's is
 $(ECO_COLLECTOR)/final.gds: $(ECO_COLLECTOR)/final.odb
-	mkdir -p $(ECO_COLLECTOR)/objects
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(ECO_COLLECTOR)/objects/klayout.lyt \
-	  --lef-files $(COLLECTOR_LEFS) --reference-dir $(ECO_COLLECTOR)
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=collector -rd in_def=$(ECO_COLLECTOR)/final.def \
-	  -rd in_files="$(COLLECTOR_GDS_CELLS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(ECO_COLLECTOR)/objects/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_COLLECTOR)/final_gds.log
-	test -s $@
+	$(call stream_gds,collector,$(ECO_COLLECTOR),$(COLLECTOR_LEFS),$(COLLECTOR_GDS_CELLS))
 
 $(ECO_COLLECTOR)/images/changed_area.png: $(ECO_COLLECTOR)/final.odb $(ECO_HASH_DIR)/eco-collector-views.sha256
 	mkdir -p $(@D)

@@ -24,34 +24,15 @@ $(ECO_SOURCE)/designs/blustery_det_eco.json: $(ECO_SOURCE)/source.stamp
 # Re-time the closed top with the ECO'd collector, in rounds as the top's own flow does
 # The first round reads the closed database. A round that finds nothing to change ends the loop.
 $(ECO_TOP)/6_eco.odb: $(BLUSTERY_DET_BUILD)/final.odb $(ECO_TOP_VIEWS) $(ECO_HASH_DIR)/eco-top.sha256
-	mkdir -p $(@D)/objects
-	input=$<; \
-	for round in 1 2 3 check; do \
-	  DATABASE=$$input SPEF=$(@D)/objects/6_eco_$$round.spef $(OPENROAD) flow/common/extract.tcl 2>&1 \
-	    | tee $(@D)/6_eco_extract_$$round.log; \
-	  ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
-	    $(ECO_TOP_ENV) TWO_CORNERS=1 $(OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
-	  if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
-	  input=$(@D)/6_eco_$$round.odb; \
-	done; \
-	cp $$input $@
+	$(call top_eco_rounds,$<,$(ECO_TOP_ENV))
 
 $(ECO_TOP)/final.odb: $(ECO_TOP)/6_eco.odb
 	BUILD_DIR=$(ECO_TOP) ROUTED=$< $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # Stream the GDS with the ECO'd collector's GDS merged in
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.gds
-	mkdir -p $(ECO_TOP)/objects
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(ECO_TOP)/objects/klayout.lyt \
-	  --lef-files $(COLLECTOR_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(ECO_VIEWS)/collector.lef \
-	  --reference-dir $(ECO_TOP)
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=blustery_det -rd in_def=$(ECO_TOP)/final.def \
-	  -rd in_files="$(COLLECTOR_GDS_CELLS) $(ECO_COLLECTOR)/final.gds" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(ECO_TOP)/objects/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_TOP)/final_gds.log
-	test -s $@
+	$(call stream_gds,blustery_det,$(ECO_TOP),$(COLLECTOR_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  $(ECO_VIEWS)/collector.lef,$(COLLECTOR_GDS_CELLS) $(ECO_COLLECTOR)/final.gds)
 
 # Sign off the top from the patched copy, after the ECO'd collector
 eco-top-signoff: eco-top eco-collector-signoff $(ECO_SOURCE)/designs/blustery_det_eco.json

@@ -207,18 +207,23 @@ $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/b
 # ECO round either finds nothing to change or writes the next database. After three rounds that
 # changed something, a last extraction checks the balance, and the loop fails if any tree is more
 # than 20 ps off its collector.
+# The arguments are the first round's database and the environment that names the collector's views.
+define top_eco_rounds
+mkdir -p $(@D)/objects
+input=$(1); \
+for round in 1 2 3 check; do \
+  DATABASE=$$input SPEF=$(@D)/objects/6_eco_$$round.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
+    | tee $(@D)/6_eco_extract_$$round.log; \
+  ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
+    $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
+  if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
+  input=$(@D)/6_eco_$$round.odb; \
+done; \
+cp $$input $@
+endef
+
 $(BLUSTERY_DET_BUILD)/6_eco.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-eco.sha256
-	mkdir -p $(@D)/objects
-	input=$<; \
-	for round in 1 2 3 check; do \
-	  DATABASE=$$input SPEF=$(@D)/objects/6_eco_$$round.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
-	    | tee $(@D)/6_eco_extract_$$round.log; \
-	  ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
-	    $(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
-	  if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
-	  input=$(@D)/6_eco_$$round.odb; \
-	done; \
-	cp $$input $@
+	$(call top_eco_rounds,$<,$(BLUSTERY_DET_ENV))
 
 $(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-final.sha256
 	BUILD_DIR=$(BLUSTERY_DET_BUILD) ROUTED=$< $(BLUSTERY_DET_OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
@@ -228,16 +233,7 @@ $(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blu
 BLUSTERY_DET_LEFS := $(COLLECTOR_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(COLLECTOR_LEF)
 
 $(BLUSTERY_DET_BUILD)/final.gds: $(BLUSTERY_DET_BUILD)/final.odb $(COLLECTOR_BUILD)/final.gds
-	mkdir -p $(BLUSTERY_DET_BUILD)/objects
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $(BLUSTERY_DET_BUILD)/objects/klayout.lyt \
-	  --lef-files $(BLUSTERY_DET_LEFS) --reference-dir $(BLUSTERY_DET_BUILD)
-	rm -f $@
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=blustery_det -rd in_def=$(BLUSTERY_DET_BUILD)/final.def \
-	  -rd in_files="$(COLLECTOR_GDS_CELLS) $(COLLECTOR_BUILD)/final.gds" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(BLUSTERY_DET_BUILD)/objects/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BLUSTERY_DET_BUILD)/final_gds.log
-	test -s $@
+	$(call stream_gds,blustery_det,$(BLUSTERY_DET_BUILD),$(BLUSTERY_DET_LEFS),$(COLLECTOR_GDS_CELLS) $(COLLECTOR_BUILD)/final.gds)
 
 $(BLUSTERY_DET_BUILD)/images/final.png: $(BLUSTERY_DET_BUILD)/final.odb $(HASH_DIR)/blustery_det-images.sha256
 	mkdir -p $(@D)
