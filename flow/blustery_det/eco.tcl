@@ -61,7 +61,7 @@ if {$round eq "check"} {
     set channel [open $status_file w]
     puts $channel converged
     close $channel
-    return
+    exit 0
 }
 
 # Open the routed database for edits
@@ -235,10 +235,14 @@ dict for {net_name loads} $slew_loads {
     set box [$driver getBBox]
     set x [expr {([$box xCenter] + $x / $count) / 2.0 / $dbu}]
     set y [expr {([$box yCenter] + $y / $count) / 2.0 / $dbu}]
-    set old_net [$block findNet $net_name]
+    set old_net [$driver getNet]
     insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -load_pins $loads -location [list $x $y] \
         -buffer_name slew_eco_${round}_$slew_index -net_name slew_eco_net_${round}_$slew_index
-    lappend touched $old_net [$block findNet slew_eco_net_${round}_$slew_index]
+    set new_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    if {$new_net eq $old_net} {
+        error "6_eco: no slew buffer was inserted on $net_name"
+    }
+    lappend touched $old_net $new_net
     puts [format "6_eco: buffer slew_eco_%s_%d at (%.1f, %.1f) for %d loads of %s" $round $slew_index $x $y \
         $count $net_name]
     incr slew_index
@@ -257,7 +261,7 @@ if {[llength $balance_nets] == 0 && $resized == 0 && !$slew_repaired} {
     set channel [open $status_file w]
     puts $channel converged
     close $channel
-    return
+    exit 0
 }
 
 # Legalize the new cells, and the resized ones, which may now overlap a neighbour
@@ -339,7 +343,7 @@ foreach inst $changed {
 set touched [lsort -unique $touched]
 puts "6_eco: [llength $changed] cells added or changed, [llength $touched] nets to route again"
 foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
 }
