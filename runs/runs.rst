@@ -201,10 +201,37 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 4 (M6.W.3)
      - IR 1.20% VDD, 0.96% VSS; levels' mean arrivals 10.5 ps apart at SS
+   * - C8 sign-off again
+     - collector, a5d40b3
+     - ``signoff run`` on C8's database with the assertion change; SIGNOFF PASS
+     - +22.7 (extracted, worst corner)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - every figure as C8's; the netlist did not change
+   * - T9
+     - top, df9f742 to deb969b
+     - clock tree on M5's wire model with clustering, route, three ECO rounds
+     - +10.8 (clock tree); +11.1 (extracted, round 3)
+     - 0
+     - +9.3 (FF, extracted, round 3)
+     - 0
+     - 0 (route and each ECO round)
+     - skew 67.4 ps at SS on estimates; every root within 9.0 ps of its collector extracted
+   * - T9 sign-off
+     - top, deb969b
+     - ``signoff run`` (clocks open on clock pin slew); flat timing
+     - met (sign-off); +13.25 (flat, SS)
+     - 0
+     - met (sign-off); +0.50 (flat, FF)
+     - 0
+     - not finished at landing
+     - clock pin slew 78.97 ps at TT on 33 pins; levels' mean arrivals 5.0 ps apart at FF
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T8's
-routed database without an ECO round.
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T9's
+final database.

@@ -13,7 +13,7 @@ partition, `collector` (four lanes and four map SRAMs each), and the top level `
 
 ![Routed collector (run C8)](runs/images/collector_final.png)
 
-![Routed top (run T8, before its ECO round)](runs/images/top_final.png)
+![Routed top (run T9)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
@@ -22,27 +22,24 @@ are in `doc/`.
 ## Status
 
 The design is **not signed off**. The collector is signed off: `signoff run` on its routed
-database gives SIGNOFF PASS (run C8, recorded in `runs/signoff.csv`). The top was rebuilt as
-run T8 with a new clock distribution, power grid and reset distribution, each at the cause of a
-T7 miss. Its ECO stage did not complete a round (its detailed route stops on one inaccessible
-pin), so the routed database was signed off without it: SIGNOFF FAIL, with 23 checks passed.
+database gives SIGNOFF PASS (run C8, signed off again on the current RTL). The top was rebuilt
+from its clock tree as run T9, and its ECO rounds now complete. Its sign-off leaves one class
+open, the clock pin slew at TT, and `make -k signoff` has not yet been run from a clean checkout.
 
-- Each collector and the top registers on its ports share the clock path down to a tap under its
-  clock pin, and a chain of BUFx12f in front of each of the top's eight root buffers brings its
-  registers to the collector's port registers. Setup is met at every corner (T7: −57.0 ps), hold
-  at SS and TT (T7: −107.3 ps at SS), and flat timing across both levels passes at SS with the
-  two levels' mean clock arrivals 10.5 ps apart (T7: 116.7 ps).
-- The denser M8 and M9 grid with bumps lined up on it brings the IR drop to 1.20% on VDD and
-  0.96% on VSS (T7: 3.42% and 1.99%), and the `ir` check passes.
-- Open: hold at FF (−15.0 ps on five endpoints behind `dma_ready`, −9.1 ps flat), clock pin slew
-  (75.9 ps at TT on 35 pins), port register skew (53.8 ps at FF), data slew on collector 0's
-  configuration bus (403.6 ps), four M6 width markers on the trunk, and the gate-level runs from
-  seed 3, which stop on a collector assertion whose reset gating a random start defeats.
+- Setup and hold are met at every corner and mode in the top's sign-off (T8: −15.0 ps hold at
+  FF), and flat timing across both levels passes in all four sessions, with hold at +0.50 ps at
+  FF and the levels' mean clock arrivals 5.0 ps apart.
+- Data slew, port register skew, IR drop (1.20% VDD, 0.96% VSS in T8) and the gate-level runs from
+  every start pass.
+- Open: clock pin slew up to 78.97 ps at TT against 60 ps on 33 registers of `reducer[0]`, whose
+  leaf clock nets span wide clusters. The fix (a smaller leaf cluster) is planned, not yet run.
 
 The late change (tail threshold) is specified, reviewed, modelled and written as patches with
 its tests, which pass on the patched RTL. Its collector ECO is spliced and proven equivalent to
-the patched RTL, but its detailed route has not completed. The runs are recorded in
-`runs/t8_top_clock.rst`, and every open item stands in `signoff/pending` with its figure.
+the patched RTL, but its detailed route has not converged (4,072 violations after four passes at
+best), so the top with the changed collector and its own sign-off have not run. The runs are
+recorded in `runs/t9_top_closure.rst`, and every open item stands in `signoff/pending` with its
+figure.
 
 ### RTL freeze
 
