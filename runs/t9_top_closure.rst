@@ -154,9 +154,12 @@ Clock pin slew
 The 33 pins over the 60 ps limit at TT are registers of ``reducer[0]`` on the column 0 tree. The
 worst hangs on the leaf net of ``clkbuf_4_1__f_column_clock_0_regs``: the buffer's output slew is
 10.0 ps, but its nine sinks lie far apart, and the wire to this one adds 21.8 ps of delay and
-brings the slew to 73.3 ps at SS. The cause is the leaf clusters' diameter, which the clustering
-left at its default. The fix, not yet run, is a smaller cluster diameter in the top's clock tree
-stage, or a repair of long clock wires, with the leaf slew checked at TT before routing.
+brings the slew to 73.3 ps at SS. The leaf clusters are wide. A smaller cluster was tried in
+the clock tree stage alone on T8's placement, reading the worst register clock pin slew at SS on
+placement estimates: a 20 um cluster diameter raised it by 87% (skew 117.1 ps), and a 20 um
+diameter with ten sinks a cluster by 22% (skew 61.0 ps), both against the clustering of T9. Neither
+is adopted, and the class stays open. The next step is to trace the routed leaf wires of
+``reducer[0]``, whose estimate and extraction differ.
 
 Not finished at the time of writing: the sign-off's ``drc``, ``lvs``, ``levels``, ``goals`` and
 ``record`` checks, which were still running. ``make -k signoff`` has not been run from a clean
