@@ -12,10 +12,17 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-The block is not signed off. The collector passed its sign-off in run C8. The
-top's sign-off of run T8 ran on its routed database without the ECO round and
-gave SIGNOFF FAIL (section What has not been run). Every figure below names the
-run that gave it.
+The block is not signed off. The collector passed its sign-off in run C8. Run
+T9 rebuilt the top from its clock tree on T8's placement and is now the top's
+current build. In T9's sign-off, setup and hold are met at every corner and
+mode, and the ``ir``, ``routing``, ``lvs`` and ``gatesim`` checks pass. DRC
+found no marker outside the rule classes that stock blocks also break, on the
+389 of 1,944 windows that the deck ran on. The ``slack``, ``electrical``,
+``drc`` and ``record`` checks failed only because their pending rows no longer
+covered a failure. The ``clocks`` check stays open on the clock pin slew at TT
+(78.97 ps against 60 ps on 33 of 4,898 pins), so T9's sign-off gave SIGNOFF
+FAIL. The late change's collector ECO has not been routed (section What has
+not been run). Every figure below names the run that gave it.
 
 Pins
 ----
@@ -127,25 +134,25 @@ over the top's and the collectors' registers.
      - FF
      - Run
    * - ``clk``, top registers, mean
-     - 582.3
-     - 458.2
-     - 387.9
-     - T8 sign-off
+     - 586.9
+     - 461.0
+     - 389.8
+     - T9 sign-off
    * - ``clk_reg``, register port, mean
-     - 147.9
-     - 105.5
-     - 82.1
-     - T8 sign-off
+     - 149.6
+     - 106.8
+     - 83.1
+     - T9 sign-off
    * - ``clk``, top registers, flat
-     - 579.7 (548.2 to 621.0)
+     - 584.3 (560.3 to 614.8)
      - not run
-     - 386.1 (365.9 to 440.2)
-     - T8 flat timing
+     - 388.0 (369.9 to 424.1)
+     - T9 flat timing
    * - ``clk``, collector registers, flat
-     - 590.2 (573.8 to 615.9)
+     - 589.0 (571.7 to 616.8)
      - not run
-     - 393.9 (380.2 to 417.8)
-     - T8 flat timing
+     - 393.1 (379.7 to 419.1)
+     - T9 flat timing
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -200,8 +207,8 @@ from the top's power grid.
 The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power (37.42 mW, run C8) at the collector's
-supply pins and 3 mW to each SRAM, and the block draws 176.0 mW in all (run
-T8 sign-off). The drops are against 0.70 V.
+supply pins and 3 mW to each SRAM, and the block draws 175.1 mW in all (run
+T9 sign-off). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -218,12 +225,12 @@ T8 sign-off). The drops are against 0.70 V.
      - C8 sign-off
    * - Top
      - 2.0%
-     - 1.20% (8.38 mV)
+     - 1.19% (8.34 mV)
      - 0.96% (6.70 mV)
-     - T8 sign-off
+     - T9 sign-off
    * - Both, if the worst points coincide
      - 3.0%
-     - 1.81%
+     - 1.80%
      - 1.57%
      - sum of the above
 
@@ -295,7 +302,7 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T8 flat timing, ``func`` mode). Times
+in flat timing across both levels (run T9 flat timing, ``func`` mode). Times
 are counted from the ``clk`` edge at the block's pin to the data pin of the
 receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
@@ -315,34 +322,34 @@ next edge, 1,000 ps later.
      - ``smp_data``, ``smp_valid`` in
      - 0.50 / 0.0
      - SS
-     - 1,353.83
-     - 1,490.01
-     - 650.51
-     - 624.54
+     - 1,351.47
+     - 1,492.51
+     - 655.98
+     - 624.99
    * -
      -
      -
      - FF
-     - 996.46
-     - 1,324.49
-     - 431.62
-     - 435.71
+     - 993.93
+     - 1,324.00
+     - 453.39
+     - 452.89
    * - Bins
      - ``bin_index``, ``bin_valid`` in
      - 0.55 / 0.0
      - SS
-     - 1,073.60
-     - 1,545.67
-     - 794.32
-     - 596.12
+     - 1,090.49
+     - 1,542.79
+     - 790.85
+     - 593.94
    * -
      -
      -
      - FF
-     - 622.17
-     - 1,359.12
-     - 488.07
-     - 407.89
+     - 629.09
+     - 1,354.21
+     - 488.89
+     - 409.23
    * - Reset
      - ``rst_n`` in
      - 0.55 / 0.0
@@ -356,51 +363,51 @@ next edge, 1,000 ps later.
        ``cfg_ack``, ``cfg_rdata`` out
      - 0.55 / 0.0
      - SS
-     - 1,078.44
-     - 1,560.48
-     - 664.88
-     - 611.43
+     - 1,075.59
+     - 1,554.03
+     - 663.53
+     - 608.90
    * -
      -
      -
      - FF
-     - 668.19
-     - 1,368.75
-     - 429.53
-     - 409.44
+     - 663.59
+     - 1,366.32
+     - 426.60
+     - 404.64
    * - Flags
      - ``det_flag``, ``det_excess`` out
      - 0.55 / 0.0
      - SS
-     - 840.90
-     - 1,545.00
-     - 635.27
-     - 609.64
+     - 842.56
+     - 1,549.60
+     - 632.04
+     - 607.71
    * -
      -
      -
      - FF
-     - 521.75
-     - 1,356.47
-     - 412.41
-     - 407.11
+     - 523.05
+     - 1,358.26
+     - 410.39
+     - 405.15
    * - Haze
      - ``haze_valid``, ``haze_data``, ``haze_updated``, ``haze_bin``,
        ``haze_tag`` out
      - 0.55 / 0.0
      - SS
-     - 837.23
-     - 1,544.81
-     - 631.26
-     - 612.34
+     - 828.72
+     - 1,536.57
+     - 628.64
+     - 609.64
    * -
      -
      -
      - FF
-     - 514.04
-     - 1,350.00
-     - 409.87
-     - 405.26
+     - 509.45
+     - 1,344.09
+     - 407.99
+     - 403.13
    * - Scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 0.55 / 0.0
@@ -410,26 +417,58 @@ next edge, 1,000 ps later.
      - no group in flat timing
      - no group in flat timing
 
-Every group meets setup at both corners with at least 136 ps to spare
-(samples at SS). Hold fails in one group, the samples at FF, by 4.09 ps
-(``smp_data[189]`` into collector 2), and holds with 4.62 ps to spare in the
-haze group at FF. The worst setup path of the configuration group is an input
-(``cfg_wdata`` into collector 2), and its worst hold path is an output
-(``cfg_rdata`` of collector 1). The ``scan_`` and ``rst_n`` ports are timed in
-each level's own sign-off but not across the boundary.
+Every group meets setup at both corners with at least 141 ps to spare
+(samples at SS), and every group meets hold. The smallest hold margin is
+0.50 ps in the samples group at FF (``smp_data[9]`` into collector 0),
+followed by 4.86 ps in the haze group and 5.24 ps in the flags group, both at
+FF. The worst setup path of the configuration group is an input
+(``cfg_wdata`` into collector 3 at SS, ``cfg_req`` into collector 2 at FF),
+and its worst hold path is an output (``cfg_rdata`` of collector 1 at SS and
+of collector 2 at FF). The ``scan_`` and ``rst_n`` ports are timed in each
+level's own sign-off but not across the boundary.
+
+Table 8 gives the non-common clock delay of each group's worst hold path,
+which is the delay of the launch and capture clock paths after they divide.
+It is the collector's inner tree on one side and the top's local tree on the
+other. Flat timing estimates the common part from the reconvergence credit
+(about 450 ps at SS and 303 to 310 ps at FF), so the figures are approximate.
+They are the same in ``func`` and ``shift`` mode. The worst hold path of the
+samples group starts at a port and has no launch clock.
+
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T9, ps)
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - FF
+   * - Flags
+     - 277.77
+     - 173.24
+   * - Bins
+     - 286.68
+     - 179.55
+   * - Configuration
+     - 285.96
+     - 183.18
+   * - Haze
+     - 275.13
+     - 170.49
+   * - Samples
+     - none, starts at a port
+     - none, starts at a port
 
 Views
 -----
 
-Make writes each level's views into its own folder (Table 8). The collector's
+Make writes each level's views into its own folder (Table 9). The collector's
 views were written from run C8, and its port arrivals again from the same
 database for run T8. The top's views in its folder are still those of run T7,
-because they have not been written again from T8's database. The pin-order and
-keep-out figures in this document come from the two view scripts run on the
-routed databases of C8 and T8, and make has not yet written those views into
-the folders.
+because they have not been written again from the databases of T8 or T9. The
+pin-order and keep-out figures in this document come from the two view
+scripts run on the routed databases of C8 and T8, and make has not yet written
+those views into the folders.
 
-.. list-table:: Table 8: Views of the closed design
+.. list-table:: Table 9: Views of the closed design
    :header-rows: 1
 
    * - View
@@ -473,10 +512,10 @@ The keep-out rule reads each view back into OpenROAD on the technology alone
 and stops unless the outline, every blocked rectangle and the regions come
 back as written.
 
-The ECO views are written under ``build/eco`` (Table 9). Their rules read an
+The ECO views are written under ``build/eco`` (Table 10). Their rules read an
 ECO database only where it exists and stop with a message otherwise.
 
-.. list-table:: Table 9: Views of the ECO
+.. list-table:: Table 10: Views of the ECO
    :header-rows: 1
 
    * - Level
@@ -502,13 +541,13 @@ What has not been run
 * The collector ECO is spliced and its logic proven, but the detailed route of
   its changed nets has not completed. Its database has the frozen outline and
   pins, and its views are not for hand-off until its own sign-off passes.
-* Run T8's ECO round did not complete. Its sign-off on the routed database
-  without that round leaves hold at FF (−15.0 ps on 5 endpoints behind
-  ``dma_ready``), clock pin slew at TT (75.9 ps against 60 ps), port register
-  skew at FF (53.8 ps against 50 ps), data slew at SS on collector 0's
-  configuration bus, four M6 width markers on the clock trunk, and the
-  gate-level runs from one random start.
+* Run T9's sign-off leaves the clock pin slew at TT open (78.97 ps against
+  60 ps on 33 registers of ``reducer[0]``). The planned fix, a smaller leaf
+  cluster in the top's clock tree stage, has not been run. Its DRC ran on
+  389 of the die's 1,944 windows, and the others have not been checked.
+* ``make -k signoff`` has not been run from a clean checkout. The figures here
+  come from the runs that they name.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.
-* The top's views have not been written from run T8, and the pin-order and
-  keep-out views have not been written into the views folders by make.
+* The top's views have not been written from run T8 or T9, and the pin-order
+  and keep-out views have not been written into the views folders by make.

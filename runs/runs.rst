@@ -221,12 +221,12 @@ that the stage does not give the figure. Each run has a record beside this table
      - skew 67.4 ps at SS on estimates; every root within 9.0 ps of its collector extracted
    * - T9 sign-off
      - top, deb969b
-     - ``signoff run`` (clocks open on clock pin slew); flat timing
-     - met (sign-off); +13.25 (flat, SS)
+     - ``signoff run`` (clocks open on clock pin slew, the rest passes); flat timing
+     - +18.0 (sign-off, SS); +13.25 (flat, SS)
      - 0
-     - met (sign-off); +0.50 (flat, FF)
+     - +9.8 (sign-off, FF); +0.50 (flat, FF)
      - 0
-     - not finished at landing
+     - 0 (389 windows)
      - clock pin slew 78.97 ps at TT on 33 pins; levels' mean arrivals 5.0 ps apart at FF
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by

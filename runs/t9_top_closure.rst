@@ -128,10 +128,10 @@ broken chains.
      - T9
    * - Setup (worst corner)
      - +31.2 ps
-     - met at every corner and mode
+     - +18.0 ps at SS
    * - Hold
      - −15.0 ps at FF on 5 endpoints (``dma_ready``)
-     - met at every corner and mode
+     - +9.8 ps at FF
    * - Data slew
      - 8 pins over at SS, worst 403.6 ps
      - none over
@@ -161,6 +161,17 @@ diameter with ten sinks a cluster by 22% (skew 61.0 ps), both against the cluste
 is adopted, and the class stays open. The next step is to trace the routed leaf wires of
 ``reducer[0]``, whose estimate and extraction differ.
 
-Not finished at the time of writing: the sign-off's ``drc``, ``lvs``, ``levels``, ``goals`` and
-``record`` checks, which were still running. ``make -k signoff`` has not been run from a clean
-checkout, and the top with the ECO'd collector has not been built.
+The run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL blustery_det (not signed off): 25 passed; failed: drc, slack, electrical, record; open: clocks
+
+In ``drc``, ``slack``, ``electrical`` and ``record`` the only failing item is the pending row
+that nothing fails under any more, so those four rows are removed and ``clocks`` is the one class
+of the top that stays open. The deck ran on 389 of the die's 1,944 windows, as sign-off draws
+them, and found nothing outside the 21 rules that stock blocks break too; ``lvs``, ``levels`` and
+``goals`` pass. The worst setup slack is +18.0 ps at SS (``dma_ready`` into the stream's skid
+register) and the worst hold slack +9.8 ps at FF, and the record wrote T9's figures to
+``runs/signoff.csv``. ``make -k signoff`` has not been run from a clean checkout, and the top with
+the ECO'd collector has not been built.

@@ -29,8 +29,8 @@ open, the clock pin slew at TT, and `make -k signoff` has not yet been run from 
 - Setup and hold are met at every corner and mode in the top's sign-off (T8: −15.0 ps hold at
   FF), and flat timing across both levels passes in all four sessions, with hold at +0.50 ps at
   FF and the levels' mean clock arrivals 5.0 ps apart.
-- Data slew, port register skew, IR drop (1.20% VDD, 0.96% VSS in T8) and the gate-level runs from
-  every start pass.
+- Data slew, port register skew, IR drop (1.19% VDD, 0.96% VSS), routing, DRC, LVS and the
+  gate-level runs from every start pass.
 - Open: clock pin slew up to 78.97 ps at TT against 60 ps on 33 registers of `reducer[0]`, whose
   leaf clock nets span wide clusters. The fix (a smaller leaf cluster) is planned, not yet run.
 
@@ -73,22 +73,23 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +31.2 ps, hold met at SS and TT, −15.0 ps at FF on 5 endpoints (sign-off, no ECO round); flat timing across both levels setup +20.2 ps and hold +9.2 ps at SS, hold −9.1 ps at FF | C8, T8 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +18.0 ps at SS, hold +9.8 ps at FF (sign-off); flat timing across both levels setup +13.25 ps at SS, hold +0.50 ps at FF, all four sessions pass | C8, T9 |
 | Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
 | Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps, top 53.8 ps at FF against 50 | C8, T8 |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew within 50 ps at every corner | C8, T9 |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 78.97 ps on 33 of 4,898 pins, open | C8, T9 |
 | SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
 | Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
 | PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
 | Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.20% and VSS 0.96%, fed at the bump sites | C8, T8 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T9 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
 | Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,946 routed (fill and taps aside) | C7, C8, T7 |
-| Power | (none stated) | collector 37.4 mW in its workload; top 176 mW with the four collectors at 37.4 mW each | C8, T8 |
+| Power | (none stated) | collector 37.4 mW in its workload; top 175.1 mW with the four collectors at 37.4 mW each | C8, T9 |
 
 ## Tools
 
