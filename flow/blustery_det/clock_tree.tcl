@@ -194,6 +194,135 @@ set ::clock_tree_built 1
 read_constraints constraints/blustery_det_func.sdc
 set_propagated_clock [all_clocks]
 
+# Mend the leaf nets whose registers see a slow clock edge
+# The builder sets its branch points by geometry, and moves one that falls in the keep-out or on
+# an SRAM to the nearest free place. In run T9 four leaf buffers of column 0 stood 80 um west of
+# their registers above the keep-out, and some leaves gathered registers 100 um apart, so their
+# long leaf wires broke the clock pin slew limit at TT. A leaf whose worst register slew on
+# estimates passes the limit is cut into parts of at most the given span, each part gets a copy
+# of the leaf buffer on the same driver, so that every register keeps its depth, and each buffer
+# stands at the point of its part's bounding box nearest the driver. A leaf whose buffer stands
+# more than the given reach from a register is mended too, since the estimate missed the routed
+# leaf wires beside the record SRAMs by up to 20 ps. Other leaves stay as built, since moving
+# every buffer to its sinks spread the registers' arrivals by another 20 ps in a trial.
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_points {points limit} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= $limit || [llength $points] < 2} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [split_points [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_sinks {buffer points} {
+    lassign [pin_center [[[$buffer findITerm A] getNet] getFirstOutput]] driver_x driver_y
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {min(max($driver_x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set y [expr {min(max($driver_y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set master [$buffer getMaster]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+}
+
+proc mend_leaf_slews {roots limit reach span} {
+    global block dbu
+    set mended 0
+    set added 0
+    foreach entry [tree_nets $roots] {
+        lassign $entry net buffer
+        if {![regexp {^clkbuf_} [$buffer getName]]} {
+            continue
+        }
+        lassign [pin_center [$buffer findITerm Y]] buffer_x buffer_y
+        set points {}
+        set worst 0.0
+        set farthest 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^clkbuf_} [[$iterm getInst] getName]]} {
+                set leaf 0
+                break
+            }
+            lassign [pin_center $iterm] x y
+            lappend points [list $x $y $iterm]
+            set farthest [expr {max($farthest, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {!$leaf || ($worst <= $limit && $farthest <= round($reach * $dbu))} {
+            continue
+        }
+        set parts [split_points $points [expr {round($span * $dbu)}]]
+        lassign [$buffer getLocation] old_x old_y
+        place_at_sinks $buffer [lindex $parts 0]
+        lassign [$buffer getLocation] new_x new_y
+        set input [[$buffer findITerm A] getNet]
+        set index 0
+        foreach part [lrange $parts 1 end] {
+            incr index
+            set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_part_$index]
+            $copy setPlacementStatus PLACED
+            set output [odb::dbNet_create $block [$net getName]_part_$index]
+            $output setSigType CLOCK
+            [$copy findITerm A] connect $input
+            [$copy findITerm Y] connect $output
+            foreach point $part {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $output
+            }
+            place_at_sinks $copy $part
+            incr added
+        }
+        incr mended
+        puts [format "clock_tree: %s at %.1f ps and %.1f um, %d registers in %d parts, buffer moved %.1f um" \
+            [$net getName] $worst [expr {double($farthest) / $dbu}] [llength $points] [llength $parts] \
+            [expr {double(abs($new_x - $old_x) + abs($new_y - $old_y)) / $dbu}]]
+    }
+    puts "clock_tree: mended $mended leaf nets with $added added buffers"
+}
+
+# Print the worst clock pin slew at the registers of the trees, over the loaded corners
+proc report_register_clock_slew {stage roots limit} {
+    set pins [all_column_registers $roots]
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts [format "%s: worst register clock pin slew %.1f ps at %s, %d of %d pins over %.0f ps" \
+        $stage $worst $worst_pin $over [llength $pins] $limit]
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_register_clock_slew "5_cts built" $roots 45.0
+mend_leaf_slews $roots 45.0 50.0 30.0
+detailed_placement
+estimate_parasitics -placement
+report_register_clock_slew "5_cts leaves mended" $roots 45.0
+
 # Estimate the trunk on M6, which carries its runs
 set_wire_rc -clock -layer M6
 estimate_parasitics -placement
@@ -407,6 +536,7 @@ estimate_parasitics -placement
 report_cell_count 5_cts
 report_clock_arrival 5_cts clk
 report_clock_arrival 5_cts clk_reg
+report_register_clock_slew 5_cts $roots 45.0
 report_corner_slack 5_cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_constraints func
