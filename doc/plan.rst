@@ -655,6 +655,19 @@ the collector's seven to ten), so the match is by delay and scaling, and the
 hold paths that the remaining skew leaves are mended by the ECO's delay
 cells at the receiving register.
 
+The builder places its branch buffers by geometry and moves one that falls in
+the PLL keep-out or on an SRAM to the nearest free site. In run T9 this left
+leaf buffers of column 0 80 µm west of their registers above the keep-out,
+and some leaves gathered registers 100 µm apart, so their leaf wires broke the
+60 ps clock pin slew limit at TT. The clock tree stage therefore mends every
+leaf net whose worst register slew on estimates exceeds 45 ps at SS, or whose
+buffer stands more than 50 µm from one of its registers. Its registers are cut
+into parts that span at most 30 µm (half perimeter), each part gets a BUFx12f
+of its own on the same driver, so that every register keeps its depth, and
+each buffer is placed at the point of its part's bounding box nearest to the
+driver. The net above then carries the distance, between two buffers, where
+only the electrical slew limit applies and the next buffer restores the edge.
+
 The three top SRAMs each hang on a BUFx4f beside their clock pin. The flow
 picks the tree net that clocks the SRAM nearest 40 ps ahead of the registers
 at FF (about 70 ps at SS) and brings it to the buffer through a chain of
