@@ -74,6 +74,63 @@ proc eco_place {name x y} {
 source $eco_dir/work/1_splice_edits.tcl
 puts "collector_eco: replayed the splice, [dict size $touched_nets] nets touched"
 
+# Place the new cells by the global placer, with every frozen cell locked
+# The splice leaves each new cell at the mean of the pins that it connects to. New readers of a shared
+# net, such as the buffered write data, then draw the cells of all four lanes to one spot across the
+# SRAM columns, which left the worst setup path 186 ps short after repair. The placer's net model
+# keeps them beside the logic of their own lane. Its target density lies above the block's, so that
+# the new cells stay close to the frozen ones that they serve, and the legalizer spreads them.
+set new_cell_density 0.85
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_io -density $new_cell_density -initial_place_max_fanout 20
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Clock each new register from the nearest leaf of its own tree
+# The splice chose the leaf by the register's first place. After the placer moved them, the tail
+# thresholds of lane 2 sat 90 um from their leaf buffer, and 42 clock pins broke the slew limit.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_.*?leaf_(?:\d+_)?(.+)$} [$net getName] -> root]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict lappend leaves $root [list $net {*}[[$driver getInst] getLocation]]
+  }
+}
+set reclocked 0
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_places [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  set current [$clock_pin getNet]
+  if {$current eq "NULL" || ![regexp {^clknet_.*?leaf_(?:\d+_)?(.+)$} [$current getName] -> root]} continue
+  lassign [$inst getLocation] x y
+  set nearest $current
+  set nearest_distance inf
+  foreach leaf [dict get $leaves $root] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest ne $current} {
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    touch $current
+    touch $nearest
+    incr reclocked
+  }
+}
+puts "collector_eco: $reclocked new registers moved to a nearer clock leaf"
+
 # Legalize the cells that the frozen database lacks, and those that were resized
 # Frozen cells are locked while the legalizer runs and released after it, so that only new cells move.
 proc legalize_new_cells {} {
@@ -94,45 +151,19 @@ proc legalize_new_cells {} {
 }
 legalize_new_cells
 
-# Take up the wires of the touched nets and route globally
-# The whole block is routed globally, without timing-driven net order. An incremental route, and a
-# timing-driven one, spent many minutes in slack updates after the splice, where a full route takes
-# seconds. Untouched nets keep their detailed wires.
-proc release_wires {} {
-  set count 0
-  dict for {name unused} $::touched_nets {
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
+# Take up every wire and route globally
+# The detailed route takes up every wire as well. A net that keeps its wire here gets no estimate, so
+# the repair saw the frozen paths without wire load and missed 60 ps of setup that extraction found.
+# The route is not timing-driven, because slack updates during it take many minutes after the splice.
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  puts "collector_eco: took up the wires of $count nets"
 }
-release_wires
 global_route -congestion_report_file $eco_dir/reports/eco_congestion.rpt -allow_congestion -critical_nets_percentage 0
 
-# Keep the resizer off the frozen logic
-# Only nets that the ECO touched may be buffered, and only cells on them resized. The frozen cells on
-# those nets stay free, because the resizer must be able to put a buffer in front of their pins.
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $touched_nets [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-foreach inst [$block getInsts] {
-  if {![dict exists $frozen_places [$inst getName]]} continue
-  set free 0
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [dict exists $touched_nets [[$iterm getNet] getName]]} {
-      set free 1
-      break
-    }
-  }
-  $inst setDoNotTouch [expr {!$free}]
-}
-
 # Repair with global route parasitics
+# The resizer may change frozen cells, which the frozen table allows, but only where a path misses.
 # The scan enable is left free for hold repair, as in the routing stage.
 estimate_parasitics -global_routing
 report_corner_slack "eco global route"
@@ -144,28 +175,33 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
-# Count the nets that repair added or changed
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-    dict set touched_nets [$net getName] 1
+# Legalize the repair and route globally again
+proc route_repair {stage} {
+  legalize_new_cells
+  global_route -congestion_report_file $::eco_dir/reports/eco_congestion_repair.rpt -allow_congestion \
+    -critical_nets_percentage 0
+  estimate_parasitics -global_routing
+  report_corner_slack $stage
+}
+route_repair "eco after repair"
+
+# Repair setup once more on the new global route
+# The first pass can end short once its changes are routed again, by 18 ps in one trial.
+repair_timing -setup -setup_margin $setup_margin
+route_repair "eco after second repair"
+
+# Count the nets of the cells that the frozen database lacks
+foreach inst [$block getInsts] {
+  if {[dict exists $frozen_places [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] 1
+    }
   }
 }
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
 
-# Legalize the repair and route its nets again
-legalize_new_cells
-release_wires
-global_route -congestion_report_file $eco_dir/reports/eco_congestion_repair.rpt -allow_congestion \
-  -critical_nets_percentage 0
-estimate_parasitics -global_routing
-report_corner_slack "eco after repair"
-
-# Record cells added, removed, resized and moved, and the nets routed again
+# Record cells added, removed, resized and moved, and the nets that the change touched
 set added 0
 set resized 0
 set moved 0
@@ -200,13 +236,13 @@ dict for {name place} $frozen_places {
   }
 }
 close $channel
-set rerouted [dict size $touched_nets]
+set changed [dict size $touched_nets]
 set channel [open $eco_dir/reports/eco_nets.txt w]
 dict for {name unused} $touched_nets {
   puts $channel $name
 }
 close $channel
-puts "collector_eco: cells added $added, removed $removed, resized $resized, moved $moved; nets rerouted $rerouted"
+puts "collector_eco: cells added $added, removed $removed, resized $resized, moved $moved; nets changed $changed"
 
 write_db $eco_dir/work/2_place.odb
 puts "collector_eco: wrote $eco_dir/work/2_place.odb"

@@ -7,16 +7,37 @@ source flow/common/figures.tcl
 
 set eco_dir $::env(ECO_DIR)
 read_db $eco_dir/6_route.odb
+set block [ord::get_db_block]
+
+# Write every name with plain slashes, as sign-off reads it
+# The flat database keeps the names that the tree builder escaped under a module, and the extracted
+# wires of those nets would find no net.
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+    incr renamed
+  }
+}
+puts "collector_eco: $renamed names written with plain slashes"
+
 set ::clock_tree_built 1
 read_constraints [dict get $sdc_by_mode func]
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 
 # Annotate both corners with the extracted wires
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/objects/6_route.spef
+# Every flat name holds a slash, so the parasitics carry another divider and are read with it. With
+# the slash as divider, 53,000 drivers were left without wires and setup looked 150 ps better.
+proc read_extracted_wires {} {
+  sta::set_path_divider |
+  foreach corner $::corners {
+    read_spef -corner $corner $::eco_dir/objects/6_route.spef
+  }
+  sta::set_path_divider /
+  report_parasitic_annotation
 }
+read_extracted_wires
 report_corner_slack "eco extracted"
 
 # Swap a cell to another flavour of the same layout, which needs no new routing
@@ -43,7 +64,7 @@ set eco_hold_margin 2.0
 set sped 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set names {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0.0 -group_path_count 200 \
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 400 \
       -endpoint_path_count 1] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -133,9 +154,7 @@ dict for {name pin} $drivers {
 }
 
 # Check the result on the same wires
-foreach corner $corners {
-  read_spef -corner $corner $eco_dir/objects/6_route.spef
-}
+read_extracted_wires
 report_corner_slack "eco final"
 report_check_types -max_slew -max_capacitance -violators
 report_cell_count eco

@@ -79,7 +79,7 @@ INPUTS_eco-collector-route := eco/collector_eco_global_route.tcl eco/collector_e
     $(COLLECTOR_CORNERS_TCL)
 INPUTS_eco-collector-timing := eco/collector_eco_timing.tcl $(COLLECTOR_CORNERS_TCL) flow/common/extract.tcl \
     flow/common/final.tcl $(COLLECTOR_CONSTRAINTS)
-INPUTS_eco-collector-views := eco/collector_eco_views.tcl eco/changed_area.py flow/common/timing_view.tcl \
+INPUTS_eco-collector-views := eco/collector_eco_views.tcl eco/collector_eco_view.tcl eco/changed_area.py flow/common/timing_view.tcl \
     flow/blustery_det/setup.tcl $(COLLECTOR_SDC)
 
 .PHONY: eco-collector eco-collector-check eco-collector-signoff
@@ -107,30 +107,23 @@ $(ECO_WORK)/1_splice_edits.tcl: $(ECO_WORK)/0_flat.odb $(COLLECTOR_BUILD)/synth/
 
 # Place and repair the change, and route it globally
 $(ECO_WORK)/2_place.odb: $(ECO_WORK)/1_splice_edits.tcl $(ECO_WORK)/0_flat.odb
-	rm -f $(ECO_WORK)/3_access_nets.txt
 	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco.tcl 2>&1 | tee $(ECO_COLLECTOR)/6_place.log
 
-# Route the changed nets again, with every frozen wire kept as it is
-# Each attempt starts from the placed database. An attempt that stops on a pin without access point
-# adds the nets of that pin's cell to work/3_access_nets.txt, and the next one routes them again too.
-ECO_ROUTE_ATTEMPTS := 3
-$(ECO_COLLECTOR)/6_route.odb: $(ECO_WORK)/2_place.odb $(ECO_HASH_DIR)/eco-collector-route.sha256
-	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-	  echo "Routing the ECO, attempt $$attempt"; \
-	  ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_global_route.tcl 2>&1 \
-	    | tee $(@D)/6_global_route.log; \
-	  if ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_route.tcl 2>&1 | tee $(@D)/6_route.log; then \
-	    exit 0; \
-	  fi; \
-	  mv $(@D)/6_route.log $(@D)/6_route_attempt$$attempt.log; \
-	  grep -q 'DRT-1231' $(@D)/6_route_attempt$$attempt.log || exit 1; \
-	done; \
-	exit 1
+# Route the whole block again, with every cell where it stands and the clock wires kept
+# Each step restarts from the database of the step before it, so a failed detailed route does not
+# repeat the global one.
+$(ECO_WORK)/3_global_route.odb: $(ECO_WORK)/2_place.odb $(ECO_HASH_DIR)/eco-collector-route.sha256
+	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_global_route.tcl 2>&1 | tee $(ECO_COLLECTOR)/6_global_route.log
+
+$(ECO_COLLECTOR)/6_route.odb: $(ECO_WORK)/3_global_route.odb
+	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_route.tcl 2>&1 | tee $(@D)/6_route.log
 
 # Repair timing on the extracted wires by flavour swaps
+# Every flat name holds a slash, so the parasitics are given another divider.
 $(ECO_COLLECTOR)/6_eco.odb: $(ECO_COLLECTOR)/6_route.odb $(ECO_HASH_DIR)/eco-collector-timing.sha256
 	mkdir -p $(@D)/objects
 	DATABASE=$< SPEF=$(@D)/objects/6_route.spef $(OPENROAD) flow/common/extract.tcl 2>&1 | tee $(@D)/6_extract.log
+	sed -i '1,40s/^\*DIVIDER \/$$/*DIVIDER |/' $(@D)/objects/6_route.spef
 	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_timing.tcl 2>&1 | tee $(@D)/6_eco.log
 
 $(ECO_COLLECTOR)/final.odb: $(ECO_COLLECTOR)/6_eco.odb
@@ -142,11 +135,12 @@ $(ECO_COLLECTOR)/final.v $(ECO_VIEWS)/collector.spef $(ECO_VIEWS)/collector.lef 
     $(ECO_HASH_DIR)/eco-collector-views.sha256
 	DATABASE=$< NETLIST=$(ECO_COLLECTOR)/final.v VIEWS_DIR=$(ECO_VIEWS) $(OPENROAD) eco/collector_eco_views.tcl 2>&1 \
 	  | tee $(ECO_COLLECTOR)/final_views.log
+	sed -i '1,40s/^\*DIVIDER \/$$/*DIVIDER |/' $(ECO_VIEWS)/collector.spef
 
 $(ECO_VIEWS)/collector_%.lib $(ECO_VIEWS)/collector_%.port_arrival: $(ECO_COLLECTOR)/final.odb $(ECO_VIEWS)/collector.spef \
     $(ECO_HASH_DIR)/eco-collector-views.sha256
 	DESIGN=collector DATABASE=$< SDC=$(COLLECTOR_SDC) VIEWS_DIR=$(ECO_VIEWS) LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) \
-	  SPEF=$(ECO_VIEWS)/collector.spef $(OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(ECO_VIEWS)/collector_view_$*.log
+	  SPEF=$(ECO_VIEWS)/collector.spef $(OPENROAD) eco/collector_eco_view.tcl 2>&1 | tee $(ECO_VIEWS)/collector_view_$*.log
 
 # GDS streamed as the frozen collector's is
 $(ECO_COLLECTOR)/final.gds: $(ECO_COLLECTOR)/final.odb
