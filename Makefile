@@ -8,6 +8,10 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := /usr/bin/time -f "%e s, peak %M kB" openroad -exit -no_init -threads 4
 
+# Detailed routing peaks at 20 to 25 GB, so under make -j the routing stages take a lock and run
+# one at a time
+ROUTE_LOCK = flock $(abspath build)/detailed_route.lock
+
 .PHONY: all test signoff FORCE
 all: collector-place
 
@@ -128,7 +132,7 @@ $(COLLECTOR_BUILD)/5_cts.odb: $(COLLECTOR_BUILD)/4_place.odb $(HASH_DIR)/collect
 
 # Global and detailed routing, fill and supplies
 $(COLLECTOR_BUILD)/6_route.odb: $(COLLECTOR_BUILD)/5_cts.odb $(HASH_DIR)/collector-route.sha256
-	$(OPENROAD) $(COLLECTOR_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
+	$(ROUTE_LOCK) $(OPENROAD) $(COLLECTOR_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
 
 # Hold repair on the routed database, with extracted wires
 $(COLLECTOR_BUILD)/6_eco.odb: $(COLLECTOR_BUILD)/6_route.odb $(HASH_DIR)/collector-eco.sha256
@@ -266,10 +270,10 @@ signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails co
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
-	signoff run signoff/collector.toml
+	signoff run signoff/collector.toml -j 6
 
 signoff-blustery_det: signoff-collector blustery_det-gds blustery_det-handoff
-	signoff run signoff/blustery_det.toml
+	signoff run signoff/blustery_det.toml -j 10
 
 # Flat timing across both levels, from the sign-off runs' netlists and parasitics
 flat-timing: signoff-blustery_det

@@ -116,7 +116,7 @@ $(ECO_WORK)/3_global_route.odb: $(ECO_WORK)/2_place.odb $(ECO_HASH_DIR)/eco-coll
 	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_global_route.tcl 2>&1 | tee $(ECO_COLLECTOR)/6_global_route.log
 
 $(ECO_COLLECTOR)/6_route.odb: $(ECO_WORK)/3_global_route.odb
-	ECO_DIR=$(ECO_COLLECTOR) $(OPENROAD) eco/collector_eco_route.tcl 2>&1 | tee $(@D)/6_route.log
+	ECO_DIR=$(ECO_COLLECTOR) $(ROUTE_LOCK) $(OPENROAD) eco/collector_eco_route.tcl 2>&1 | tee $(@D)/6_route.log
 
 # Repair timing on the extracted wires by flavour swaps
 # Every flat name holds a slash, so the parasitics are given another divider.

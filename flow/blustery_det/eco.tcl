@@ -371,7 +371,7 @@ proc cells_near {block inst reach} {
     }
     return $near
 }
-set_thread_count 8
+set_thread_count $detail_route_threads
 set routed 0
 for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set route_log $build/6_eco_${round}_route_$attempt.log

@@ -54,7 +54,7 @@ estimate_parasitics -global_routing
 report_corner_slack "6_route after repair"
 
 # Route in detail
-set_thread_count 8
+set_thread_count $detail_route_threads
 detailed_route -output_drc $build/reports/6_route_drc.rpt -output_maze $build/reports/6_route_maze.log \
     -drc_report_iter_step 5 -verbose 1
 set_thread_count 4

@@ -200,7 +200,7 @@ $(BLUSTERY_DET_BUILD)/reports/trunk_delays.rpt: $(BLUSTERY_DET_BUILD)/5_cts.odb 
 	grep '^trunk: ' $@.log > $@
 
 $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/blustery_det-route.sha256
-	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
+	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
 
 # Balance and hold repair on the routed database, in rounds
 # Each round extracts the database that the last one wrote, in a session of its own, and the
@@ -215,7 +215,7 @@ for round in 1 2 3 check; do \
   DATABASE=$$input SPEF=$(@D)/objects/6_eco_$$round.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
     | tee $(@D)/6_eco_extract_$$round.log; \
   ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
-    $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
+    $(2) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
   if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
   input=$(@D)/6_eco_$$round.odb; \
 done; \

@@ -2,6 +2,9 @@
 
 set_thread_count 4
 
+# Detailed routing runs alone (the Makefile holds a lock around it), so it takes most of the cores
+set detail_route_threads 12
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform/lib/NLDM
 source $platform/liberty_suppressions.tcl
