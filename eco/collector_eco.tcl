@@ -93,9 +93,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Clock each new register from the nearest leaf of its own tree
-# The splice chose the leaf by the register's first place. After the placer moved them, the tail
-# thresholds of lane 2 sat 90 um from their leaf buffer, and 42 clock pins broke the slew limit.
+# Clock the new registers from leaf buffers of their own
+# Each new register takes the nearest leaf of its own tree. Hung on that leaf itself, the new loads
+# slowed the frozen leaves' edges: 31 clock pins stayed over 60 ps on placement estimates, and the
+# sign-off of the first build read 77 ps at TT on 42 pins. So the new registers that share a leaf
+# and a tile of 25 um get a copy of that leaf's buffer, driven from the same net and placed at their
+# middle. The frozen leaves keep their frozen loads, and every register keeps its depth in the tree.
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || ![regexp {^clknet_.*?leaf_(?:\d+_)?(.+)$} [$net getName] -> root]} continue
@@ -104,7 +107,8 @@ foreach net [$block getNets] {
     dict lappend leaves $root [list $net {*}[[$driver getInst] getLocation]]
   }
 }
-set reclocked 0
+set leaf_tile [expr {25 * [$block getDbUnitsPerMicron]}]
+set groups [dict create]
 foreach inst [$block getInsts] {
   if {[dict exists $frozen_places [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
   set clock_pin [$inst findITerm CLK]
@@ -121,15 +125,52 @@ foreach inst [$block getInsts] {
       set nearest_distance $distance
     }
   }
-  if {$nearest ne $current} {
+  dict lappend groups [list [$nearest getName] [expr {$x / $leaf_tile}] [expr {$y / $leaf_tile}]] $inst
+}
+set new_leaves 0
+set reclocked 0
+dict for {key members} $groups {
+  set leaf [$block findNet [lindex $key 0]]
+  set driver [[$leaf getFirstOutput] getInst]
+  set source "NULL"
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set source [$iterm getNet]
+    }
+  }
+  if {$source eq "NULL"} {
+    error "leaf buffer [$driver getName] has no input net"
+  }
+  incr new_leaves
+  set buffer [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_tail_$new_leaves"]
+  set net [odb::dbNet_create $block "[$leaf getName]_tail_$new_leaves"]
+  $net setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $source
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    set clock_pin [$inst findITerm CLK]
+    touch [$clock_pin getNet]
     $clock_pin disconnect
-    $clock_pin connect $nearest
-    touch $current
-    touch $nearest
+    $clock_pin connect $net
     incr reclocked
   }
+  $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+  $buffer setOrient R0
+  $buffer setPlacementStatus PLACED
+  touch $source
+  touch $net
 }
-puts "collector_eco: $reclocked new registers moved to a nearer clock leaf"
+puts "collector_eco: $reclocked new registers clocked from $new_leaves new leaf buffers"
 
 # Legalize the cells that the frozen database lacks, and those that were resized
 # Frozen cells are locked while the legalizer runs and released after it, so that only new cells move.
@@ -189,6 +230,25 @@ route_repair "eco after repair"
 # The first pass can end short once its changes are routed again, by 18 ps in one trial.
 repair_timing -setup -setup_margin $setup_margin
 route_repair "eco after second repair"
+
+# The worst register clock pin slew on the global route, over both corners
+# Sign-off's limit is 60 ps at TT; the slow corner read here is the harder of the two.
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+set clock_pins_over 0
+set clock_pins [all_registers -clock_pins]
+foreach pin $clock_pins {
+  set slew [get_property $pin slew_max]
+  if {$slew > 60.0} {
+    incr clock_pins_over
+  }
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+puts [format "collector_eco: worst register clock pin slew %.1f ps at %s, %d of %d pins over 60 ps" \
+  $worst_clock_slew $worst_clock_pin $clock_pins_over [llength $clock_pins]]
 
 # Count the nets of the cells that the frozen database lacks
 foreach inst [$block getInsts] {
