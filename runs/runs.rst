@@ -228,6 +228,24 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (389 windows)
      - clock pin slew 78.97 ps at TT on 33 pins; levels' mean arrivals 5.0 ps apart at FF
+   * - T10
+     - top, 032c98a
+     - clock tree with mended leaf nets, route, three ECO rounds and the check; sign-off cut off
+     - +8.6 (clock tree); +37.8 (extracted, check)
+     - 0
+     - −2.0 (FF, both corners in one session); +4.5 (FF alone)
+     - 0
+     - 0 (route and each ECO round)
+     - worst register clock pin slew 42.9 ps on estimates; no verdict, the machine was shut down
+   * - C8 rebuilt (T11)
+     - collector, 8883a53
+     - clean checkout to GDS and ``signoff run``; SIGNOFF PASS
+     - +18.5 (ECO stage); +22.7 (sign-off, worst corner)
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - every figure as C8's; detailed route 49.6 min, peak 21.6 GB
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

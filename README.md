@@ -22,24 +22,26 @@ are in `doc/`.
 ## Status
 
 The design is **not signed off**. The collector is signed off: `signoff run` on its routed
-database gives SIGNOFF PASS (run C8, signed off again on the current RTL). The top was rebuilt
-from its clock tree as run T9, and its ECO rounds now complete. Its sign-off leaves one class
-open, the clock pin slew at TT, and `make -k signoff` has not yet been run from a clean checkout.
+database gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53 in run
+T11 with the same figures). The top's last verdict is T9's, which left one class open, the clock
+pin slew at TT (78.97 ps against 60 ps on 33 registers of `reducer[0]`, whose leaf buffers the
+tree builder had placed up to 80 um from them).
 
-- Setup and hold are met at every corner and mode in the top's sign-off (T8: −15.0 ps hold at
-  FF), and flat timing across both levels passes in all four sessions, with hold at +0.50 ps at
-  FF and the levels' mean clock arrivals 5.0 ps apart.
-- Data slew, port register skew, IR drop (1.19% VDD, 0.96% VSS), routing, DRC, LVS and the
-  gate-level runs from every start pass.
-- Open: clock pin slew up to 78.97 ps at TT against 60 ps on 33 registers of `reducer[0]`, whose
-  leaf clock nets span wide clusters. The fix (a smaller leaf cluster) is planned, not yet run.
+- The clock tree stage now mends every leaf net with a slow edge or a far buffer (run T10). On
+  extracted wires at TT, no register leaf is slower than 39.7 ps. T10's sign-off was cut off
+  with its machine, and T11, which repeats T10 from a clean checkout, was routed through its ECO
+  rounds but not signed off, so the class stays open in `signoff/pending`.
+- In T9's sign-off, setup and hold are met at every corner and mode, and flat timing across both
+  levels passes in all four sessions. Data slew, port register skew, IR drop (1.19% VDD, 0.96%
+  VSS), routing, DRC, LVS and the gate-level runs pass.
+- `make -k signoff` has not been run in one piece from a clean checkout. T11 ran the frozen
+  design's targets from one (the collector to sign-off, the top to its last ECO round), and is
+  the nearest to it.
 
 The late change (tail threshold) is specified, reviewed, modelled and written as patches with
-its tests, which pass on the patched RTL. Its collector ECO is spliced and proven equivalent to
-the patched RTL, but its detailed route has not converged (4,072 violations after four passes at
-best), so the top with the changed collector and its own sign-off have not run. The runs are
-recorded in `runs/t9_top_closure.rst`, and every open item stands in `signoff/pending` with its
-figure.
+its tests, which pass on the patched RTL. Its collector ECO (runs E1 and E2) places, repairs and routes globally with setup, hold and the clock pin slew of the new registers in hand on estimates, but E2 has not been routed in detail or signed off. E1, on an earlier placement, routed clean and failed sign-off on setup, data slew and clock pin slew. The top with the changed collector
+(`make eco-top`) and its own sign-off have not run. The runs are recorded in `runs/`, and every
+open item stands in `signoff/pending` with its figure.
 
 ### RTL freeze
 
@@ -78,7 +80,7 @@ larger than the 145 um and 620 um first planned.
 | Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
 | Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew within 50 ps at every corner | C8, T9 |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 78.97 ps on 33 of 4,898 pins, open | C8, T9 |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 78.97 ps on 33 of 4,898 pins in T9's sign-off, open; leaf nets mended since T10, whose extracted register leaves are at most 39.7 ps at TT (own measure, no sign-off verdict) | C8, T9, T10 |
 | SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
@@ -126,11 +128,14 @@ and then the project's own checks, each beside a run on a damaged input that mus
 timing across both levels (`scripts/flat_timing`), scan shift through every chain of both
 levels (`scripts/scan_shift`, `scripts/top_scan_shift`), the targets on the routed databases
 (`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`), the
-four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. It takes
-about four hours on eight cores. Runs C7, C8 and T7 were built through these targets, and their
-sign-off and own checks ran as the targets run them, but `make signoff` has not been run in one
-piece from a clean checkout. Every result is written under `build/`, which is not committed;
-stages rerun when the content of their inputs changes.
+four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. Run it with
+`-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
+at once, and the sign-off runs name their cores. From a clean checkout (run T11, commit
+8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes, and the top reached its last
+ECO round about 5 hours 20 minutes after the start; the top's sign-off, which took about an hour
+before, comes after that. `make -k signoff` has not been run in one piece, since with the late
+change's top it takes longer than one working session on this machine. Every result is written
+under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
 The late change is built from `eco/` into `build/eco/`, and the frozen sources stay as they
 are: `make eco-source` copies the sources and applies the patches, `make eco-bench` runs the
