@@ -12,16 +12,17 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-The block is not signed off. The collector passed its sign-off in run C8. Run
-T9 rebuilt the top from its clock tree on T8's placement and is now the top's
-current build. In T9's sign-off, setup and hold are met at every corner and
-mode, and the ``ir``, ``routing``, ``lvs`` and ``gatesim`` checks pass. DRC
-found no marker outside the rule classes that stock blocks also break, on the
-389 of 1,944 windows that the deck ran on. The ``slack``, ``electrical``,
-``drc`` and ``record`` checks failed only because their pending rows no longer
-covered a failure. The ``clocks`` check stays open on the clock pin slew at TT
-(78.97 ps against 60 ps on 33 of 4,898 pins), so T9's sign-off gave SIGNOFF
-FAIL. The late change's collector ECO has not been routed (section What has
+The block is not signed off. The collector passed its sign-off in run C8, and
+again when run T11 built it from a clean checkout. Run T9's sign-off is the
+top's last verdict. In it, setup and hold are met at every corner and mode,
+and the ``ir``, ``routing``, ``lvs`` and ``gatesim`` checks pass. DRC found no
+marker outside the rule classes that stock blocks also break, on the 389 of
+1,944 windows that the deck ran on. The ``clocks`` check stayed open on the
+clock pin slew at TT (78.97 ps against 60 ps on 33 of 4,898 pins). Since run
+T10 the clock tree stage mends the leaf nets behind that miss, and T11 built
+the top with it from a clean checkout, but neither has a sign-off verdict, so
+the top's figures below are still T9's. The late change's collector ECO has
+not been routed in detail (section What has
 not been run). Every figure below names the run that gave it.
 
 Pins
@@ -538,15 +539,19 @@ What has not been run
 
 * The top with the ECO'd collector has not been built, so no ECO database,
   sign-off or view of the top exists.
-* The collector ECO is spliced and its logic proven, but the detailed route of
-  its changed nets has not completed. Its database has the frozen outline and
-  pins, and its views are not for hand-off until its own sign-off passes.
+* The collector ECO is spliced and its logic proven, and run E2 is placed and
+  routed globally, but it has not been routed in detail. Its database has the
+  frozen outline and pins, and its views are not for hand-off until its own
+  sign-off passes.
 * Run T9's sign-off leaves the clock pin slew at TT open (78.97 ps against
-  60 ps on 33 registers of ``reducer[0]``). The planned fix, a smaller leaf
-  cluster in the top's clock tree stage, has not been run. Its DRC ran on
-  389 of the die's 1,944 windows, and the others have not been checked.
-* ``make -k signoff`` has not been run from a clean checkout. The figures here
-  come from the runs that they name.
+  60 ps on 33 registers of ``reducer[0]``). The fix, leaf nets split and their
+  buffers placed at their registers, is in the clock tree stage since run T10,
+  whose extracted register leaves are at most 39.7 ps at TT, but the top's
+  sign-off has not been run on it. T9's DRC ran on 389 of the die's 1,944
+  windows, and the others have not been checked.
+* ``make -k signoff`` has not been run in one piece from a clean checkout. Run
+  T11 ran its frozen-design targets from one, up to the top's sign-off. The
+  figures here come from the runs that they name.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.
 * The top's views have not been written from run T8 or T9, and the pin-order

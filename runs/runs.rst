@@ -246,10 +246,19 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0
      - every figure as C8's; detailed route 49.6 min, peak 21.6 GB
+   * - T11
+     - top, 8883a53
+     - clean checkout: clock tree, route on 12 threads, three ECO rounds and the check; final and GDS
+     - +8.6 (clock tree); +37.8 (extracted, check)
+     - 0
+     - −2.0 (FF, both corners in one session)
+     - 0
+     - 0 (route and each ECO round)
+     - every figure as T10's; sign-off not ended when recorded
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T9's
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T11's
 final database.

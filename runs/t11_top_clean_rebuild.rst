@@ -68,6 +68,22 @@ about as long as T10's.
      - +38.1 ps
      - −2.7 ps (FF)
      - worst root lag 8.3 ps; 11 delay cells
-@@CHECK@@
+   * - Last check, extracted
+     - +37.8 ps
+     - −2.0 ps (FF, both corners in one session)
+     - worst root lag 7.9 ps, converged; collector clock pins 357.2 to 361.7 ps at SS
 
-@@SIGNOFF@@
+The loop converged at the check round about 5 hours 22 minutes after the clean make started,
+and ``final.odb`` followed. The hold figure of the ECO rounds is read with both corners in one
+session, where T10's session with the fast corner alone on the same parasitics gave +4.5 ps.
+
+The project's own checks on the routed top ran beside it. The top floorplan check on
+``final.odb`` passes 176 of 176 and rejects every damaged copy, and the scan shift through all 28 chains passes 29 of 29.
+
+What did not run
+----------------
+
+The top's sign-off of T11 started about 5 hours 45 minutes after the clean make, and had not
+ended when this record was written, so the clock pin slew at TT, the class that T9 left open,
+still has no verdict on the mended tree. Flat timing and the pin-order and keep-out views come
+after that sign-off in make and did not run. The scan shift's run on broken chains had not ended either.

@@ -13,7 +13,7 @@ partition, `collector` (four lanes and four map SRAMs each), and the top level `
 
 ![Routed collector (run C8)](runs/images/collector_final.png)
 
-![Routed top (run T9)](runs/images/top_final.png)
+![Routed top (run T11)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
