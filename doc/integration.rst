@@ -12,18 +12,15 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-The block is not signed off. The collector passed its sign-off in run C8, and
-again when run T11 built it from a clean checkout. Run T9's sign-off is the
-top's last verdict. In it, setup and hold are met at every corner and mode,
-and the ``ir``, ``routing``, ``lvs`` and ``gatesim`` checks pass. DRC found no
-marker outside the rule classes that stock blocks also break, on the 389 of
-1,944 windows that the deck ran on. The ``clocks`` check stayed open on the
-clock pin slew at TT (78.97 ps against 60 ps on 33 of 4,898 pins). Since run
-T10 the clock tree stage mends the leaf nets behind that miss, and T11 built
-the top with it from a clean checkout, but neither has a sign-off verdict, so
-the top's figures below are still T9's. The late change's collector ECO has
-not been routed in detail (section What has
-not been run). Every figure below names the run that gave it.
+Both levels pass their own sign-off. The collector passed in run C8, and
+again when run T11 built it from a clean checkout. The top, built by T11 from
+the same checkout, gives SIGNOFF PASS with every class met, the clock pin slew
+at TT included (40.74 ps, none of 4,898 pins over 60 ps). DRC found no marker
+outside the rule classes that stock blocks also break, on the 389 of 1,944
+windows that the deck ran on. The block is not released: flat timing across
+both levels misses hold at FF by 1.20 ps on 16 sample inputs (section
+Partition budgets), and the late change has no passing sign-off (section What
+has not been run). Every figure below names the run that gave it.
 
 Pins
 ----
@@ -135,25 +132,25 @@ over the top's and the collectors' registers.
      - FF
      - Run
    * - ``clk``, top registers, mean
-     - 586.9
-     - 461.0
-     - 389.8
-     - T9 sign-off
+     - 587.0
+     - 460.9
+     - 389.7
+     - T11 sign-off
    * - ``clk_reg``, register port, mean
-     - 149.6
-     - 106.8
-     - 83.1
-     - T9 sign-off
+     - 148.4
+     - 106.1
+     - 82.7
+     - T11 sign-off
    * - ``clk``, top registers, flat
-     - 584.3 (560.3 to 614.8)
+     - 584.3 (551.9 to 613.2)
      - not run
-     - 388.0 (369.9 to 424.1)
-     - T9 flat timing
+     - 387.9 (363.9 to 423.7)
+     - T11 flat timing
    * - ``clk``, collector registers, flat
-     - 589.0 (571.7 to 616.8)
+     - 586.2 (568.8 to 611.9)
      - not run
-     - 393.1 (379.7 to 419.1)
-     - T9 flat timing
+     - 390.5 (375.8 to 414.3)
+     - T11 flat timing
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -208,8 +205,8 @@ from the top's power grid.
 The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power (37.42 mW, run C8) at the collector's
-supply pins and 3 mW to each SRAM, and the block draws 175.1 mW in all (run
-T9 sign-off). The drops are against 0.70 V.
+supply pins and 3 mW to each SRAM, and the block draws 175.3 mW in all (run
+T11 sign-off). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -226,9 +223,9 @@ T9 sign-off). The drops are against 0.70 V.
      - C8 sign-off
    * - Top
      - 2.0%
-     - 1.19% (8.34 mV)
+     - 1.19% (8.35 mV)
      - 0.96% (6.70 mV)
-     - T9 sign-off
+     - T11 sign-off
    * - Both, if the worst points coincide
      - 3.0%
      - 1.80%
@@ -428,32 +425,45 @@ and its worst hold path is an output (``cfg_rdata`` of collector 1 at SS and
 of collector 2 at FF). The ``scan_`` and ``rst_n`` ports are timed in each
 level's own sign-off but not across the boundary.
 
+Run T11's flat timing passes at SS in both modes (setup +14.15 ps, hold
++10.32 ps) and fails at FF in both modes. The samples group misses hold there
+by 1.20 ps on 16 endpoints (8.83 ps in all), the worst being ``smp_data[244]``
+into ``sample_s0[4]`` of collector 3's lane 3. The port's hold budget counts
+from the clock pin of one reference register of that collector, whose early
+arrival is 362.8 ps, while the capturing register's late arrival is 411.3 ps.
+Of the difference, 39.8 ps lie on the tree that both share, between its early
+and late derate, and that part is not given back, because a port delay has no
+clock path to share.
+The top and the collector each pass hold alone. The fix is a delay cell at the
+top on each sample input that flat timing finds under 10 ps, which needs a top
+ECO round and a new sign-off, and neither has been run.
+
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
 It is the collector's inner tree on one side and the top's local tree on the
 other. Flat timing estimates the common part from the reconvergence credit
-(about 450 ps at SS and 303 to 310 ps at FF), so the figures are approximate.
+(about 451 to 454 ps at SS and 305 ps at FF), so the figures are approximate.
 They are the same in ``func`` and ``shift`` mode. The worst hold path of the
 samples group starts at a port and has no launch clock.
 
-.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T9, ps)
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T11, ps)
    :header-rows: 1
 
    * - Group
      - SS
      - FF
    * - Flags
-     - 277.77
-     - 173.24
+     - 269.00
+     - 171.21
    * - Bins
-     - 286.68
-     - 179.55
+     - 281.32
+     - 180.85
    * - Configuration
-     - 285.96
-     - 183.18
+     - 287.50
+     - 177.93
    * - Haze
-     - 275.13
-     - 170.49
+     - 265.10
+     - 169.80
    * - Samples
      - none, starts at a port
      - none, starts at a port
@@ -461,13 +471,10 @@ samples group starts at a port and has no launch clock.
 Views
 -----
 
-Make writes each level's views into its own folder (Table 9). The collector's
-views were written from run C8, and its port arrivals again from the same
-database for run T8. The top's views in its folder are still those of run T7,
-because they have not been written again from the databases of T8 or T9. The
-pin-order and keep-out figures in this document come from the two view
-scripts run on the routed databases of C8 and T8, and make has not yet written
-those views into the folders.
+Make writes each level's views into its own folder (Table 9). In run T11,
+make wrote every view of both levels from the clean checkout: the collector's
+from its routed database, which repeats C8, and the top's from T11's final
+database, the pin-order and keep-out views included.
 
 .. list-table:: Table 9: Views of the closed design
    :header-rows: 1
@@ -538,21 +545,18 @@ What has not been run
 ---------------------
 
 * The top with the ECO'd collector has not been built, so no ECO database,
-  sign-off or view of the top exists.
-* The collector ECO is spliced and its logic proven, and run E2 is placed and
-  routed globally, but it has not been routed in detail. Its database has the
-  frozen outline and pins, and its views are not for hand-off until its own
-  sign-off passes.
-* Run T9's sign-off leaves the clock pin slew at TT open (78.97 ps against
-  60 ps on 33 registers of ``reducer[0]``). The fix, leaf nets split and their
-  buffers placed at their registers, is in the clock tree stage since run T10,
-  whose extracted register leaves are at most 39.7 ps at TT, but the top's
-  sign-off has not been run on it. T9's DRC ran on 389 of the die's 1,944
-  windows, and the others have not been checked.
+  sign-off or view of the top exists. A first attempt on the views of run E2
+  was stopped by the kernel's out-of-memory killer in its first detailed
+  route, while two sign-off runs held most of the memory.
+* The collector ECO has not passed its own sign-off. Run E2 failed on data
+  slew and setup, and the runs that follow it are in the collector ECO's
+  record. Its views are not for hand-off until that sign-off passes.
+* Flat timing across both levels fails at FF on the samples group (section
+  Partition budgets). T11's DRC ran on 389 of the die's 1,944 windows, and the
+  others have not been checked.
 * ``make -k signoff`` has not been run in one piece from a clean checkout. Run
-  T11 ran its frozen-design targets from one, up to the top's sign-off. The
-  figures here come from the runs that they name.
+  T11 ran the frozen design's targets from one, and its two sign-offs ran
+  later on the same build folder. The figures here come from the runs that
+  they name.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.
-* The top's views have not been written from run T8 or T9, and the pin-order
-  and keep-out views have not been written into the views folders by make.

@@ -248,13 +248,14 @@ that the stage does not give the figure. Each run has a record beside this table
      - every figure as C8's; detailed route 49.6 min, peak 21.6 GB
    * - T11
      - top, 8883a53
-     - clean checkout: clock tree, route on 12 threads, three ECO rounds and the check; final and GDS
-     - +8.6 (clock tree); +37.8 (extracted, check)
+     - clean checkout: clock tree, route on 12 threads, three ECO rounds and the check; final, GDS
+       and ``signoff run``; SIGNOFF PASS
+     - +8.6 (clock tree); +37.8 (extracted, check); +14.97 (sign-off, SS)
      - 0
-     - −2.0 (FF, both corners in one session)
+     - −2.0 (FF, both corners in one session); +9.39 (sign-off, FF)
      - 0
-     - 0 (route and each ECO round)
-     - every figure as T10's; sign-off not ended when recorded
+     - 0 (route and each ECO round); sign-off's ``drc`` passes
+     - every stage as T10's; clock pin slew 40.74 ps at TT, none over 60 ps
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -21,27 +21,31 @@ are in `doc/`.
 
 ## Status
 
-The design is **not signed off**. The collector is signed off: `signoff run` on its routed
-database gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53 in run
-T11 with the same figures). The top's last verdict is T9's, which left one class open, the clock
-pin slew at TT (78.97 ps against 60 ps on 33 registers of `reducer[0]`, whose leaf buffers the
-tree builder had placed up to 80 um from them).
+Both levels of the frozen design pass sign-off, but the design is **not released and not signed
+off as a whole**. The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of
+commit 8883a53 in run T11 with the same figures). The top, built by T11 from the same checkout,
+gives SIGNOFF PASS with all 29 checks met, among them the clock pin slew at TT that T9 had left
+open (40.74 ps now, against 78.97 ps on 33 pins in T9).
 
-- The clock tree stage now mends every leaf net with a slow edge or a far buffer (run T10). On
-  extracted wires at TT, no register leaf is slower than 39.7 ps. T10's sign-off was cut off
-  with its machine, and T11, which repeats T10 from a clean checkout, was routed through its ECO
-  rounds but not signed off, so the class stays open in `signoff/pending`.
-- In T9's sign-off, setup and hold are met at every corner and mode, and flat timing across both
-  levels passes in all four sessions. Data slew, port register skew, IR drop (1.19% VDD, 0.96%
-  VSS), routing, DRC, LVS and the gate-level runs pass.
+- Flat timing across both levels (`scripts/flat_timing` on T11's sign-off netlists and
+  parasitics) passes at SS in both modes and fails at FF in both modes: hold misses by 1.20 ps
+  on 16 sample inputs of the collectors. The port's hold budget counts from one reference
+  register's early clock arrival, and the 40 ps by which the shared tree differs between its
+  early and late derate is not given back. A delay cell at the top on each such input is the
+  fix, and it needs a top ECO round and a new sign-off, which have not been run.
 - `make -k signoff` has not been run in one piece from a clean checkout. T11 ran the frozen
-  design's targets from one (the collector to sign-off, the top to its last ECO round), and is
-  the nearest to it.
+  design's targets from one, and the top's sign-off ran later on the same build folder.
+- The top's run on broken scan chains (`scripts/top_scan_shift_fails`) timed out at its
+  3,600 s limit on the loaded machine, so it failed without showing which chains break. The
+  scan shift through all 28 intact chains passes.
 
 The late change (tail threshold) is specified, reviewed, modelled and written as patches with
-its tests, which pass on the patched RTL. Its collector ECO (runs E1 and E2) places, repairs and routes globally with setup, hold and the clock pin slew of the new registers in hand on estimates, but E2 has not been routed in detail or signed off. E1, on an earlier placement, routed clean and failed sign-off on setup, data slew and clock pin slew. The top with the changed collector
-(`make eco-top`) and its own sign-off have not run. The runs are recorded in `runs/`, and every
-open item stands in `signoff/pending` with its figure.
+its tests, which pass on the patched RTL. Its collector ECO has no passing sign-off: run E2
+failed on data slew at FF (338.9 ps against 320 ps on nets of 83 and 93 sinks that the full
+reroute made slower) and on setup (-3.2 ps), with the clock pin slew now met. The runs after it
+split every net of more than 40 sinks and are in the ECO's record. The top with the changed
+collector (`make eco-top`) and its own sign-off have not run. The runs are recorded in `runs/`,
+and every open item stands in `signoff/pending` with its figure.
 
 ### RTL freeze
 
@@ -75,23 +79,23 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +18.0 ps at SS, hold +9.8 ps at FF (sign-off); flat timing across both levels setup +13.25 ps at SS, hold +0.50 ps at FF, all four sessions pass | C8, T9 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +14.97 ps at SS, hold +9.39 ps at FF (sign-off); flat timing across both levels setup +14.15 ps at SS, hold +10.32 ps at SS and **−1.20 ps at FF** on 16 sample inputs, so the FF sessions fail | C8, T11 |
 | Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
 | Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew within 50 ps at every corner | C8, T9 |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 78.97 ps on 33 of 4,898 pins in T9's sign-off, open; leaf nets mended since T10, whose extracted register leaves are at most 39.7 ps at TT (own measure, no sign-off verdict) | C8, T9, T10 |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 31.4 ps at FF, within 50 ps at every corner | C8, T11 |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 40.74 ps, none of 4,898 pins over (sign-off) | C8, T11 |
 | SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
 | Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
 | PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
 | Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T9 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T11 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
 | Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,946 routed (fill and taps aside) | C7, C8, T7 |
-| Power | (none stated) | collector 37.4 mW in its workload; top 175.1 mW with the four collectors at 37.4 mW each | C8, T9 |
+| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T11 |
 
 ## Tools
 
@@ -132,8 +136,8 @@ four-state reset simulation (`scripts/four_state_reset`) and the assertion probe
 `-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
 at once, and the sign-off runs name their cores. From a clean checkout (run T11, commit
 8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes, and the top reached its last
-ECO round about 5 hours 20 minutes after the start; the top's sign-off, which took about an hour
-before, comes after that. `make -k signoff` has not been run in one piece, since with the late
+ECO round about 5 hours 20 minutes after the start; the top's sign-off, which took 1 hour 40 to
+50 minutes on 10 cores in a later session, comes after that. `make -k signoff` has not been run in one piece, since with the late
 change's top it takes longer than one working session on this machine. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
@@ -148,8 +152,8 @@ The hand-off views of each level are in `build/collector/views` and `build/blust
 GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
-registers at each corner, which the top's clock tree balances against. The collector's views are
-built from run C8 and the top's from run T7.
+registers at each corner, which the top's clock tree balances against. Both levels' views in the
+build folder were written by run T11, whose collector repeats C8.
 
 | Folder | Contents |
 |---|---|
@@ -163,3 +167,14 @@ built from run C8 and the top's from run T7.
 | `doc/` | specification, interface, review table |
 | `eco/` | the late change as patches on the frozen RTL, model and benches, its make rules and its collector ECO stage |
 | `runs/` | table of runs, run records, sign-off record and layout pictures |
+
+### Surviving mutants
+
+Sign-off's mutation runs pass on both levels at 29 of 30 mutants. The one survivor at each level
+was traced in simulation on hand-made copies of the mutant, and no bench within the
+specification can tell it from the design, so no test was added for either:
+
+| Level | Mutant | Why the benches cannot kill it |
+|---|---|---|
+| top | the synchronous reset of `stream_merge`'s skid register (`skid_valid`) held off | The skid register empties itself through its normal path on the second reset cycle, because `dma_valid` is cleared on the first and nothing is taken while the record FIFO and haze buffer are held in reset. Only a core reset of one cycle shows the difference: a scratch bench with one sees the mutant send a stale beat (`BENCH FAIL stream: header 12372813000a0010 has an unknown type`). The interface leaves any `rst_n` shorter than 64 cycles undefined, and the benches' core resets already catch the skid register full. |
+| collector | bit 8 of the lane engine's `job_bin` inverted on its hold path | The hold path inverts the bit on every edge of a job after the first, and bit 8 is read only at Prepare step 39 and Update step 193, both an even number of edges after the load, so every read sees the loaded value and no output changes. Sign-off's own proof of it did not end within its 20 s limit. The `bins` and `arming` tests use bins 300 to 511, and an inverted loaded value fails 9 of the 11 collector tests. |
