@@ -204,15 +204,48 @@ foreach net [$block getNets] {
 global_route -congestion_report_file $eco_dir/reports/eco_congestion.rpt -allow_congestion -critical_nets_percentage 0
 
 # Repair with global route parasitics
-# The resizer may change frozen cells, which the frozen table allows, but only where a path misses.
+# The resizer may buffer frozen nets and resize frozen cells, which the frozen table allows.
 # The scan enable is left free for hold repair, as in the routing stage.
 estimate_parasitics -global_routing
 report_corner_slack "eco global route"
+
+# Split nets of more than 40 sinks
+# Every wire is routed again in detail. On the extracted wires of run E2, the far pins of two frozen
+# nets of 83 and 93 sinks reached 339 and 327 ps at FF against sign-off's 320 ps (the first had 301 ps
+# in C8), and no net of 40 sinks or fewer passed 215 ps. The global route estimate saw none of it.
+set_max_fanout 40 [current_design]
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+  dict set before_repair [$inst getName] 1
+}
 repair_design
+
+# Give the buffers that split those nets a strong drive
+# On the estimates, the resizer gave four of them a BUFx2, and the 37 to 40 far sinks of each read
+# 418 to 421 ps on the extracted wires of run E3.
+set strong_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_repair [$inst getName]]
+      || ![regexp {^BUFx(\d+)f?(_ASAP7_75t_(?:SL|L|R))$} [[$inst getMaster] getName] -> size flavour]} continue
+  set output "NULL"
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL" || $size >= 6 || [llength [$output getITerms]] <= 17} continue
+  $inst swapMaster [$db findMaster BUFx6f$flavour]
+  incr strong_buffers
+}
+puts "collector_eco: $strong_buffers new buffers of more than 16 sinks sized to BUFx6f"
+
+# Repair setup with the margin that E2 lost from this global route to extraction
+# E2 read +11.1 ps here and -3.2 ps at sign-off.
+set eco_setup_margin [expr {$setup_margin + 15.0}]
 unset_case_analysis [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 set_dont_use $hold_cells
 set_case_analysis 0 [get_ports scan_en]
 
@@ -228,7 +261,7 @@ route_repair "eco after repair"
 
 # Repair setup once more on the new global route
 # The first pass can end short once its changes are routed again, by 18 ps in one trial.
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 route_repair "eco after second repair"
 
 # The worst register clock pin slew on the global route, over both corners

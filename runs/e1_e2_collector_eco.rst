@@ -67,7 +67,51 @@ The slews are read at SS, where they are larger than at TT, sign-off's corner fo
 E2's first detailed route was started beside the top's third ECO round of T11, without the
 routing lock, and was stopped after 40 minutes by a watchdog when the memory available fell to
 1.25 GB: the top's router on 12 threads held 27.6 GB, and the two routers together do not fit in
-the machine's 47 GB. It was started again once the top's last routing round had ended, and had
-not finished when this record was written. The electrical misses of E1 (data slew at FF) have not
-been traced, because they were read on E1's placement, which E2 replaces. E2 has no sign-off
-verdict.
+the machine's 47 GB. It was routed again on its own later, to 0 violations.
+
+E2's sign-off
+-------------
+
+After the route, the flavour swaps of the timing stage left setup at -3.2 ps on the extracted
+wires (``eco final slow: WNS -3.2 ps``), and ``signoff run signoff/collector_eco.toml`` failed two
+classes. The clock pin slew of E1 is gone: ``clocks`` passes with the new leaf buffers.
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/FF: 60 pins over; worst g_lane[3].u_lane/u_engine/_10280_/B 0.3389 ns (at most 0.32)
+                      slew/func/SS: 21 pins over; worst g_lane[3].u_lane/u_engine/eco_tail_06155/B1 0.3329 ns
+   FAIL  slack        setup/func/SS: -0.003247 ns, g_lane[2].u_lane/u_engine/step[4]$_SDFF_PP0_/QN to
+                      g_lane[2].u_lane/u_engine/u_multiplier/multiplicand_q[47]$_DFFE_PP_/D; 4 of 16101 endpoints miss
+   PASS  clocks       10 of 10 items passed
+   PASS  frozen       4 of 4 items passed
+
+Every other class passed. Every slew miss lies on a net of many sinks, whose far pins see the
+wire's resistance. Read on sign-off's FF parasitics:
+
+.. list-table:: Table 2: The slowest data nets of E2 at FF
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Sinks
+     - Slowest sink
+   * - ``g_lane[3].u_lane/u_engine/net4162``
+     - ``place4162`` (BUFx10, SLVT)
+     - 83
+     - 338.9 ps (C8: 301.1 ps)
+   * - ``g_lane[0].u_lane/u_engine/net4046``
+     - ``place4046`` (BUFx10, SLVT)
+     - 93
+     - 326.7 ps
+   * - ``g_lane[1].u_lane/u_engine/u_divider/net2754``
+     - ``place2754`` (BUFx10, SLVT)
+     - 81
+     - 286.6 ps
+   * - ``eco_tail_net2866`` (lane 3)
+     - ``eco_tail_05931`` (BUFx2, SLVT)
+     - 50
+     - 257.7 ps
+
+The first net was already 19 ps from the limit in C8, and routing every wire again made it
+worse. The driver's own edge is 14 ps, so a stronger driver does not help. No net of 40 sinks or
+fewer passed 215 ps. E3 takes up both causes in the placement stage.
