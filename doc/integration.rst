@@ -19,8 +19,8 @@ at TT included (40.74 ps, none of 4,898 pins over 60 ps). DRC found no marker
 outside the rule classes that stock blocks also break, on the 389 of 1,944
 windows that the deck ran on. The block is not released: flat timing across
 both levels misses hold at FF by 1.20 ps on 16 sample inputs (section
-Partition budgets), and the late change has no passing sign-off (section What
-has not been run). Every figure below names the run that gave it.
+Partition budgets), and the late change's collector ECO is signed off (run E4)
+but the top with it is not (section What has not been run). Every figure below names the run that gave it.
 
 Pins
 ----
@@ -548,9 +548,10 @@ What has not been run
   sign-off or view of the top exists. A first attempt on the views of run E2
   was stopped by the kernel's out-of-memory killer in its first detailed
   route, while two sign-off runs held most of the memory.
-* The collector ECO has not passed its own sign-off. Run E2 failed on data
-  slew and setup, and the runs that follow it are in the collector ECO's
-  record. Its views are not for hand-off until that sign-off passes.
+* The collector ECO passes its own sign-off in run E4, and make writes its
+  views into ``build/eco/collector/views``. The top has not been built or
+  signed off with them, so the ECO's views of the top do not exist, and the
+  collector's ECO views have not been read by any top.
 * Flat timing across both levels fails at FF on the samples group (section
   Partition budgets). T11's DRC ran on 389 of the die's 1,944 windows, and the
   others have not been checked.

@@ -256,10 +256,47 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (route and each ECO round); sign-off's ``drc`` passes
      - every stage as T10's; clock pin slew 40.74 ps at TT, none over 60 ps
+   * - E1
+     - collector ECO, 416f4a6
+     - splice, placement, route and ``signoff run signoff/collector_eco.toml``; SIGNOFF FAIL
+     - −61.6 (sign-off, SS)
+     - ―
+     - ―
+     - 0
+     - 0 (router)
+     - 3,798 cells added; data slew 358.7 ps at FF, clock pin slew 77.09 ps at TT
+   * - E2
+     - collector ECO, c5371aa
+     - new registers on copies of their leaf buffers; route and sign-off; SIGNOFF FAIL
+     - −3.2 (sign-off, SS)
+     - ―
+     - +2.2 (FF, timing stage)
+     - 0
+     - 0 (router)
+     - 3,932 cells added; data slew 338.9 ps at FF on 60 pins; clock pin slew met
+   * - E3
+     - collector ECO, not committed on its own
+     - nets of more than 40 sinks split; route and timing stage; stopped before sign-off
+     - +14.6 (extracted, SS)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 (router)
+     - 4,096 cells added; 129 tail pins up to 421 ps behind four BUFx2 fanout buffers
+   * - E4
+     - collector ECO, efc9d0e
+     - E3 with the new fanout buffers at BUFx6f; route and sign-off; SIGNOFF PASS
+     - +15.5 (sign-off, SS)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,104 cells added, 1,292 removed, 6,226 nets changed; 18.0% SLVT
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
 ``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T11's
-final database.
+final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from E4's final
+database.

@@ -26,3 +26,16 @@ collector,setup_slack_ns,0.022688
 collector,synth_cells,57005
 collector,timed_endpoints,31276
 collector,wire_length_um,335068
+collector_eco,bench_gsps,4
+collector_eco,cell_area_um2,8285
+collector_eco,core_area_um2,23692.3
+collector_eco,die_area_um2,23757.4
+collector_eco,excepted_endpoints,0
+collector_eco,exceptions,2
+collector_eco,hold_slack_ns,0.002872
+collector_eco,period_ns,1
+collector_eco,power_mw,38.0805
+collector_eco,setup_slack_ns,0.015538
+collector_eco,synth_cells,57857
+collector_eco,timed_endpoints,32588
+collector_eco,wire_length_um,358372

@@ -174,12 +174,15 @@ hold, made in a scripted ECO round on the closed top and followed by a new sign-
 been run, because one round and the top's sign-off take about 2 h 40 min together on this
 machine. ``scripts/flat_timing_fails`` ran beside it on its damaged inputs.
 
-What did not run
-----------------
+Scan shift on broken chains, and what did not run
+-------------------------------------------------
 
-The top's run on broken scan chains (``scripts/top_scan_shift_fails``) ran beside the sign-off
-and the collector ECO's routing and hit its 3,600 s limit after 1,250 of 1,666 shifts, so it
-failed without showing which chains break (``FAIL simulation: the run did not finish``). It has
-to run again on a quieter machine. ``make -k signoff`` has not run in one piece: T11's make
+The top's run on broken scan chains (``scripts/top_scan_shift_fails``) first ran beside both
+sign-offs and the collector ECO's routing, and hit its 3,600 s limit after 1,250 of 1,666 shifts
+(``FAIL simulation: the run did not finish``). Run again with fewer jobs beside it, it took
+1,516 s and rejected the broken chains (``top_scan_shift: 24 passed, 5 failed``, then
+``top_scan_shift_fails: the broken chains were rejected``).
+
+``make -k signoff`` has not run in one piece: T11's make
 covered the frozen design up to the top's last ECO round, and the top's two sign-offs and flat
 timing ran later on the same build folder, with every stamp unchanged.

@@ -35,17 +35,16 @@ open (40.74 ps now, against 78.97 ps on 33 pins in T9).
   fix, and it needs a top ECO round and a new sign-off, which have not been run.
 - `make -k signoff` has not been run in one piece from a clean checkout. T11 ran the frozen
   design's targets from one, and the top's sign-off ran later on the same build folder.
-- The top's run on broken scan chains (`scripts/top_scan_shift_fails`) timed out at its
-  3,600 s limit on the loaded machine, so it failed without showing which chains break. The
-  scan shift through all 28 intact chains passes.
 
 The late change (tail threshold) is specified, reviewed, modelled and written as patches with
-its tests, which pass on the patched RTL. Its collector ECO has no passing sign-off: run E2
-failed on data slew at FF (338.9 ps against 320 ps on nets of 83 and 93 sinks that the full
-reroute made slower) and on setup (-3.2 ps), with the clock pin slew now met. The runs after it
-split every net of more than 40 sinks and are in the ECO's record. The top with the changed
-collector (`make eco-top`) and its own sign-off have not run. The runs are recorded in `runs/`,
-and every open item stands in `signoff/pending` with its figure.
+its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
+(SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
+SRAM placement unchanged). E2 had failed on data slew at FF (338.9 ps on frozen nets of 83 and 93
+sinks that the full reroute made slower) and on setup (-3.2 ps); E4 splits every net of more
+than 40 sinks and gives the new buffers BUFx6f. The top with the changed collector
+(`make eco-top`), its own sign-off and flat timing across the ECO'd design have not run, so
+release 1.0 is not made. The runs are recorded in `runs/`, and the open item stands in
+`signoff/pending` with its figure.
 
 ### RTL freeze
 
@@ -171,10 +170,12 @@ build folder were written by run T11, whose collector repeats C8.
 ### Surviving mutants
 
 Sign-off's mutation runs pass on both levels at 29 of 30 mutants. The one survivor at each level
-was traced in simulation on hand-made copies of the mutant, and no bench within the
-specification can tell it from the design, so no test was added for either:
+of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
+specification can tell it from the design, so no test was added for either. The run on the
+late change's patched RTL keeps the collector's survivor and one more:
 
-| Level | Mutant | Why the benches cannot kill it |
+| Level | Mutant | Why it survives |
 |---|---|---|
 | top | the synchronous reset of `stream_merge`'s skid register (`skid_valid`) held off | The skid register empties itself through its normal path on the second reset cycle, because `dma_valid` is cleared on the first and nothing is taken while the record FIFO and haze buffer are held in reset. Only a core reset of one cycle shows the difference: a scratch bench with one sees the mutant send a stale beat (`BENCH FAIL stream: header 12372813000a0010 has an unknown type`). The interface leaves any `rst_n` shorter than 64 cycles undefined, and the benches' core resets already catch the skid register full. |
 | collector | bit 8 of the lane engine's `job_bin` inverted on its hold path | The hold path inverts the bit on every edge of a job after the first, and bit 8 is read only at Prepare step 39 and Update step 193, both an even number of edges after the load, so every read sees the loaded value and no output changes. Sign-off's own proof of it did not end within its 20 s limit. The `bins` and `arming` tests use bins 300 to 511, and an inverted loaded value fails 9 of the 11 collector tests. |
+| collector, patched RTL | the condition of the Prepare step's last cycle stuck at 1 (`lane_engine.sv:365` of the patched copy, `prepared_threshold` in lane 2) | not traced yet; no test has been added, so this survivor is an open weakness of the late change's benches |
