@@ -111,8 +111,8 @@ E4's figures were written to ``runs/signoff.csv`` under ``collector_eco``. The p
 changed area (``images/eco_changed_area.png``, written by ``eco/changed_area.py`` from E4's
 final database) shows the new and changed cells in red beside the frozen ones in grey.
 
-What is open
-------------
+What is open, and the mutants
+------------------------------
 
 - The hold margin of the ECO'd collector is 2.9 ps at FF. Flat timing read paths inside a
   block 4 to 6 ps worse than the block alone, and the frozen design already misses hold by
@@ -120,8 +120,12 @@ What is open
   sample inputs get their delay cells.
 - The mutation run on the patched RTL kept two survivors: bit 8 of ``job_bin`` on its hold path,
   which the README shows to change no output, and the condition of the Prepare step's last
-  cycle stuck at 1 (``rtl/lane_engine.sv:365`` of the patched copy, ``prepared_threshold`` in
-  lane 2). The second has not been traced, and no test has been added for it.
+  cycle stuck at 1 (``rtl/lane_engine.sv:365`` of the patched copy). The second shows only when
+  RUN is set again late in a bin after a stop and a new K, so that the boundary falls inside the
+  second Prepare and the bin arms with the new T beside the old TT. The ``tail`` test now has
+  that phase. It fails on a hand-made copy of the mutant (``BENCH FAIL 9 errors``, four lanes'
+  ``det_flag 0000``, expected ``1111``) and passes on the patched RTL, and the ECO's sign-off,
+  run again with it, passes (SIGNOFF PASS, the survivor caught by ``test=tail``).
 - The top with the ECO'd collector (``make eco-top``), its sign-off and flat timing across the
   ECO'd design have not been run. A first attempt on E2's views was stopped by the kernel's
   out-of-memory killer in its first detailed route, while two sign-off runs held most of the

@@ -172,10 +172,13 @@ build folder were written by run T11, whose collector repeats C8.
 Sign-off's mutation runs pass on both levels at 29 of 30 mutants. The one survivor at each level
 of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
 specification can tell it from the design, so no test was added for either. The run on the
-late change's patched RTL keeps the collector's survivor and one more:
+late change's patched RTL kept the collector's survivor and one more, the condition of the
+Prepare step's last cycle stuck at 1, which loads `prepared_threshold` on every cycle. That one
+shows when RUN is set again late in a bin after a stop and a new K, so that the boundary falls
+inside the second Prepare. The `tail` test now covers that case (in `eco/tb.patch`) and kills it,
+and the ECO's sign-off was run again with it (SIGNOFF PASS).
 
 | Level | Mutant | Why it survives |
 |---|---|---|
 | top | the synchronous reset of `stream_merge`'s skid register (`skid_valid`) held off | The skid register empties itself through its normal path on the second reset cycle, because `dma_valid` is cleared on the first and nothing is taken while the record FIFO and haze buffer are held in reset. Only a core reset of one cycle shows the difference: a scratch bench with one sees the mutant send a stale beat (`BENCH FAIL stream: header 12372813000a0010 has an unknown type`). The interface leaves any `rst_n` shorter than 64 cycles undefined, and the benches' core resets already catch the skid register full. |
 | collector | bit 8 of the lane engine's `job_bin` inverted on its hold path | The hold path inverts the bit on every edge of a job after the first, and bit 8 is read only at Prepare step 39 and Update step 193, both an even number of edges after the load, so every read sees the loaded value and no output changes. Sign-off's own proof of it did not end within its 20 s limit. The `bins` and `arming` tests use bins 300 to 511, and an inverted loaded value fails 9 of the 11 collector tests. |
-| collector, patched RTL | the condition of the Prepare step's last cycle stuck at 1 (`lane_engine.sv:365` of the patched copy, `prepared_threshold` in lane 2) | not traced yet; no test has been added, so this survivor is an open weakness of the late change's benches |
