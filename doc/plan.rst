@@ -689,6 +689,17 @@ fails if any root is more than 20 ps off its collector. A flat timing run
 across both levels checks the result and states the non-common clock delay
 of each boundary group's worst hold path.
 
+The collectors' sample inputs need more hold margin at the top than the
+rounds give. Their hold budget counts from one reference register's early
+clock arrival, and a port delay gets no reconvergence credit, so flat timing
+reads these inputs 10 to 15 ps worse at FF than the top does through the
+collector's timing view (run T11). A last stage after the rounds therefore
+puts a delay cell (HB4xp67, about 30 ps at FF and 80 ps at SS) in front of
+every collector sample pin with less than 25 ps of hold at either corner,
+provided that its setup slack keeps 20 ps after the cell, and routes the
+changes. It then extracts the result in a session of its own and fails unless
+every sample pin has both margins.
+
 Scan chains are stitched within one clock domain, so no chain link crosses
 between ``clk`` and ``clk_reg``. In shift mode the chains' links inside the
 top are timed on the same tree and get hold repair like functional paths.

@@ -225,7 +225,30 @@ endef
 $(BLUSTERY_DET_BUILD)/6_eco.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-eco.sha256
 	$(call top_eco_rounds,$<,$(BLUSTERY_DET_ENV))
 
-$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-final.sha256
+# Delay cells on the collectors' sample inputs, judged on an extraction made after them
+# Flat timing reads these inputs' hold at the fast corner 10 to 15 ps worse than the top does through
+# the collector's timing view (run T11), so the top keeps a wider margin on them. The stage extracts
+# its input, edits and routes in one session, extracts the result, and checks the margin on it.
+# The arguments are the input database and the environment that names the collector's views.
+INPUTS_blustery_det-samples := $(BLUSTERY_DET_FLOW)/sample_hold.tcl $(BLUSTERY_DET_FLOW)/setup.tcl \
+    flow/common/extract.tcl flow/common/checks.tcl flow/common/figures.tcl constraints/blustery_det_func.sdc
+define top_sample_hold
+mkdir -p $(@D)/objects
+DATABASE=$(1) SPEF=$(@D)/objects/6_samples_input.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
+  | tee $(@D)/6_samples_extract.log
+SAMPLES_STEP=edit SAMPLES_INPUT=$(1) SAMPLES_SPEF=$(@D)/objects/6_samples_input.spef SAMPLES_OUTPUT=$(@D)/6_samples_edit.odb \
+  $(2) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/sample_hold.tcl 2>&1 | tee $(@D)/6_samples.log
+DATABASE=$(@D)/6_samples_edit.odb SPEF=$(@D)/objects/6_samples.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
+  | tee $(@D)/6_samples_extract_check.log
+SAMPLES_STEP=check SAMPLES_INPUT=$(@D)/6_samples_edit.odb SAMPLES_SPEF=$(@D)/objects/6_samples.spef \
+  $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/sample_hold.tcl 2>&1 | tee $(@D)/6_samples_check.log
+cp $(@D)/6_samples_edit.odb $@
+endef
+
+$(BLUSTERY_DET_BUILD)/6_samples.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-samples.sha256
+	$(call top_sample_hold,$<,$(BLUSTERY_DET_ENV))
+
+$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_samples.odb $(HASH_DIR)/blustery_det-final.sha256
 	BUILD_DIR=$(BLUSTERY_DET_BUILD) ROUTED=$< $(BLUSTERY_DET_OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # GDS streamed by KLayout, with the collector's own GDS merged in
