@@ -13,14 +13,15 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 interface*.
 
 Both levels pass their own sign-off. The collector passed in run C8, and
-again when run T11 built it from a clean checkout. The top, built by T11 from
-the same checkout, gives SIGNOFF PASS with every class met, the clock pin slew
-at TT included (40.74 ps, none of 4,898 pins over 60 ps). DRC found no marker
-outside the rule classes that stock blocks also break, on the 389 of 1,944
-windows that the deck ran on. The block is not released: flat timing across
-both levels misses hold at FF by 1.20 ps on 16 sample inputs (section
-Partition budgets), and the late change's collector ECO is signed off (run E4)
-but the top with it is not (section What has not been run). Every figure below names the run that gave it.
+again when run T11 built it from a clean checkout. The top passes in run T12,
+which is T11's database with a delay cell on each collector sample input that
+had less than 25 ps of hold, and gives SIGNOFF PASS with every class met. DRC
+found no marker outside the rule classes that stock blocks also break, on the
+389 of 1,944 windows that the deck ran on. Flat timing across both levels
+passes at SS and FF in both modes (section Partition budgets). The block is
+not released, because ``make -k signoff`` has not been run in one piece from
+a clean checkout and the late change's top is not signed off (section What
+has not been run). Every figure below names the run that gave it.
 
 Pins
 ----
@@ -132,25 +133,25 @@ over the top's and the collectors' registers.
      - FF
      - Run
    * - ``clk``, top registers, mean
-     - 587.0
-     - 460.9
+     - 586.9
+     - 460.8
      - 389.7
-     - T11 sign-off
+     - T12 sign-off
    * - ``clk_reg``, register port, mean
-     - 148.4
-     - 106.1
-     - 82.7
-     - T11 sign-off
+     - 148.2
+     - 105.9
+     - 82.5
+     - T12 sign-off
    * - ``clk``, top registers, flat
      - 584.3 (551.9 to 613.2)
      - not run
      - 387.9 (363.9 to 423.7)
-     - T11 flat timing
+     - T12 flat timing
    * - ``clk``, collector registers, flat
      - 586.2 (568.8 to 611.9)
      - not run
      - 390.5 (375.8 to 414.3)
-     - T11 flat timing
+     - T12 flat timing
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -206,7 +207,7 @@ The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power (37.42 mW, run C8) at the collector's
 supply pins and 3 mW to each SRAM, and the block draws 175.3 mW in all (run
-T11 sign-off). The drops are against 0.70 V.
+T12 sign-off). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -225,7 +226,7 @@ T11 sign-off). The drops are against 0.70 V.
      - 2.0%
      - 1.19% (8.35 mV)
      - 0.96% (6.70 mV)
-     - T11 sign-off
+     - T12 sign-off
    * - Both, if the worst points coincide
      - 3.0%
      - 1.80%
@@ -300,7 +301,7 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T9 flat timing, ``func`` mode). Times
+in flat timing across both levels (run T12 flat timing, ``func`` mode). Times
 are counted from the ``clk`` edge at the block's pin to the data pin of the
 receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
@@ -320,34 +321,34 @@ next edge, 1,000 ps later.
      - ``smp_data``, ``smp_valid`` in
      - 0.50 / 0.0
      - SS
-     - 1,351.47
-     - 1,492.51
-     - 655.98
-     - 624.99
+     - 1,430.34
+     - 1,507.52
+     - 686.92
+     - 626.44
    * -
      -
      -
      - FF
-     - 993.93
-     - 1,324.00
-     - 453.39
-     - 452.89
+     - 1,032.03
+     - 1,341.25
+     - 454.83
+     - 443.36
    * - Bins
      - ``bin_index``, ``bin_valid`` in
      - 0.55 / 0.0
      - SS
-     - 1,090.49
-     - 1,542.79
-     - 790.85
-     - 593.94
+     - 1,081.06
+     - 1,538.62
+     - 791.88
+     - 593.77
    * -
      -
      -
      - FF
-     - 629.09
-     - 1,354.21
-     - 488.89
-     - 409.23
+     - 623.29
+     - 1,350.25
+     - 483.99
+     - 403.92
    * - Reset
      - ``rst_n`` in
      - 0.55 / 0.0
@@ -361,51 +362,51 @@ next edge, 1,000 ps later.
        ``cfg_ack``, ``cfg_rdata`` out
      - 0.55 / 0.0
      - SS
-     - 1,075.59
-     - 1,554.03
-     - 663.53
-     - 608.90
+     - 1,072.39
+     - 1,558.12
+     - 665.72
+     - 609.42
    * -
      -
      -
      - FF
-     - 663.59
-     - 1,366.32
-     - 426.60
-     - 404.64
+     - 663.75
+     - 1,366.47
+     - 427.30
+     - 406.88
    * - Flags
      - ``det_flag``, ``det_excess`` out
      - 0.55 / 0.0
      - SS
-     - 842.56
-     - 1,549.60
-     - 632.04
-     - 607.71
+     - 835.29
+     - 1,542.32
+     - 632.90
+     - 606.55
    * -
      -
      -
      - FF
-     - 523.05
-     - 1,358.26
-     - 410.39
-     - 405.15
+     - 518.10
+     - 1,352.68
+     - 410.19
+     - 404.68
    * - Haze
      - ``haze_valid``, ``haze_data``, ``haze_updated``, ``haze_bin``,
        ``haze_tag`` out
      - 0.55 / 0.0
      - SS
-     - 828.72
-     - 1,536.57
-     - 628.64
-     - 609.64
+     - 832.03
+     - 1,540.33
+     - 627.13
+     - 602.97
    * -
      -
      -
      - FF
-     - 509.45
-     - 1,344.09
-     - 407.99
-     - 403.13
+     - 510.39
+     - 1,345.93
+     - 409.84
+     - 403.98
    * - Scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 0.55 / 0.0
@@ -415,28 +416,25 @@ next edge, 1,000 ps later.
      - no group in flat timing
      - no group in flat timing
 
-Every group meets setup at both corners with at least 141 ps to spare
-(samples at SS), and every group meets hold. The smallest hold margin is
-0.50 ps in the samples group at FF (``smp_data[9]`` into collector 0),
-followed by 4.86 ps in the haze group and 5.24 ps in the flags group, both at
-FF. The worst setup path of the configuration group is an input
-(``cfg_wdata`` into collector 3 at SS, ``cfg_req`` into collector 2 at FF),
-and its worst hold path is an output (``cfg_rdata`` of collector 1 at SS and
-of collector 2 at FF). The ``scan_`` and ``rst_n`` ports are timed in each
-level's own sign-off but not across the boundary.
+Every group meets setup at both corners with at least 77 ps to spare
+(samples at SS, after the delay cells of run T12), and every group meets hold.
+The smallest hold margins are 5.51 ps in the flags group and 5.85 ps in the
+haze group, then 11.47 ps in the samples group (``smp_data[196]`` into
+collector 3), all at FF. The worst setup path of the configuration group is an
+input (the bridge's request into ``register_write_data[31]`` of collector 2 at
+both corners), and its worst hold path is an output (``cfg_rdata`` of
+collector 2 at both corners). The ``scan_`` and ``rst_n`` ports are timed in
+each level's own sign-off but not across the boundary.
 
-Run T11's flat timing passes at SS in both modes (setup +14.15 ps, hold
-+10.32 ps) and fails at FF in both modes. The samples group misses hold there
-by 1.20 ps on 16 endpoints (8.83 ps in all), the worst being ``smp_data[244]``
-into ``sample_s0[4]`` of collector 3's lane 3. The port's hold budget counts
-from the clock pin of one reference register of that collector, whose early
-arrival is 362.8 ps, while the capturing register's late arrival is 411.3 ps.
-Of the difference, 39.8 ps lie on the tree that both share, between its early
-and late derate, and that part is not given back, because a port delay has no
-clock path to share.
-The top and the collector each pass hold alone. The fix is a delay cell at the
-top on each sample input that flat timing finds under 10 ps, which needs a top
-ECO round and a new sign-off, and neither has been run.
+In run T11 the samples group missed hold at FF by 1.20 ps on 16 endpoints.
+A sample port's hold budget counts from the clock pin of one reference
+register of the collector, and the capturing register's late arrival lies
+about 48 ps after that register's early one, 40 ps of it on the tree that both
+share, between its early and late derate. That part is not given back, because
+a port delay has no clock path to share, so flat timing reads each sample
+input 10 to 15 ps worse at FF than the top does alone. The top therefore keeps
+25 ps of hold on every collector sample pin, with one HB4xp67 in front of each
+that had less (88 in T12).
 
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
@@ -446,7 +444,7 @@ other. Flat timing estimates the common part from the reconvergence credit
 They are the same in ``func`` and ``shift`` mode. The worst hold path of the
 samples group starts at a port and has no launch clock.
 
-.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T11, ps)
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T12, ps)
    :header-rows: 1
 
    * - Group
@@ -462,7 +460,7 @@ samples group starts at a port and has no launch clock.
      - 287.50
      - 177.93
    * - Haze
-     - 265.10
+     - 265.00
      - 169.80
    * - Samples
      - none, starts at a port
@@ -474,7 +472,8 @@ Views
 Make writes each level's views into its own folder (Table 9). In run T11,
 make wrote every view of both levels from the clean checkout: the collector's
 from its routed database, which repeats C8, and the top's from T11's final
-database, the pin-order and keep-out views included.
+database, the pin-order and keep-out views included. Run T12 wrote the top's
+views again from its own final database.
 
 .. list-table:: Table 9: Views of the closed design
    :header-rows: 1
@@ -552,12 +551,11 @@ What has not been run
   views into ``build/eco/collector/views``. The top has not been built or
   signed off with them, so the ECO's views of the top do not exist, and the
   collector's ECO views have not been read by any top.
-* Flat timing across both levels fails at FF on the samples group (section
-  Partition budgets). T11's DRC ran on 389 of the die's 1,944 windows, and the
-  others have not been checked.
+* The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
+  and the others have not been checked.
 * ``make -k signoff`` has not been run in one piece from a clean checkout. Run
-  T11 ran the frozen design's targets from one, and its two sign-offs ran
-  later on the same build folder. The figures here come from the runs that
+  T11 ran the frozen design's targets from one, and T12's stage, sign-off and
+  flat timing ran later on the same build folder. The figures here come from the runs that
   they name.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.

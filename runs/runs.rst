@@ -233,7 +233,7 @@ that the stage does not give the figure. Each run has a record beside this table
      - clock tree with mended leaf nets, route, three ECO rounds and the check; sign-off cut off
      - +8.6 (clock tree); +37.8 (extracted, check)
      - 0
-     - −2.0 (FF, both corners in one session); +4.5 (FF alone)
+     - −2.0 (FF, extracted line, budgets without wires); +4.5 (FF alone)
      - 0
      - 0 (route and each ECO round)
      - worst register clock pin slew 42.9 ps on estimates; no verdict, the machine was shut down
@@ -252,10 +252,20 @@ that the stage does not give the figure. Each run has a record beside this table
        and ``signoff run``; SIGNOFF PASS
      - +8.6 (clock tree); +37.8 (extracted, check); +14.97 (sign-off, SS)
      - 0
-     - −2.0 (FF, both corners in one session); +9.39 (sign-off, FF)
+     - −2.0 (FF, extracted line, budgets without wires); +9.39 (sign-off, FF)
      - 0
      - 0 (route and each ECO round); sign-off's ``drc`` passes
      - every stage as T10's; clock pin slew 40.74 ps at TT, none over 60 ps
+   * - T12
+     - top, 5d94793
+     - T11's routed database with delay cells on the collectors' sample inputs, routed and
+       checked on a fresh extraction; final, GDS and ``signoff run``; SIGNOFF PASS; flat timing
+     - +14.92 (sign-off, SS); +14.25 (flat, SS)
+     - 0
+     - +9.35 (sign-off, FF); +2.71 (flat, FF), +11.47 on the sample inputs (flat, FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes
+     - 88 delay cells, 25,008 cells; flat timing passes in all four sessions
    * - E1
      - collector ECO, 416f4a6
      - splice, placement, route and ``signoff run signoff/collector_eco.toml``; SIGNOFF FAIL
@@ -297,6 +307,6 @@ The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T11's
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T12's
 final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from E4's final
 database.

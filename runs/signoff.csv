@@ -1,18 +1,18 @@
 name,figure,value
 blustery_det,bench_gsps,16
-blustery_det,cell_area_um2,3883.08
+blustery_det,cell_area_um2,3892.06
 blustery_det,core_area_um2,184885
 blustery_det,die_area_um2,185879
 blustery_det,excepted_endpoints,352
 blustery_det,exceptions,14
-blustery_det,hold_slack_ns,0.009389
+blustery_det,hold_slack_ns,0.009349
 blustery_det,max_delays_ns,1
 blustery_det,period_ns,1
-blustery_det,power_mw,175.26
-blustery_det,setup_slack_ns,0.014974
+blustery_det,power_mw,175.277
+blustery_det,setup_slack_ns,0.014917
 blustery_det,synth_cells,19439
 blustery_det,timed_endpoints,21428
-blustery_det,wire_length_um,382022
+blustery_det,wire_length_um,382070
 collector,bench_gsps,4
 collector,cell_area_um2,7916.69
 collector,core_area_um2,23692.3

@@ -109,11 +109,12 @@ The run
      - worst root lag 8.3 ps; 11 delay cells (33.1 min, peak 24.5 GB)
    * - Last check, extracted
      - +37.8 ps
-     - −2.0 ps (FF, both corners loaded); +4.5 ps (FF alone)
+     - −2.0 ps (FF, budgets without wires); +4.5 ps (FF alone)
      - worst root lag 7.9 ps; collector clock pins 357.2 to 361.7 ps at SS
 
-The ECO rounds read both corners in one session, where the fast corner's hold is judged with
-some of the slow corner's delays. A session with the fast corner alone on the last check's
+The ECO rounds print their extracted lines before they read the constraints again on the
+extracted wires, so the port budgets in those lines still count from the registers' arrivals
+without wires (T12 record, section Fix). A session with the fast corner alone on the last check's
 parasitics gives +4.5 ps, at the sample ports of collector 3 (``smp_data[244]`` into
 ``u_collector3/smp_data[52]``).
 

@@ -70,12 +70,14 @@ about as long as T10's.
      - worst root lag 8.3 ps; 11 delay cells
    * - Last check, extracted
      - +37.8 ps
-     - −2.0 ps (FF, both corners in one session)
+     - −2.0 ps (FF, budgets without wires)
      - worst root lag 7.9 ps, converged; collector clock pins 357.2 to 361.7 ps at SS
 
 The loop converged at the check round about 5 hours 22 minutes after the clean make started,
-and ``final.odb`` followed. The hold figure of the ECO rounds is read with both corners in one
-session, where T10's session with the fast corner alone on the same parasitics gave +4.5 ps.
+and ``final.odb`` followed. The hold figure of the ECO rounds' extracted lines is read before
+the round reads its constraints again on the extracted wires, so the port budgets still count
+from the arrivals without wires (T12 record, section Fix). The same session gives +9.4 ps at FF
+once they are read again.
 
 The project's own checks on the routed top ran beside it. The top floorplan check on
 ``final.odb`` passes 176 of 176 and rejects every damaged copy, and the scan shift through all 28 chains passes 29 of 29.

@@ -13,7 +13,7 @@ partition, `collector` (four lanes and four map SRAMs each), and the top level `
 
 ![Routed collector (run C8)](runs/images/collector_final.png)
 
-![Routed top (run T11)](runs/images/top_final.png)
+![Routed top (run T12)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
@@ -21,20 +21,19 @@ are in `doc/`.
 
 ## Status
 
-Both levels of the frozen design pass sign-off, but the design is **not released and not signed
-off as a whole**. The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of
-commit 8883a53 in run T11 with the same figures). The top, built by T11 from the same checkout,
-gives SIGNOFF PASS with all 29 checks met, among them the clock pin slew at TT that T9 had left
-open (40.74 ps now, against 78.97 ps on 33 pins in T9).
+Both levels of the frozen design pass sign-off, and flat timing across both levels passes, but
+the design is **not released**: `make -k signoff` has not been run in one piece from a clean
+checkout, and the late change's top has not been signed off. The collector gives SIGNOFF PASS
+(run C8, built again from a clean checkout of commit 8883a53 in run T11 with the same figures).
+The top gives SIGNOFF PASS in run T12 (29 passed), which is T11's database with one more stage,
+a delay cell on each collector sample input that held less than 25 ps of hold at the top.
 
-- Flat timing across both levels (`scripts/flat_timing` on T11's sign-off netlists and
-  parasitics) passes at SS in both modes and fails at FF in both modes: hold misses by 1.20 ps
-  on 16 sample inputs of the collectors. The port's hold budget counts from one reference
-  register's early clock arrival, and the 40 ps by which the shared tree differs between its
-  early and late derate is not given back. A delay cell at the top on each such input is the
-  fix, and it needs a top ECO round and a new sign-off, which have not been run.
+- Flat timing across both levels (`scripts/flat_timing` on the sign-off runs' netlists and
+  parasitics) passes in all four sessions (run T12): setup +14.25 ps at SS, hold +2.71 ps at FF
+  inside collector 0, and +11.47 ps on the sample inputs, which missed by 1.20 ps in T11.
 - `make -k signoff` has not been run in one piece from a clean checkout. T11 ran the frozen
-  design's targets from one, and the top's sign-off ran later on the same build folder.
+  design's targets from one up to the top's last ECO round, and T12's stage, the top's sign-off
+  and flat timing ran later on the same build folder.
 
 The late change (tail threshold) is specified, reviewed, modelled and written as patches with
 its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
@@ -78,23 +77,23 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +14.97 ps at SS, hold +9.39 ps at FF (sign-off); flat timing across both levels setup +14.15 ps at SS, hold +10.32 ps at SS and **−1.20 ps at FF** on 16 sample inputs, so the FF sessions fail | C8, T11 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +14.92 ps at SS, hold +9.35 ps at FF (sign-off); flat timing across both levels setup +14.25 ps at SS, hold +10.31 ps at SS and +2.71 ps at FF, all four sessions pass | C8, T12 |
 | Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
 | Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 31.4 ps at FF, within 50 ps at every corner | C8, T11 |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 40.74 ps, none of 4,898 pins over (sign-off) | C8, T11 |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 31.5 ps, within 50 ps at every corner | C8, T12 |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 40.74 ps, none of 4,898 pins over (sign-off) | C8, T12 |
 | SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
 | Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
 | PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
 | Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T11 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T12 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,946 routed (fill and taps aside) | C7, C8, T7 |
-| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T11 |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 25,008 routed (fill and taps aside) | C7, C8, T12 |
+| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T12 |
 
 ## Tools
 
@@ -135,8 +134,8 @@ four-state reset simulation (`scripts/four_state_reset`) and the assertion probe
 `-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
 at once, and the sign-off runs name their cores. From a clean checkout (run T11, commit
 8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes, and the top reached its last
-ECO round about 5 hours 20 minutes after the start; the top's sign-off, which took 1 hour 40 to
-50 minutes on 10 cores in a later session, comes after that. `make -k signoff` has not been run in one piece, since with the late
+ECO round about 5 hours 20 minutes after the start. The top's sample-input stage (about 1 hour
+20 minutes, run T12) and its sign-off (1 hour 33 to 50 minutes on 10 cores) come after that. `make -k signoff` has not been run in one piece, since with the late
 change's top it takes longer than one working session on this machine. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
@@ -151,8 +150,8 @@ The hand-off views of each level are in `build/collector/views` and `build/blust
 GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
-registers at each corner, which the top's clock tree balances against. Both levels' views in the
-build folder were written by run T11, whose collector repeats C8.
+registers at each corner, which the top's clock tree balances against. The top's views in the
+build folder were written by run T12, and the collector's by run T11, whose collector repeats C8.
 
 | Folder | Contents |
 |---|---|
