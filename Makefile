@@ -334,6 +334,6 @@ include flow/handoff_views.mk
 .PHONY: handoff-views handoff-views-eco
 handoff-views: collector-pin-order blustery_det-pin-order collector-keep-out blustery_det-keep-out
 
-handoff-views-eco: eco-top
+handoff-views-eco: eco-top eco-top-handoff
 	$(MAKE) --no-print-directory eco-collector-pin-order eco-collector-keep-out eco-blustery_det-pin-order \
 	  eco-blustery_det-keep-out

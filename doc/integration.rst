@@ -529,12 +529,22 @@ ECO database only where it exists and stop with a message otherwise.
      - Views
      - Make target
    * - Collector
-     - ``build/eco/collector/final.gds`` and ``final.v``
+     - ``build/eco/collector/final.gds`` and ``final.v``, and the LEF
+       abstract, SPEF and Liberty at SS, TT and FF in
+       ``build/eco/collector/views``; the ECO leaves the collector's
+       constraints as they are, so the closed collector's SDC serves
      - ``eco-collector``
    * - Collector
      - ``collector_pin_order.csv`` and ``collector_keep_out.def`` in
        ``build/eco/collector/views``
      - ``eco-collector-pin-order``, ``eco-collector-keep-out``
+   * - Top
+     - ``build/eco/blustery_det/final.gds``
+     - ``eco-top``
+   * - Top
+     - GDS, LEF abstract, netlist, SPEF, SDC by mode and Liberty at SS, TT and
+       FF, named as the closed top's, in ``build/eco/blustery_det/views``
+     - ``eco-top-handoff``
    * - Top
      - ``blustery_det_pin_order.csv`` and ``blustery_det_keep_out.def`` in
        ``build/eco/blustery_det/views``
@@ -543,14 +553,12 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The top with the ECO'd collector has not been built, so no ECO database,
-  sign-off or view of the top exists. A first attempt on the views of run E2
-  was stopped by the kernel's out-of-memory killer in its first detailed
-  route, while two sign-off runs held most of the memory.
-* The collector ECO passes its own sign-off in run E4, and make writes its
-  views into ``build/eco/collector/views``. The top has not been built or
-  signed off with them, so the ECO's views of the top do not exist, and the
-  collector's ECO views have not been read by any top.
+* The top with the ECO'd collector is built (run E5) and passes flat timing
+  across both levels, but it is not signed off. Its first sign-off failed on
+  the bench's run count alone, its second had not ended when these notes were
+  written, and its mutation run keeps a survivor in collector 3's lane 2 that
+  no top case exercises (run E5, section Surviving mutant). Its floorplan
+  check and scan shift were not run.
 * The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
 * ``make -k signoff`` has not been run in one piece from a clean checkout. Run

@@ -19,9 +19,13 @@ INPUTS_eco-top-final := $(INPUTS_blustery_det-final)
 .PHONY: eco-top eco-top-signoff
 eco-top: $(ECO_TOP)/final.odb $(ECO_TOP)/final.gds
 
-# Give the top's bench the late change's reset case
+# Give the top's bench the late change's reset case in place of the reset sweep's second phase
+# Sign-off takes at most 12 bench runs, and the frozen design file has 12. The sweep at that phase
+# still runs on the patched RTL in make eco-bench, from the frozen design file.
 $(ECO_SOURCE)/designs/blustery_det_eco.json: $(ECO_SOURCE)/source.stamp
-	jq '.bench.plusargs += ["+test=tail_resets"]' $(ECO_SOURCE)/designs/blustery_det.json > $@
+	jq '.bench.plusargs |= map(select(. != "+test=reset_sweep +reg_phase=3.9")) + ["+test=tail_resets"]' \
+	  $(ECO_SOURCE)/designs/blustery_det.json > $@
+	test "$$(jq '.bench.plusargs | length' $@)" -eq 12
 
 # Re-time the closed top with the ECO'd collector, in rounds as the top's own flow does
 # The first round reads the closed top's routed database from the end of its rounds, and the sample
@@ -40,6 +44,32 @@ $(ECO_TOP)/final.odb: $(ECO_TOP)/6_samples.odb $(ECO_HASH_DIR)/eco-top-final.sha
 $(ECO_TOP)/final.gds: $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.gds
 	$(call stream_gds,blustery_det,$(ECO_TOP),$(COLLECTOR_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  $(ECO_VIEWS)/collector.lef,$(COLLECTOR_GDS_CELLS) $(ECO_COLLECTOR)/final.gds)
+
+# Hand-off views of the ECO'd top, as the closed top's, with the ECO'd collector's Liberty
+ECO_TOP_HANDOFF := $(ECO_TOP)/views
+INPUTS_eco-top-handoff := $(INPUTS_blustery_det-handoff)
+.PHONY: eco-top-handoff
+eco-top-handoff: $(foreach view,blustery_det.gds blustery_det.spef blustery_det_func.sdc blustery_det_shift.sdc \
+    blustery_det_slow.lib blustery_det_typical.lib blustery_det_fast.lib,$(ECO_TOP_HANDOFF)/$(view))
+
+$(ECO_TOP_HANDOFF)/blustery_det.gds: $(ECO_TOP)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_TOP_HANDOFF)/blustery_det.spef: $(ECO_TOP)/final.odb $(ECO_HASH_DIR)/eco-top-handoff.sha256
+	mkdir -p $(@D)
+	DESIGN=blustery_det DATABASE=$< HANDOFF_DIR=$(@D) $(BLUSTERY_DET_OPENROAD) flow/common/handoff.tcl 2>&1 \
+	  | tee $(@D)/handoff.log
+
+$(ECO_TOP_HANDOFF)/blustery_det_%.sdc: $(ECO_TOP)/final.odb $(ECO_HASH_DIR)/eco-top-handoff.sha256
+	mkdir -p $(@D)
+	DATABASE=$< SDC=constraints/blustery_det_$*.sdc OUT_SDC=$@ COLLECTOR_LIB=$(ECO_VIEWS)/collector_slow.lib \
+	  $(BLUSTERY_DET_OPENROAD) flow/common/handoff_sdc.tcl 2>&1 | tee $(@D)/handoff_$*.log
+
+$(ECO_TOP_HANDOFF)/blustery_det_%.lib: $(ECO_TOP_HANDOFF)/blustery_det.spef $(ECO_VIEWS)/collector_%.lib
+	DESIGN=blustery_det DATABASE=$(ECO_TOP)/final.odb SDC=constraints/blustery_det_func.sdc VIEWS_DIR=$(@D) \
+	  LIBRARY_CORNER=$(COLLECTOR_CORNER_$*) SPEF=$< COLLECTOR_LIB=$(ECO_VIEWS)/collector_$*.lib \
+	  $(BLUSTERY_DET_OPENROAD) flow/common/timing_view.tcl 2>&1 | tee $(@D)/timing_view_$*.log
 
 # Sign off the top from the patched copy, after the ECO'd collector
 eco-top-signoff: eco-top eco-collector-signoff $(ECO_SOURCE)/designs/blustery_det_eco.json

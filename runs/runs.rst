@@ -302,6 +302,17 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (router)
      - 4,104 cells added, 1,292 removed, 6,226 nets changed; 18.0% SLVT
+   * - E5
+     - top with the collector ECO, 5d94793
+     - the closed top's routing re-timed with E4's views in three rounds, sample-input stage,
+       final, GDS and ``signoff run``; first sign-off failed on the bench's run count only
+     - +15.3 (extracted, SS); +17.24 (sign-off, SS); +6.98 (flat, SS)
+     - 0
+     - +10.0 (extracted, FF); +10.02 (sign-off, FF); +2.87 (flat, FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes
+     - one balance stage, 29 delay cells, 65 sample-input delay cells; ``frozen`` 5 of 5;
+       flat timing passes in all four sessions; one surviving mutant (test gap)
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -40,10 +40,16 @@ its tests, which pass on the patched RTL. Its collector ECO passes its own sign-
 (SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
 SRAM placement unchanged). E2 had failed on data slew at FF (338.9 ps on frozen nets of 83 and 93
 sinks that the full reroute made slower) and on setup (-3.2 ps); E4 splits every net of more
-than 40 sinks and gives the new buffers BUFx6f. The top with the changed collector
-(`make eco-top`), its own sign-off and flat timing across the ECO'd design have not run, so
-release 1.0 is not made. The runs are recorded in `runs/`, and the open item stands in
-`signoff/pending` with its figure.
+than 40 sinks and gives the new buffers BUFx6f. The top with the changed collector (run E5,
+`make eco-top`) is re-timed on the closed top's routing with one balance stage, 29 delay cells
+and the 65 sample-input delay cells of its last stage, and flat timing across the ECO'd design
+passes in all four sessions (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own sign-off
+(`signoff/blustery_det_eco.toml`) first failed only on the bench's run count (13 of at most 12),
+because the ECO's design file added its reset case to the frozen twelve; the case now replaces
+the reset sweep's second phase, which `make eco-bench` still runs, and that sign-off is being
+run again. The ECO top's mutation run keeps a survivor that is a test gap (below). Release 1.0
+is not made. The runs are recorded in `runs/`, and the open item stands in `signoff/pending`
+with its figure.
 
 ### RTL freeze
 
@@ -176,6 +182,15 @@ Prepare step's last cycle stuck at 1, which loads `prepared_threshold` on every 
 shows when RUN is set again late in a bin after a stop and a new K, so that the boundary falls
 inside the second Prepare. The `tail` test now covers that case (in `eco/tb.patch`) and kills it,
 and the ECO's sign-off was run again with it (SIGNOFF PASS).
+
+The mutation run of the late change's top (run E5) keeps a survivor that is a test gap, not an
+equivalent mutant: `above_tail` stuck at 1 in the tail crossing term of collector 3's lane 2
+(`rtl/lane.sv` line 231 of the patched RTL), which excludes the first sample at or below the
+tail threshold after a crossing as well. Segment 14 (collector 3, lane 2) is the one segment
+that the top's `tail_resets` case keeps out of RUN while its map read waits, and the case runs
+with the field at 0 after its core reset, so no top case gives that segment a tail. A tail
+defect on segment 14 with its field set is the missing test; it has not been written, and the
+survivor stands as a listed miss.
 
 | Level | Mutant | Why it survives |
 |---|---|---|
