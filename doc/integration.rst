@@ -558,7 +558,11 @@ What has not been run
   the bench's run count alone, its second had not ended when these notes were
   written, and its mutation run keeps a survivor in collector 3's lane 2 that
   no top case exercises (run E5, section Surviving mutant). Its floorplan
-  check and scan shift were not run.
+  check passes. The late change puts its 328 new scan flops in each collector
+  on chains 0 to 4, which then hold 1,289, 1,291, 1,318, 1,323 and 1,307
+  flops (chain 5 keeps 1,240), so the ECO's chains differ from Table 6. The
+  project's scan shift checks read the closed collector's lengths and fail on
+  the ECO; with the traced lengths, a probe passes all six chains.
 * The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
 * ``make -k signoff`` has not been run in one piece from a clean checkout. Run

@@ -186,9 +186,44 @@ a tail, and the mutant changes no output that the top bench sees. This is a test
 equivalent mutant. The missing test is a tail defect on segment 14 with its field set. It has
 not been written, so the survivor is a listed miss of the late change.
 
-What did not run
-----------------
+Floorplan and scan checks
+-------------------------
 
-The ECO top's floorplan check (``scripts/check_top_floorplan``) and its scan shift were not
-run on E5's final database. ``make signoff`` reaches E5 through ``eco-top-signoff``, which
-signs the ECO'd collector off again first; that chain has not run in one piece.
+The top floorplan check on E5's final database, with E4's collector database beside it, passes
+(``check_top_floorplan final: 73 passed, 0 failed``). It was run as a session of its own, since
+``scripts/check_top_floorplan`` also reads the placed stages, which the ECO top does not have.
+
+The scan shift through every chain (``scripts/top_scan_shift`` on E5's and E4's final databases)
+fails, and so does the collector's own (``scripts/scan_shift`` on E4's final database):
+
+.. code-block:: text
+
+   FAIL flop count: 7768 flops in the netlist, 7440 on the chains
+   FAIL chain 0: 57 of 64 bits wrong, first after shift 1240 (x)
+   PASS chain 5: 1240 flops, 64 bits out as shifted in
+   scan_shift: 1 passed, 6 failed
+
+Both scripts take the chain lengths from the closed collector's stitching log (1,240 flops on
+each of six chains). The collector ECO adds 328 scan flops to each collector, and its splice
+puts them on chains 0 to 4, so those chains are longer than the log says, and the pattern is read
+out before it has come through. Traced on E4's netlist from each ``scan_out`` back to its
+``scan_in``, the chains hold 1,289, 1,291, 1,318, 1,323, 1,307 and 1,240 flops, 7,768 in all,
+which is every flop of the netlist. A copy of ``scripts/scan_shift`` given those lengths (a probe,
+not committed) passes on E4's netlist:
+
+.. code-block:: text
+
+   PASS flop count: 7768 flops in the netlist, all on the chains
+   PASS chain 3: 1323 flops, 64 bits out      inverted
+   scan_shift: 7 passed, 0 failed
+
+The same probe of ``scripts/top_scan_shift`` on E5's and E4's final databases passes all 28
+chains of the top (``top_scan_shift: 29 passed, 0 failed``, 845 s of simulation).
+
+The chains are whole, but the late change lengthens five of them by 49 to 83 flops, which the
+tester's patterns must follow, and the project's scan shift checks cannot yet judge the ECO,
+because they read the closed collector's log. Both are misses of the late change: the ECO
+should write its chain lengths, and the checks should read them.
+
+``make signoff`` reaches E5 through ``eco-top-signoff``, which signs the ECO'd collector off
+again first; that chain has not run in one piece.

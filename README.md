@@ -47,7 +47,10 @@ passes in all four sessions (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own
 (`signoff/blustery_det_eco.toml`) first failed only on the bench's run count (13 of at most 12),
 because the ECO's design file added its reset case to the frozen twelve; the case now replaces
 the reset sweep's second phase, which `make eco-bench` still runs, and that sign-off is being
-run again. The ECO top's mutation run keeps a survivor that is a test gap (below). Release 1.0
+run again. The ECO top's mutation run keeps a survivor that is a test gap (below), and the scan
+shift checks fail on the ECO'd design because they read the closed collector's chain lengths:
+the ECO puts its 328 new scan flops on five of the six chains, which become 49 to 83 flops
+longer (a probe with the traced lengths passes all six, and all 28 of the top). Release 1.0
 is not made. The runs are recorded in `runs/`, and the open item stands in `signoff/pending`
 with its figure.
 
