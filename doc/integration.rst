@@ -553,11 +553,10 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The top with the ECO'd collector is built (run E5) and passes flat timing
-  across both levels, but it is not signed off. Its first sign-off failed on
-  the bench's run count alone, its second had not ended when these notes were
-  written, and its mutation run keeps a survivor in collector 3's lane 2 that
-  no top case exercises (run E5, section Surviving mutant). Its floorplan
+* The top with the ECO'd collector is built (run E5), passes flat timing
+  across both levels and gives SIGNOFF PASS, but its mutation run keeps a
+  survivor in collector 3's lane 2 that no top case exercises (run E5,
+  section Surviving mutant), so the late change stays open. Its floorplan
   check passes. The late change puts its 328 new scan flops in each collector
   on chains 0 to 4, which then hold 1,289, 1,291, 1,318, 1,323 and 1,307
   flops (chain 5 keeps 1,240), so the ECO's chains differ from Table 6. The

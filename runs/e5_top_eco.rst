@@ -149,7 +149,7 @@ figures of the failed run stand for the database, which did not change:
 
    * - Figure
      - T12
-     - E5, first run
+     - E5
    * - Setup, worst corner and mode
      - +14.92 ps at SS
      - +17.24 ps at SS
@@ -166,7 +166,23 @@ figures of the failed run stand for the database, which did not change:
      - 3,892.1 um2, 382,070 um
      - 3,892.9 um2, 382,080 um
 
-The sign-off is run again with the twelve runs; its verdict follows below once it has ended.
+Run again with the twelve runs, the sign-off passes (1 h 8 min on 10 cores):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 63 s
+   PASS  frozen       5 of 5 items passed
+   PASS  slack        36 of 36 items passed, 3359 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS blustery_det_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+It gives +17.24 ps of setup at SS (``dma_ready`` into ``u_stream_merge/skid_data[31]``),
++10.02 ps of hold at FF, clock pin slew 40.74 ps at TT, port skew 31.1 ps, IR drop VDD 1.19%
+and VSS 0.97%, and 177.91 mW. The ``[frozen]`` table finds no change in logic, ports, pins, pin
+order or outline against the closed top, and the goals hold: 95 cells added (at most 1,000) and
+the same die area. ``lock`` is not applicable, because the patched copy has no locked limits
+beside it; its limits files are unchanged copies. The figures were written to
+``runs/signoff.csv``.
 
 Surviving mutant
 ----------------

@@ -305,7 +305,8 @@ that the stage does not give the figure. Each run has a record beside this table
    * - E5
      - top with the collector ECO, 5d94793
      - the closed top's routing re-timed with E4's views in three rounds, sample-input stage,
-       final, GDS and ``signoff run``; first sign-off failed on the bench's run count only
+       final, GDS and ``signoff run``; first sign-off failed on the bench's run count only, the
+       second gives SIGNOFF PASS
      - +15.3 (extracted, SS); +17.24 (sign-off, SS); +6.98 (flat, SS)
      - 0
      - +10.0 (extracted, FF); +10.02 (sign-off, FF); +2.87 (flat, FF)

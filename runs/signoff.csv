@@ -13,6 +13,20 @@ blustery_det,setup_slack_ns,0.014917
 blustery_det,synth_cells,19439
 blustery_det,timed_endpoints,21428
 blustery_det,wire_length_um,382070
+blustery_det_eco,bench_gsps,16
+blustery_det_eco,cell_area_um2,3892.93
+blustery_det_eco,core_area_um2,184885
+blustery_det_eco,die_area_um2,185879
+blustery_det_eco,excepted_endpoints,352
+blustery_det_eco,exceptions,14
+blustery_det_eco,hold_slack_ns,0.010015
+blustery_det_eco,max_delays_ns,1
+blustery_det_eco,period_ns,1
+blustery_det_eco,power_mw,177.914
+blustery_det_eco,setup_slack_ns,0.017244
+blustery_det_eco,synth_cells,19439
+blustery_det_eco,timed_endpoints,21428
+blustery_det_eco,wire_length_um,382083
 collector,bench_gsps,4
 collector,cell_area_um2,7916.69
 collector,core_area_um2,23692.3

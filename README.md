@@ -45,9 +45,10 @@ than 40 sinks and gives the new buffers BUFx6f. The top with the changed collect
 and the 65 sample-input delay cells of its last stage, and flat timing across the ECO'd design
 passes in all four sessions (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own sign-off
 (`signoff/blustery_det_eco.toml`) first failed only on the bench's run count (13 of at most 12),
-because the ECO's design file added its reset case to the frozen twelve; the case now replaces
-the reset sweep's second phase, which `make eco-bench` still runs, and that sign-off is being
-run again. The ECO top's mutation run keeps a survivor that is a test gap (below), and the scan
+because the ECO's design file added its reset case to the frozen twelve. The case now replaces
+the reset sweep's second phase, which `make eco-bench` still runs, and the second run gives
+SIGNOFF PASS (29 passed: setup +17.24 ps at SS, hold +10.02 ps at FF, 95 cells added, logic,
+pins, pin order and outline unchanged). The ECO top's mutation run keeps a survivor that is a test gap (below), and the scan
 shift checks fail on the ECO'd design because they read the closed collector's chain lengths:
 the ECO puts its 328 new scan flops on five of the six chains, which become 49 to 83 flops
 longer (a probe with the traced lengths passes all six, and all 28 of the top). Release 1.0
@@ -103,6 +104,7 @@ larger than the 145 um and 620 um first planned.
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
 | Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 25,008 routed (fill and taps aside) | C7, C8, T12 |
 | Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T12 |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +17.24 ps, hold +10.02 ps, 95 cells added (SIGNOFF PASS); flat timing across both setup +6.98 ps at SS, hold +2.87 ps at FF, all four sessions pass; one surviving mutant open as a test gap | E4, E5 |
 
 ## Tools
 
