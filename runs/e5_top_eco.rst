@@ -73,7 +73,8 @@ Flat timing
 
 ``scripts/flat_timing`` on the ECO's two sign-off runs (``collector_eco`` from E4 and
 ``blustery_det_eco`` from E5), written to ``build/checks_own/flat_timing_eco``, passes in all
-four sessions:
+four sessions. It ran on the first and again on the passing sign-off run's netlist and
+parasitics of the same database, with the same figures:
 
 .. code-block:: text
 
