@@ -266,7 +266,9 @@ signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails co
     collector-check-final-fails blustery_det-check-final blustery_det-check-final-fails \
     collector-scan-shift-final collector-scan-shift-final-fails blustery_det-scan-shift \
     blustery_det-scan-shift-fails fourstate fourstate-fails collector-assertions \
-    eco-collector-signoff eco-collector-check eco-top-signoff flat-timing-eco handoff-views handoff-views-eco
+    eco-collector-signoff eco-collector-check eco-collector-scan-shift eco-collector-scan-shift-fails \
+    eco-collector-chain-lengths-fails eco-top-signoff flat-timing-eco eco-top-scan-shift eco-top-scan-shift-fails \
+    handoff-views handoff-views-eco
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff

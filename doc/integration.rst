@@ -18,10 +18,11 @@ which is T11's database with a delay cell on each collector sample input that
 had less than 25 ps of hold, and gives SIGNOFF PASS with every class met. DRC
 found no marker outside the rule classes that stock blocks also break, on the
 389 of 1,944 windows that the deck ran on. Flat timing across both levels
-passes at SS and FF in both modes (section Partition budgets). The block is
-not released, because ``make -k signoff`` has not been run in one piece from
-a clean checkout and the late change's top is not signed off (section What
-has not been run). Every figure below names the run that gave it.
+passes at SS and FF in both modes (section Partition budgets). The late
+change passes its own sign-off at both levels (runs E4 and E6) and flat timing
+across both (run E5). The block is not released, because ``make -k signoff``
+has not been run in one piece from a clean checkout (section What has not been
+run). Every figure below names the run that gave it.
 
 Pins
 ----
@@ -288,8 +289,15 @@ stays within one clock domain and starts and ends at the block's pins.
      - the bits inverted
 
 The scan shift simulation of run T8 flushed all 28 chains through the four
-collectors at 10 ns. After the ECO each collector chain holds 1,294 or 1,295
-flops by the specification's estimate, and the top's chains do not change.
+collectors at 10 ns. The late change adds 328 scan flops to each collector and
+stitches each into the chain of its nearest flop, so that its collector chains
+0 to 5 hold 1,289, 1,291, 1,318, 1,323, 1,307 and 1,240 flops (7,768 in all,
+traced on run E4's final database by ``scripts/scan_chain_lengths.tcl``). The
+top's chains do not change. With those lengths the scan shift simulation of
+run E6 flushed the six chains of the ECO'd collector and all 28 chains of the
+top with it. ``make eco-collector-scan-shift`` writes the lengths to
+``build/eco/collector/reports/scan_chains.log``, in the stitching log's form,
+for a tester's patterns.
 
 Partition budgets
 -----------------
@@ -553,15 +561,6 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The top with the ECO'd collector is built (run E5), passes flat timing
-  across both levels and gives SIGNOFF PASS, but its mutation run keeps a
-  survivor in collector 3's lane 2 that no top case exercises (run E5,
-  section Surviving mutant), so the late change stays open. Its floorplan
-  check passes. The late change puts its 328 new scan flops in each collector
-  on chains 0 to 4, which then hold 1,289, 1,291, 1,318, 1,323 and 1,307
-  flops (chain 5 keeps 1,240), so the ECO's chains differ from Table 6. The
-  project's scan shift checks read the closed collector's lengths and fail on
-  the ECO; with the traced lengths, a probe passes all six chains.
 * The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
 * ``make -k signoff`` has not been run in one piece from a clean checkout. Run

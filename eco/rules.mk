@@ -154,6 +154,27 @@ $(ECO_COLLECTOR)/images/changed_area.png: $(ECO_COLLECTOR)/final.odb $(ECO_HASH_
 eco-collector-check: $(ECO_COLLECTOR)/final.odb
 	STAGE=final DATABASE=$< openroad -exit -no_init scripts/check_floorplan.tcl 2>&1 | grep -v '^\[INFO ODB'
 
+# Scan shift through every chain of the ECO'd collector
+# The ECO stitches its new scan flops into the chains, so the stitching log's lengths no longer hold.
+# The lengths are traced from the ECO's database instead, and the simulation shifts through them.
+ECO_CHAIN_LOG := $(ECO_COLLECTOR)/reports/scan_chains.log
+.PHONY: eco-collector-scan-shift eco-collector-scan-shift-fails eco-collector-chain-lengths-fails
+$(ECO_CHAIN_LOG): $(ECO_COLLECTOR)/final.odb scripts/scan_chain_lengths.tcl scripts/scan_trace.tcl
+	mkdir -p $(@D)
+	DATABASE=$< CHAIN_LENGTHS=$@ openroad -exit -no_init -threads 2 scripts/scan_chain_lengths.tcl 2>&1 \
+	  | tee $(@D)/scan_chains_trace.log
+
+eco-collector-scan-shift: $(ECO_COLLECTOR)/final.odb $(ECO_CHAIN_LOG)
+	SCAN_SHIFT_DATABASE=$< SCAN_CHAIN_LOG=$(ECO_CHAIN_LOG) SCAN_SHIFT_DIR=build/checks_own/scan_shift_eco \
+	  scripts/scan_shift
+
+eco-collector-scan-shift-fails: $(ECO_COLLECTOR)/final.odb $(ECO_CHAIN_LOG)
+	SCAN_SHIFT_DATABASE=$< SCAN_CHAIN_LOG=$(ECO_CHAIN_LOG) SCAN_SHIFT_DIR=build/checks_own/scan_shift_eco \
+	  scripts/scan_shift_fails
+
+eco-collector-chain-lengths-fails: $(ECO_COLLECTOR)/final.odb
+	scripts/scan_chain_lengths_fails $<
+
 # Sign off the ECO from the patched copy, whose design file and cases are the late change's
 eco-collector-signoff: eco-collector $(ECO_SOURCE)/source.stamp
 	cd $(ECO_SOURCE) && signoff run signoff/collector_eco.toml --out $(abspath $(ECO_BUILD))/signoff/collector_eco

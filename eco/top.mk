@@ -75,6 +75,16 @@ $(ECO_TOP_HANDOFF)/blustery_det_%.lib: $(ECO_TOP_HANDOFF)/blustery_det.spef $(EC
 eco-top-signoff: eco-top eco-collector-signoff $(ECO_SOURCE)/designs/blustery_det_eco.json
 	cd $(ECO_SOURCE) && signoff run signoff/blustery_det_eco.toml --out $(abspath $(ECO_BUILD))/signoff/blustery_det_eco
 
+# Scan shift through the top's 28 chains with the ECO'd collector's chain lengths
+.PHONY: eco-top-scan-shift eco-top-scan-shift-fails
+eco-top-scan-shift: $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.odb $(ECO_CHAIN_LOG)
+	COLLECTOR_CHAIN_LOG=$(ECO_CHAIN_LOG) TOP_SCAN_SHIFT_DIR=build/checks_own/top_scan_shift_eco \
+	  scripts/top_scan_shift $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.odb
+
+eco-top-scan-shift-fails: $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.odb $(ECO_CHAIN_LOG)
+	COLLECTOR_CHAIN_LOG=$(ECO_CHAIN_LOG) TOP_SCAN_SHIFT_DIR=build/checks_own/top_scan_shift_eco \
+	  scripts/top_scan_shift_fails $(ECO_TOP)/final.odb $(ECO_COLLECTOR)/final.odb
+
 # Flat timing across the ECO'd collector and the top that reads it
 .PHONY: flat-timing-eco
 flat-timing-eco: eco-top-signoff

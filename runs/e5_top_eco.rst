@@ -201,7 +201,8 @@ lane 2) out of RUN (``0xB`` in collector 3) while that segment's map read waits 
 After its core reset the case runs with the field at 0. No top case therefore gives segment 14
 a tail, and the mutant changes no output that the top bench sees. This is a test gap, not an
 equivalent mutant. The missing test is a tail defect on segment 14 with its field set. It has
-not been written, so the survivor is a listed miss of the late change.
+not been written, so the survivor is a listed miss of the late change. Run E6 adds it, and the
+mutant is caught there.
 
 Floorplan and scan checks
 -------------------------
@@ -240,7 +241,8 @@ chains of the top (``top_scan_shift: 29 passed, 0 failed``, 845 s of simulation)
 The chains are whole, but the late change lengthens five of them by 49 to 83 flops, which the
 tester's patterns must follow, and the project's scan shift checks cannot yet judge the ECO,
 because they read the closed collector's log. Both are misses of the late change: the ECO
-should write its chain lengths, and the checks should read them.
+should write its chain lengths, and the checks should read them. Run E6 does both, and the
+checks pass.
 
 ``make signoff`` reaches E5 through ``eco-top-signoff``, which signs the ECO'd collector off
 again first; that chain has not run in one piece.

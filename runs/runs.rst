@@ -314,6 +314,16 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0 (router); sign-off's ``drc`` passes
      - one balance stage, 29 delay cells, 65 sample-input delay cells; ``frozen`` 5 of 5;
        flat timing passes in all four sessions; one surviving mutant (test gap)
+   * - E6
+     - top with the collector ECO, E5's databases
+     - ``tail_resets`` gives segment 14 a tail; the ECO's chain lengths traced and read by the
+       scan shift checks; ``signoff run`` again; SIGNOFF PASS
+     - +17.24 (sign-off, SS)
+     - 0
+     - +10.02 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes
+     - layout unchanged; E5's survivor caught; scan shift 7 of 7 (collector), 29 of 29 (top)
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

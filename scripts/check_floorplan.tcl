@@ -231,50 +231,7 @@ foreach inst $cells {
 judge [expr {[llength $plain] == 0}] "every flop is a scan flop ([llength $plain] are not)"
 
 # Trace each chain through buffers and inverters
-# The loads of a net are searched for SI pins; a buffer or inverter on the way is passed through.
-proc next_scan_inputs {net} {
-  set found {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master_name [[$iterm getMTerm] getMaster]
-      set master_name [$master_name getName]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master_name]} {
-        lappend found [$iterm getInst]
-      } elseif {[regexp {^(BUF|INV|HB)} $master_name]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-proc reaches_port {net port} {
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets current]
-    foreach bterm [$current getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    foreach iterm [$current getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
+source scripts/scan_trace.tcl
 
 set scan_flop_count 0
 foreach inst $cells {
@@ -287,15 +244,8 @@ set chain_count 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} continue
   incr chain_count
-  set length 0
   set broken ""
-  set last ""
-  set flops [next_scan_inputs [$bterm getNet]]
-  while {[llength $flops] == 1 && $length <= $scan_flop_count} {
-    set last [lindex $flops 0]
-    incr length
-    set flops [next_scan_inputs [[$last findITerm QN] getNet]]
-  }
+  lassign [trace_chain $block $chain $scan_flop_count] length first last flops
   if {[llength $flops] > 1} {
     set broken "branches after [expr {$last eq {} ? {the port} : [$last getName]}]"
   } elseif {$last eq "" || ![reaches_port [[$last findITerm QN] getNet] "scan_out\[$chain\]"]} {

@@ -21,39 +21,38 @@ are in `doc/`.
 
 ## Status
 
-Both levels of the frozen design pass sign-off, and flat timing across both levels passes, but
-the design is **not released**: `make -k signoff` has not been run in one piece from a clean
-checkout, and the late change's top has not been signed off. The collector gives SIGNOFF PASS
-(run C8, built again from a clean checkout of commit 8883a53 in run T11 with the same figures).
-The top gives SIGNOFF PASS in run T12 (29 passed), which is T11's database with one more stage,
-a delay cell on each collector sample input that held less than 25 ps of hold at the top.
+Both levels of the frozen design and both levels of the late change pass sign-off, and flat
+timing across both levels passes for each, but the design is **not released**: `make -k signoff`
+has not been run in one piece from a clean checkout (below), so release 1.0 is not made.
 
+- The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53
+  in run T11 with the same figures). The top gives SIGNOFF PASS in run T12 (29 passed), which is
+  T11's database with one more stage, a delay cell on each collector sample input that held
+  less than 25 ps of hold at the top.
 - Flat timing across both levels (`scripts/flat_timing` on the sign-off runs' netlists and
   parasitics) passes in all four sessions (run T12): setup +14.25 ps at SS, hold +2.71 ps at FF
   inside collector 0, and +11.47 ps on the sample inputs, which missed by 1.20 ps in T11.
-- `make -k signoff` has not been run in one piece from a clean checkout. T11 ran the frozen
-  design's targets from one up to the top's last ECO round, and T12's stage, the top's sign-off
-  and flat timing ran later on the same build folder.
-
-The late change (tail threshold) is specified, reviewed, modelled and written as patches with
-its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
-(SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
-SRAM placement unchanged). E2 had failed on data slew at FF (338.9 ps on frozen nets of 83 and 93
-sinks that the full reroute made slower) and on setup (-3.2 ps); E4 splits every net of more
-than 40 sinks and gives the new buffers BUFx6f. The top with the changed collector (run E5,
-`make eco-top`) is re-timed on the closed top's routing with one balance stage, 29 delay cells
-and the 65 sample-input delay cells of its last stage, and flat timing across the ECO'd design
-passes in all four sessions (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own sign-off
-(`signoff/blustery_det_eco.toml`) first failed only on the bench's run count (13 of at most 12),
-because the ECO's design file added its reset case to the frozen twelve. The case now replaces
-the reset sweep's second phase, which `make eco-bench` still runs, and the second run gives
-SIGNOFF PASS (29 passed: setup +17.24 ps at SS, hold +10.02 ps at FF, 95 cells added, logic,
-pins, pin order and outline unchanged). The ECO top's mutation run keeps a survivor that is a test gap (below), and the scan
-shift checks fail on the ECO'd design because they read the closed collector's chain lengths:
-the ECO puts its 328 new scan flops on five of the six chains, which become 49 to 83 flops
-longer (a probe with the traced lengths passes all six, and all 28 of the top). Release 1.0
-is not made. The runs are recorded in `runs/`, and the open item stands in `signoff/pending`
-with its figure.
+- The late change (tail threshold) is specified, reviewed, modelled and written as patches with
+  its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
+  (SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
+  SRAM placement unchanged). The top with the changed collector (run E5, `make eco-top`) is
+  re-timed on the closed top's routing with one balance stage, 29 delay cells and 65
+  sample-input delay cells, and flat timing across the ECO'd design passes in all four sessions
+  (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own sign-off gives SIGNOFF PASS (run E6, 29
+  passed: setup +17.24 ps at SS, hold +10.02 ps at FF, 95 cells added, logic, pins, pin order and
+  outline unchanged), with E5's surviving mutant now caught by a tail on segment 14, and the
+  scan shift checks pass on the ECO'd design with the chain lengths traced from its database (the
+  ECO's 328 new scan flops make five of the six collector chains 49 to 83 flops longer).
+  `signoff/pending` holds no row.
+- `make -k signoff` has not been run in one piece from a clean checkout. On this machine it
+  takes longer than one working session (8 hours): from a clean checkout the collector reached
+  SIGNOFF PASS after 1 hour 20 minutes and the top its last ECO round after about 5 hours 20
+  minutes (run T11); the top's sample-input stage (about 1 hour 20 minutes, T12) and its
+  sign-off (1 to 1.5 hours) follow, about 9.5 hours for the frozen design alone, and the late
+  change's top then takes about 4 hours of rounds, routing and its last stage (E5) and 1 hour of
+  sign-off (E6). Every result was built by make from committed files, in parts, on build
+  folders that kept their stages by content stamps. T11 ran the frozen design's targets from a
+  clean checkout up to the top's last ECO round.
 
 ### RTL freeze
 
@@ -104,7 +103,7 @@ larger than the 145 um and 620 um first planned.
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
 | Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 25,008 routed (fill and taps aside) | C7, C8, T12 |
 | Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T12 |
-| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +17.24 ps, hold +10.02 ps, 95 cells added (SIGNOFF PASS); flat timing across both setup +6.98 ps at SS, hold +2.87 ps at FF, all four sessions pass; one surviving mutant open as a test gap | E4, E5 |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +17.24 ps, hold +10.02 ps, 95 cells added (SIGNOFF PASS); flat timing across both setup +6.98 ps at SS, hold +2.87 ps at FF, all four sessions pass; scan shift through every chain of both levels with the ECO's chain lengths (collector 6, top 28) passes | E4, E5, E6 |
 
 ## Tools
 
@@ -139,7 +138,8 @@ shown to fail on damaged copies).
 It rebuilds both levels from the checkout to GDS and hand-off views, runs `signoff run` on each,
 and then the project's own checks, each beside a run on a damaged input that must fail: flat
 timing across both levels (`scripts/flat_timing`), scan shift through every chain of both
-levels (`scripts/scan_shift`, `scripts/top_scan_shift`), the targets on the routed databases
+levels (`scripts/scan_shift`, `scripts/top_scan_shift`; for the late change with the chain
+lengths that `scripts/scan_chain_lengths.tcl` traces from its database), the targets on the routed databases
 (`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`), the
 four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. Run it with
 `-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
@@ -179,7 +179,9 @@ build folder were written by run T12, and the collector's by run T11, whose coll
 
 ### Surviving mutants
 
-Sign-off's mutation runs pass on both levels at 29 of 30 mutants. The one survivor at each level
+Sign-off's mutation runs pass on both levels: the collector's (run T11) draws 53 mutants, of which
+49 are caught, 3 are equivalent and 1 survives, and the top's (run T12) draws 52, of which 49 are
+caught, 2 are equivalent and 1 survives. The one survivor at each level
 of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
 specification can tell it from the design, so no test was added for either. The run on the
 late change's patched RTL kept the collector's survivor and one more, the condition of the
@@ -188,14 +190,13 @@ shows when RUN is set again late in a bin after a stop and a new K, so that the 
 inside the second Prepare. The `tail` test now covers that case (in `eco/tb.patch`) and kills it,
 and the ECO's sign-off was run again with it (SIGNOFF PASS).
 
-The mutation run of the late change's top (run E5) keeps a survivor that is a test gap, not an
+The mutation run of the late change's top in run E5 kept a survivor that was a test gap, not an
 equivalent mutant: `above_tail` stuck at 1 in the tail crossing term of collector 3's lane 2
 (`rtl/lane.sv` line 231 of the patched RTL), which excludes the first sample at or below the
-tail threshold after a crossing as well. Segment 14 (collector 3, lane 2) is the one segment
-that the top's `tail_resets` case keeps out of RUN while its map read waits, and the case runs
-with the field at 0 after its core reset, so no top case gives that segment a tail. A tail
-defect on segment 14 with its field set is the missing test; it has not been written, and the
-survivor stands as a listed miss.
+tail threshold after a crossing as well. Segment 14 (collector 3, lane 2) was the one segment
+that no top case gave a tail. Since run E6 the `tail_resets` case (in `eco/tb.patch`) gives it
+its field and four tails after the core reset, and the mutant is caught there; the late
+change's top keeps only the closed top's survivor below.
 
 | Level | Mutant | Why it survives |
 |---|---|---|
