@@ -176,6 +176,11 @@ eco-collector-chain-lengths-fails: $(ECO_COLLECTOR)/final.odb
 	scripts/scan_chain_lengths_fails $<
 
 # Sign off the ECO from the patched copy, whose design file and cases are the late change's
+# Sign-off's record check reads runs/signoff.csv in the folder that it runs in, so the committed
+# record is copied into the patched copy first; a clean checkout's copy has no runs folder.
+ECO_RECORD := $(ECO_SOURCE)/runs/signoff.csv
 eco-collector-signoff: eco-collector $(ECO_SOURCE)/source.stamp
+	mkdir -p $(dir $(ECO_RECORD))
+	cp runs/signoff.csv $(ECO_RECORD)
 	cd $(ECO_SOURCE) && signoff run signoff/collector_eco.toml --out $(abspath $(ECO_BUILD))/signoff/collector_eco
 endif

@@ -121,7 +121,8 @@ E5's databases with the new case, passes in 1 h 2 min:
    SIGNOFF PASS blustery_det_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
 
 Every figure equals E5's, since the layout did not change, and the record in
-``runs/signoff.csv`` is unchanged. ``scripts/flat_timing`` on this run's netlist and parasitics
+``runs/signoff.csv`` is unchanged. As in E5, ``lock`` is not applicable in the patched copy,
+whose limits files are unchanged copies of the locked ones. ``scripts/flat_timing`` on this run's netlist and parasitics
 and E4's collector run gives E5's figures again in all four sessions:
 
 .. code-block:: text
@@ -130,8 +131,7 @@ and E4's collector run gives E5's figures again in all four sessions:
    flat_timing: func FF setup WNS 227.76 ps, hold WNS 2.87 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
    flat_timing: shift SS setup WNS 506.78 ps, hold WNS 10.36 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
    flat_timing: shift FF setup WNS 667.21 ps, hold WNS 2.87 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
-   flat_timing: 4 passed, 0 failed As in E5, ``lock`` is not applicable in the patched copy,
-whose limits files are unchanged copies of the locked ones.
+   flat_timing: 4 passed, 0 failed
 
 Before and after
 ----------------

@@ -324,6 +324,17 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (router); sign-off's ``drc`` passes
      - layout unchanged; E5's survivor caught; scan shift 7 of 7 (collector), 29 of 29 (top)
+   * - C9, E7
+     - collector and collector ECO, a28fedb (clean checkout)
+     - the collector level's targets of ``make signoff`` in one ``make -k`` from a fresh clone
+       and an empty build folder, 2 h 8 min; collector SIGNOFF PASS, ECO sign-off failed on
+       ``record`` only (no record in the patched copy; rules fixed)
+     - +22.7 and +15.5 (sign-off, SS)
+     - 0
+     - +2.7 and +2.9 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - both final databases byte for byte those of T11 and E4
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -52,7 +52,11 @@ has not been run in one piece from a clean checkout (below), so release 1.0 is n
   change's top then takes about 4 hours of rounds, routing and its last stage (E5) and 1 hour of
   sign-off (E6). Every result was built by make from committed files, in parts, on build
   folders that kept their stages by content stamps. T11 ran the frozen design's targets from a
-  clean checkout up to the top's last ECO round.
+  clean checkout up to the top's last ECO round. C9 and E7 ran the collector level's targets,
+  closed and with the late change, in one make from a clean checkout of commit a28fedb
+  (2 h 8 min): both final databases came out byte for byte as the per-stage builds, and the
+  ECO's sign-off failed only on its `record` check, because the patched copy had no record;
+  the make rules now copy it there.
 
 ### RTL freeze
 
@@ -179,9 +183,9 @@ build folder were written by run T12, and the collector's by run T11, whose coll
 
 ### Surviving mutants
 
-Sign-off's mutation runs pass on both levels: the collector's (run T11) draws 53 mutants, of which
-49 are caught, 3 are equivalent and 1 survives, and the top's (run T12) draws 52, of which 49 are
-caught, 2 are equivalent and 1 survives. The one survivor at each level
+Sign-off's mutation runs pass on both levels (collector run T11, top run T12): of the 30 mutants
+of the general draw that sign-off does not find equivalent, 29 are caught at each level, and all
+20 such mutants of the control draw are caught. The one survivor at each level
 of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
 specification can tell it from the design, so no test was added for either. The run on the
 late change's patched RTL kept the collector's survivor and one more, the condition of the
