@@ -20,9 +20,10 @@ found no marker outside the rule classes that stock blocks also break, on the
 389 of 1,944 windows that the deck ran on. Flat timing across both levels
 passes at SS and FF in both modes (section Partition budgets). The late
 change passes its own sign-off at both levels (runs E4 and E6) and flat timing
-across both (run E5). The block is not released, because ``make -k signoff``
-has not been run in one piece from a clean checkout (section What has not been
-run). Every figure below names the run that gave it.
+across both (run E5). Sign-off's release bars pass on all four levels (run
+R1). The block is not released, because ``make -k signoff`` has not been run
+in one piece from a clean checkout (section What has not been run). Every
+figure below names the run that gave it.
 
 Pins
 ----
@@ -563,9 +564,11 @@ What has not been run
 
 * The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
-* ``make -k signoff`` has not been run in one piece from a clean checkout. Run
-  T11 ran the frozen design's targets from one, and T12's stage, sign-off and
-  flat timing ran later on the same build folder. The figures here come from the runs that
-  they name.
+* ``make -k signoff`` has not been run in one piece from a clean checkout: on
+  this machine it takes longer than a working session of 8 hours. Run T11 ran
+  the frozen design's targets from one up to the top's last ECO round, and
+  runs C9 and E7 the collector level's, closed and with the late change; the
+  other stages ran later on the same build folders. The figures here come from
+  the runs that they name.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.

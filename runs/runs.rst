@@ -335,6 +335,16 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (router)
      - both final databases byte for byte those of T11 and E4
+   * - R1
+     - all four levels, b1ee58b
+     - ``signoff run --release`` on the closed collector and top and on both levels of the
+       late change; SIGNOFF PASS on each
+     - +22.7, +14.92, +15.5, +17.24 (SS)
+     - 0
+     - +2.7, +9.35, +2.9, +10.02 (FF)
+     - 0
+     - sign-off's ``drc`` passes on each
+     - ``record`` passes on each; release 1.0 not made (no clean-checkout ``make -k signoff``)
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -44,6 +44,9 @@ has not been run in one piece from a clean checkout (below), so release 1.0 is n
   scan shift checks pass on the ECO'd design with the chain lengths traced from its database (the
   ECO's 328 new scan flops make five of the six collector chains 49 to 83 flops longer).
   `signoff/pending` holds no row.
+- The release bars pass on every level: `signoff run --release` gives SIGNOFF PASS for
+  `collector`, `blustery_det`, `collector_eco` and `blustery_det_eco` (run R1, commit b1ee58b),
+  each with its figures equal to the recorded ones.
 - `make -k signoff` has not been run in one piece from a clean checkout. On this machine it
   takes longer than one working session (8 hours): from a clean checkout the collector reached
   SIGNOFF PASS after 1 hour 20 minutes and the top its last ECO round after about 5 hours 20
