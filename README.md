@@ -50,10 +50,12 @@ has not been run in one piece from a clean checkout (below), so release 1.0 is n
 - `make -k signoff` has not been run in one piece from a clean checkout. On this machine it
   takes longer than one working session (8 hours): from a clean checkout the collector reached
   SIGNOFF PASS after 1 hour 20 minutes and the top its last ECO round after about 5 hours 20
-  minutes (run T11); the top's sample-input stage (about 1 hour 20 minutes, T12) and its
-  sign-off (1 to 1.5 hours) follow, about 9.5 hours for the frozen design alone, and the late
-  change's top then takes about 4 hours of rounds, routing and its last stage (E5) and 1 hour of
-  sign-off (E6). Every result was built by make from committed files, in parts, on build
+  minutes (run T11); the top's sample-input stage (about 1 hour 20 minutes, T12), final
+  database and GDS (20 minutes) and sign-off (1 to 1.5 hours) follow, about 8 to 8.5 hours for
+  the frozen design alone. The late change's top starts from the end of the closed top's rounds
+  and takes about 4 hours of rounds, routing and its last stage (E5) and 1 hour of sign-off (E6),
+  with its detailed routes waiting for the closed top's under the routing lock, so the whole
+  run would take about 11 to 12 hours. Every result was built by make from committed files, in parts, on build
   folders that kept their stages by content stamps. T11 ran the frozen design's targets from a
   clean checkout up to the top's last ECO round. C9 and E7 ran the collector level's targets,
   closed and with the late change, in one make from a clean checkout of commit a28fedb
