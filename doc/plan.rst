@@ -676,29 +676,36 @@ than 30 µm. With a 40 ps lead at FF the SRAM input hold is about
 37 + 40 − 55 − 10 = 12 ps before derates. Setup into the SRAM loses the 70 ps
 at SS, and the read path gains it.
 
-Balance is checked again after routing, on extracted wires, in rounds. Each
-round extracts the routed database in a session of its own, measures each
-root's lag against its collector at SS and FF, and steps each root's chain by
-trial, as many stages as the measured lag needs, until the lag is within
-10 ps at both corners or a step no longer lowers the worse corner's lag. When
-the two corners ask for opposite steps, the step that lowers the worse one is
-tried. The same round mends the hold endpoints below 10 ps and the slew
-misses. A round that has nothing to change ends the loop. After three rounds
-that changed something, a last extraction checks the balance, and the stage
-fails if any root is more than 20 ps off its collector. A flat timing run
-across both levels checks the result and states the non-common clock delay
-of each boundary group's worst hold path.
+Balance, hold and slew are checked again after routing, on extracted wires,
+in rounds. Each round extracts the routed database in a session of its own
+and first judges it against the top's targets, with the constraints read
+again on the extracted wires: every root within 20 ps of its collector at SS
+and FF, at least 5 ps of hold and 5 ps of setup at every endpoint at both
+corners (the scan enable left free, so that shift paths count), at least
+25 ps of hold and 20 ps of setup at every collector sample pin, and no pin
+over the library's 320 ps slew limit. A round whose input meets them all ends
+the loop and passes that database on unchanged. Otherwise the round edits:
+it steps each root's chain by trial, as many stages as the measured lag
+needs, until the lag is within 10 ps at both corners or a step no longer
+lowers the worse corner's lag (when the two corners ask for opposite steps,
+the step that lowers the worse one is tried); it puts delay cells in front of
+every endpoint below 10 ps of hold and every sample pin below 28 ps, where
+setup slack allows; it buffers every load pin above 288 ps of slew, 10% inside
+the limit; and it routes the changes. The edit margins lie above the targets
+so that the next extraction, after the changed nets are routed again, finds
+the input within them. After three rounds that changed something, a last
+extraction is judged against the same targets, and the stage fails if any is
+missed. A flat timing run across both levels checks the result and states the
+non-common clock delay of each boundary group's worst hold path.
 
-The collectors' sample inputs need more hold margin at the top than the
-rounds give. Their hold budget counts from one reference register's early
+The collectors' sample inputs need more hold margin at the top than other
+endpoints. Their hold budget counts from one reference register's early
 clock arrival, and a port delay gets no reconvergence credit, so flat timing
 reads these inputs 10 to 15 ps worse at FF than the top does through the
-collector's timing view (run T11). A last stage after the rounds therefore
-puts a delay cell (HB4xp67, about 30 ps at FF and 80 ps at SS) in front of
-every collector sample pin with less than 25 ps of hold at either corner,
-provided that its setup slack keeps 20 ps after the cell, and routes the
-changes. It then extracts the result in a session of its own and fails unless
-every sample pin has both margins.
+collector's timing view (run T11). Their delay cells (HB4xp67, about 30 ps at
+FF and 80 ps at SS, or a BUFx2 where setup cannot carry one) are placed in the
+same rounds as the other endpoints', and each keeps 20 ps of setup after its
+cells.
 
 Scan chains are stitched within one clock domain, so no chain link crosses
 between ``clk`` and ``clk_reg``. In shift mode the chains' links inside the

@@ -13,7 +13,6 @@ ECO_TOP_VIEWS := $(foreach role,slow typical fast,$(ECO_VIEWS)/collector_$(role)
 INPUTS_eco-top := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_FLOW)/columns.tcl \
     $(BLUSTERY_DET_FLOW)/clock_balance.tcl flow/common/extract.tcl flow/common/checks.tcl flow/common/figures.tcl \
     constraints/blustery_det_func.sdc
-INPUTS_eco-top-samples := $(INPUTS_blustery_det-samples)
 INPUTS_eco-top-final := $(INPUTS_blustery_det-final)
 
 .PHONY: eco-top eco-top-signoff
@@ -28,16 +27,12 @@ $(ECO_SOURCE)/designs/blustery_det_eco.json: $(ECO_SOURCE)/source.stamp
 	test "$$(jq '.bench.plusargs | length' $@)" -eq 12
 
 # Re-time the closed top with the ECO'd collector, in rounds as the top's own flow does
-# The first round reads the closed top's routed database from the end of its rounds, and the sample
-# inputs' delay cells follow, as in the top's own flow. A round that finds nothing to change ends
-# the loop.
+# The first round reads the closed top's routed database from the end of its rounds. A round whose
+# input meets the top's targets ends the loop.
 $(ECO_TOP)/6_eco.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(ECO_TOP_VIEWS) $(ECO_HASH_DIR)/eco-top.sha256
 	$(call top_eco_rounds,$<,$(ECO_TOP_ENV))
 
-$(ECO_TOP)/6_samples.odb: $(ECO_TOP)/6_eco.odb $(ECO_HASH_DIR)/eco-top-samples.sha256
-	$(call top_sample_hold,$<,$(ECO_TOP_ENV))
-
-$(ECO_TOP)/final.odb: $(ECO_TOP)/6_samples.odb $(ECO_HASH_DIR)/eco-top-final.sha256
+$(ECO_TOP)/final.odb: $(ECO_TOP)/6_eco.odb $(ECO_HASH_DIR)/eco-top-final.sha256
 	BUILD_DIR=$(ECO_TOP) ROUTED=$< $(OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # Stream the GDS with the ECO'd collector's GDS merged in

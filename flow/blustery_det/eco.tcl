@@ -53,15 +53,98 @@ foreach root $roots {
 }
 puts [format "6_eco round %s: worst lag %.1f ps" $round $worst]
 
-# Stop after the last round, unless every root is within 20 ps of its collector
-if {$round eq "check"} {
-    if {$worst > 20.0} {
-        error [format "6_eco: a tree is %.1f ps off its collector after the last round" $worst]
+# Judge the round's input against the targets of the closed top
+# The constraints are read again on the extracted wires, so that the port budgets count from the
+# registers' mean clock arrival as sign-off finds it, and the scan enable is left free, so that the
+# scan links are timed as in the shift mode. The input is taken as it stands, and the loop ends,
+# when every root is within 20 ps of its collector, every endpoint has 5 ps of hold and 5 ps of
+# setup at both corners, every collector sample pin has 25 ps of hold and 20 ps of setup, and no
+# pin is over the slew limit. An edit round aims higher (10 ps of hold at an endpoint, 28 at a
+# sample pin), so that the next extraction finds the input within the targets. In run T11 the
+# second round's input held 6.5 ps of hold at the fast corner once the constraints were read
+# again, and its third and fourth rounds only raised endpoints that already met sign-off.
+set accept_lag 20.0
+set accept_hold 5.0
+set accept_setup 5.0
+set sample_hold_target 25.0
+set sample_hold_margin 28.0
+set sample_setup_margin 20.0
+proc sample_slacks {pins} {
+    set slacks {}
+    foreach corner {fast slow} {
+        foreach side {min max} {
+            foreach path [find_timing_paths -path_delay $side -corner $corner -to $pins -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 100000] {
+                dict set slacks [get_full_name [get_property $path endpoint]] $side $corner [get_property $path slack]
+            }
+        }
     }
+    return $slacks
+}
+proc worst_of {slacks pin side} {
+    return [tcl::mathfunc::min {*}[dict values [dict get $slacks $pin $side]]]
+}
+read_constraints constraints/blustery_det_func.sdc
+unset_case_analysis [get_ports scan_en]
+set sample_pins [get_pins u_collector*/smp_*]
+if {[llength $sample_pins] == 0} {
+    error "6_eco: no sample pins on the collectors"
+}
+set samples [sample_slacks $sample_pins]
+if {[dict size $samples] != [llength $sample_pins]} {
+    error "6_eco: [dict size $samples] of [llength $sample_pins] sample pins are timed"
+}
+set misses {}
+if {$worst > $accept_lag} {
+    lappend misses [format "a tree %.1f ps off its collector" $worst]
+}
+foreach corner $corners {
+    set hold [worst_slack -min -corner $corner]
+    set setup [worst_slack -max -corner $corner]
+    puts [format "6_eco round %s input, %s corner: setup %.2f ps, hold %.2f ps" $round $corner $setup $hold]
+    if {$hold < $accept_hold} {
+        lappend misses [format "hold %.2f ps at the %s corner" $hold $corner]
+    }
+    if {$setup < $accept_setup} {
+        lappend misses [format "setup %.2f ps at the %s corner" $setup $corner]
+    }
+}
+set sample_hold_values [lmap pin [dict keys $samples] {worst_of $samples $pin min}]
+set sample_setup_values [lmap pin [dict keys $samples] {worst_of $samples $pin max}]
+set sample_short 0
+foreach value $sample_hold_values {
+    if {$value < $sample_hold_target} {
+        incr sample_short
+    }
+}
+puts [format "6_eco round %s input: %d sample pins, hold %.2f to %.2f ps, setup %.2f to %.2f ps, %d below %.0f ps of hold" \
+    $round [dict size $samples] [tcl::mathfunc::min {*}$sample_hold_values] [tcl::mathfunc::max {*}$sample_hold_values] \
+    [tcl::mathfunc::min {*}$sample_setup_values] [tcl::mathfunc::max {*}$sample_setup_values] $sample_short \
+    $sample_hold_target]
+if {$sample_short > 0} {
+    lappend misses "$sample_short sample pins below $sample_hold_target ps of hold"
+}
+if {[tcl::mathfunc::min {*}$sample_setup_values] < $sample_setup_margin} {
+    lappend misses [format "sample pin setup %.2f ps" [tcl::mathfunc::min {*}$sample_setup_values]]
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [string trim [sta::redirect_string_end]]
+if {$slew_report ne ""} {
+    puts $slew_report
+    lappend misses "pins over the slew limit"
+}
+read_constraints constraints/blustery_det_func.sdc
+if {[llength $misses] == 0} {
+    puts "6_eco round $round: the input meets every target, so the loop ends here"
     set channel [open $status_file w]
     puts $channel converged
     close $channel
     exit 0
+}
+puts "6_eco round $round input misses: [join $misses {; }]"
+if {$round eq "check"} {
+    error "6_eco: the last round's result misses its targets: [join $misses {; }]"
 }
 
 # Open the routed database for edits
@@ -139,6 +222,22 @@ foreach corner {fast slow} {
 }
 puts "6_eco round $round: [dict size $endpoints] hold endpoints below $eco_hold_margin ps"
 
+# Add the collector sample pins below their own margin
+# A flat analysis reads these inputs 10 to 15 ps worse at the fast corner than the top does (run
+# T11), because the port budget counts from a reference register's early clock arrival and gets no
+# reconvergence credit, so the top holds them to 25 ps, and an edit aims at 28.
+set margins {}
+set samples [sample_slacks $sample_pins]
+set sample_endpoints 0
+dict for {pin sides} $samples {
+    if {[worst_of $samples $pin min] < $sample_hold_margin} {
+        dict set endpoints $pin [dict get $sides min]
+        dict set margins $pin [list $sample_hold_margin $sample_setup_margin]
+        incr sample_endpoints
+    }
+}
+puts "6_eco round $round: $sample_endpoints sample pins below $sample_hold_margin ps"
+
 # Put delay cells in front of each of them, as many as the miss needs
 # A delay cell adds about 30 ps at the fast corner and 80 ps at the slow one, a small buffer about
 # 10 and 25. Each endpoint takes the first kind that its setup slack can carry with 10 ps to spare,
@@ -153,15 +252,20 @@ set index 0
 dict for {endpoint slacks} $endpoints {
     set slack [tcl::mathfunc::min {*}[dict values $slacks]]
     set pin [get_pins -quiet $endpoint]
+    set hold_margin $eco_hold_margin
+    set setup_margin 10.0
+    if {[dict exists $margins $endpoint]} {
+        lassign [dict get $margins $endpoint] hold_margin setup_margin
+    }
     set chosen ""
     foreach option $delay_cells {
         lassign $option cell fast_delay slow_delay
         set count 1
         foreach corner [dict keys $slacks] {
             set delay [expr {$corner eq "fast" ? $fast_delay : $slow_delay}]
-            set count [expr {max($count, int(ceil(($eco_hold_margin - [dict get $slacks $corner]) / $delay)))}]
+            set count [expr {max($count, int(ceil(($hold_margin - [dict get $slacks $corner]) / $delay)))}]
         }
-        if {$pin ne "" && [get_property $pin slack_max] >= 10.0 + $count * $slow_delay} {
+        if {$pin ne "" && [get_property $pin slack_max] >= $setup_margin + $count * $slow_delay} {
             set chosen [list $cell $count]
             break
         }
@@ -194,17 +298,49 @@ puts "6_eco: $inserted delay cells inserted"
 # on placement estimates saw one of the eight misses of run T8's sign-off (403.6 ps on 44 fF of
 # wire into u_reg_bridge/bus[0].data[5]), since the routed wire was far longer than its estimate.
 # The next round checks the result on its own extraction.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set slew_loads {}
-foreach line [split $slew_report "\n"] {
-    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all name]} {
-        set pin [get_pins -quiet $name]
-        if {$pin ne "" && [get_property $pin direction] eq "input"} {
-            dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+# The standard cells' input pins within 10% of the library's 320 ps are buffered too, since
+# rerouting the changed nets moved two more over it in run T11's second round. That search sets a
+# limit of 288 ps on the design for this session only (the stage writes no constraints), and keeps
+# to the cells' own pins, since the SRAMs' and the collectors' views carry limits of their own. A
+# net with more than four loads in that band keeps its wire: a buffer halfway along it would drive
+# them all.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line all name]} {
+            set pin [get_pins -quiet $name]
+            if {$pin ne "" && [get_property $pin direction] eq "input"} {
+                lappend pins $pin
+            }
         }
     }
+    return [list $report $pins]
+}
+lassign [slew_violators] slew_report over_limit
+set slew_loads {}
+foreach pin $over_limit {
+    dict lappend slew_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set_max_transition 288 [current_design]
+lassign [slew_violators] band_report in_band
+set band_loads {}
+foreach pin $in_band {
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    if {[dict exists $slew_loads $net_name] || [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        continue
+    }
+    dict lappend band_loads $net_name $pin
+}
+dict for {net_name loads} $band_loads {
+    if {[llength $loads] > 4} {
+        puts "6_eco: $net_name keeps its wire, with [llength $loads] loads between 288 and 320 ps"
+        continue
+    }
+    puts "6_eco: $net_name has [llength $loads] loads between 288 and 320 ps"
+    dict set slew_loads $net_name $loads
 }
 set slew_repaired [expr {[dict size $slew_loads] > 0}]
 if {$slew_repaired} {

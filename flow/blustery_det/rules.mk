@@ -202,11 +202,11 @@ $(BLUSTERY_DET_BUILD)/reports/trunk_delays.rpt: $(BLUSTERY_DET_BUILD)/5_cts.odb 
 $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/blustery_det-route.sha256
 	$(BLUSTERY_DET_ENV) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/route.tcl 2>&1 | tee $(@D)/6_route.log
 
-# Balance and hold repair on the routed database, in rounds
+# Balance, hold, sample-input and slew repair on the routed database, in rounds
 # Each round extracts the database that the last one wrote, in a session of its own, and the
-# ECO round either finds nothing to change or writes the next database. After three rounds that
-# changed something, a last extraction checks the balance, and the loop fails if any tree is more
-# than 20 ps off its collector.
+# ECO round either finds its input within the targets, which ends the loop, or edits and routes
+# the next database. After three rounds that changed something, a last extraction is judged
+# against the same targets, and the loop fails if any is missed.
 # The arguments are the first round's database and the environment that names the collector's views.
 define top_eco_rounds
 mkdir -p $(@D)/objects
@@ -225,30 +225,7 @@ endef
 $(BLUSTERY_DET_BUILD)/6_eco.odb: $(BLUSTERY_DET_BUILD)/6_route.odb $(HASH_DIR)/blustery_det-eco.sha256
 	$(call top_eco_rounds,$<,$(BLUSTERY_DET_ENV))
 
-# Delay cells on the collectors' sample inputs, judged on an extraction made after them
-# Flat timing reads these inputs' hold at the fast corner 10 to 15 ps worse than the top does through
-# the collector's timing view (run T11), so the top keeps a wider margin on them. The stage extracts
-# its input, edits and routes in one session, extracts the result, and checks the margin on it.
-# The arguments are the input database and the environment that names the collector's views.
-INPUTS_blustery_det-samples := $(BLUSTERY_DET_FLOW)/sample_hold.tcl $(BLUSTERY_DET_FLOW)/setup.tcl \
-    flow/common/extract.tcl flow/common/checks.tcl flow/common/figures.tcl constraints/blustery_det_func.sdc
-define top_sample_hold
-mkdir -p $(@D)/objects
-DATABASE=$(1) SPEF=$(@D)/objects/6_samples_input.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
-  | tee $(@D)/6_samples_extract.log
-SAMPLES_STEP=edit SAMPLES_INPUT=$(1) SAMPLES_SPEF=$(@D)/objects/6_samples_input.spef SAMPLES_OUTPUT=$(@D)/6_samples_edit.odb \
-  $(2) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/sample_hold.tcl 2>&1 | tee $(@D)/6_samples.log
-DATABASE=$(@D)/6_samples_edit.odb SPEF=$(@D)/objects/6_samples.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
-  | tee $(@D)/6_samples_extract_check.log
-SAMPLES_STEP=check SAMPLES_INPUT=$(@D)/6_samples_edit.odb SAMPLES_SPEF=$(@D)/objects/6_samples.spef \
-  $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/sample_hold.tcl 2>&1 | tee $(@D)/6_samples_check.log
-cp $(@D)/6_samples_edit.odb $@
-endef
-
-$(BLUSTERY_DET_BUILD)/6_samples.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-samples.sha256
-	$(call top_sample_hold,$<,$(BLUSTERY_DET_ENV))
-
-$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_samples.odb $(HASH_DIR)/blustery_det-final.sha256
+$(BLUSTERY_DET_BUILD)/final.odb: $(BLUSTERY_DET_BUILD)/6_eco.odb $(HASH_DIR)/blustery_det-final.sha256
 	BUILD_DIR=$(BLUSTERY_DET_BUILD) ROUTED=$< $(BLUSTERY_DET_OPENROAD) flow/common/final.tcl 2>&1 | tee $(@D)/final.log
 
 # GDS streamed by KLayout, with the collector's own GDS merged in
