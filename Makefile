@@ -8,9 +8,13 @@ SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
 OPENROAD := /usr/bin/time -f "%e s, peak %M kB" openroad -exit -no_init -threads 4
 
-# Detailed routing peaks at 20 to 25 GB, so under make -j the routing stages take a lock and run
-# one at a time
+# Detailed routing peaks at 20 to 26 GB, so under make -j the routing stages take a lock and run
+# one at a time. A top's sign-off peaks at about 20 GB (16.5 GB in its own process, the rest in the
+# DRC deck's workers), so it takes the same lock shared: the two tops' sign-offs may run together,
+# but never beside a detailed route, which together need about 46 GB of this machine's 47. The late
+# change's first round beside T13's sign-off was killed for want of memory.
 ROUTE_LOCK = flock $(abspath build)/detailed_route.lock
+TOP_SIGNOFF_LOCK = flock -s $(abspath build)/detailed_route.lock
 
 .PHONY: all test signoff FORCE
 all: collector-place
@@ -275,7 +279,7 @@ signoff-collector: collector-gds collector-handoff
 	signoff run signoff/collector.toml -j 6
 
 signoff-blustery_det: signoff-collector blustery_det-gds blustery_det-handoff
-	signoff run signoff/blustery_det.toml -j 10
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/blustery_det.toml -j 10
 
 # Flat timing across both levels, from the sign-off runs' netlists and parasitics
 flat-timing: signoff-blustery_det

@@ -13,15 +13,17 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 interface*.
 
 Both levels pass their own sign-off. The collector passed in run C8, and
-again when run T11 built it from a clean checkout. The top passes in run T12,
-which is T11's database with a delay cell on each collector sample input that
-had less than 25 ps of hold, and gives SIGNOFF PASS with every class met. DRC
+again when run T11 built it from a clean checkout. The top passes in run T13,
+which is T11's routed database closed by one routed ECO round, whose targets
+include 25 ps of hold at every collector sample input, and gives SIGNOFF PASS
+with every class met. DRC
 found no marker outside the rule classes that stock blocks also break, on the
 389 of 1,944 windows that the deck ran on. Flat timing across both levels
 passes at SS and FF in both modes (section Partition budgets). The late
-change passes its own sign-off at both levels (runs E4 and E6) and flat timing
-across both (run E5). Sign-off's release bars pass on all four levels (run
-R1). The block is not released, because ``make -k signoff`` has not been run
+change passes its own sign-off at both levels (runs E4 and E8) and flat timing
+across both (run E8). Sign-off's release bars passed on all four levels in run
+R1, on the top's databases before T13 and E8, and have not been run on those of
+T13 and E8. The block is not released, because ``make -k signoff`` has not been run
 in one piece from a clean checkout (section What has not been run). Every
 figure below names the run that gave it.
 
@@ -135,25 +137,25 @@ over the top's and the collectors' registers.
      - FF
      - Run
    * - ``clk``, top registers, mean
-     - 586.9
-     - 460.8
-     - 389.7
-     - T12 sign-off
+     - 587.2
+     - 461.1
+     - 389.9
+     - T13 sign-off
    * - ``clk_reg``, register port, mean
      - 148.2
-     - 105.9
+     - 105.8
      - 82.5
-     - T12 sign-off
+     - T13 sign-off
    * - ``clk``, top registers, flat
-     - 584.3 (551.9 to 613.2)
+     - 584.6 (553.0 to 614.4)
      - not run
-     - 387.9 (363.9 to 423.7)
-     - T12 flat timing
+     - 388.1 (364.7 to 424.6)
+     - T13 flat timing
    * - ``clk``, collector registers, flat
-     - 586.2 (568.8 to 611.9)
+     - 585.6 (568.0 to 612.9)
      - not run
-     - 390.5 (375.8 to 414.3)
-     - T12 flat timing
+     - 390.1 (376.6 to 414.4)
+     - T13 flat timing
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -209,7 +211,7 @@ The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power (37.42 mW, run C8) at the collector's
 supply pins and 3 mW to each SRAM, and the block draws 175.3 mW in all (run
-T12 sign-off). The drops are against 0.70 V.
+T13 sign-off). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -228,7 +230,7 @@ T12 sign-off). The drops are against 0.70 V.
      - 2.0%
      - 1.19% (8.35 mV)
      - 0.96% (6.70 mV)
-     - T12 sign-off
+     - T13 sign-off
    * - Both, if the worst points coincide
      - 3.0%
      - 1.80%
@@ -290,13 +292,13 @@ stays within one clock domain and starts and ends at the block's pins.
      - the bits inverted
 
 The scan shift simulation of run T8 flushed all 28 chains through the four
-collectors at 10 ns. The late change adds 328 scan flops to each collector and
+collectors at 10 ns, and that of run T13 again on its final database. The late change adds 328 scan flops to each collector and
 stitches each into the chain of its nearest flop, so that its collector chains
 0 to 5 hold 1,289, 1,291, 1,318, 1,323, 1,307 and 1,240 flops (7,768 in all,
 traced on run E4's final database by ``scripts/scan_chain_lengths.tcl``). The
 top's chains do not change. With those lengths the scan shift simulation of
 run E6 flushed the six chains of the ECO'd collector and all 28 chains of the
-top with it. ``make eco-collector-scan-shift`` writes the lengths to
+top with it, and that of run E8 the top's 28 chains again on E8's database. ``make eco-collector-scan-shift`` writes the lengths to
 ``build/eco/collector/reports/scan_chains.log``, in the stitching log's form,
 for a tester's patterns.
 
@@ -310,7 +312,7 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T12 flat timing, ``func`` mode). Times
+in flat timing across both levels (run T13 flat timing, ``func`` mode). Times
 are counted from the ``clk`` edge at the block's pin to the data pin of the
 receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
@@ -330,34 +332,34 @@ next edge, 1,000 ps later.
      - ``smp_data``, ``smp_valid`` in
      - 0.50 / 0.0
      - SS
-     - 1,430.34
-     - 1,507.52
-     - 686.92
-     - 626.44
+     - 1,431.00
+     - 1,504.15
+     - 685.55
+     - 624.02
    * -
      -
      -
      - FF
-     - 1,032.03
-     - 1,341.25
-     - 454.83
-     - 443.36
+     - 1,032.43
+     - 1,338.82
+     - 454.13
+     - 440.58
    * - Bins
      - ``bin_index``, ``bin_valid`` in
      - 0.55 / 0.0
      - SS
-     - 1,081.06
-     - 1,538.62
-     - 791.88
-     - 593.77
+     - 1,079.78
+     - 1,539.73
+     - 793.07
+     - 594.70
    * -
      -
      -
      - FF
-     - 623.29
-     - 1,350.25
-     - 483.99
-     - 403.92
+     - 623.04
+     - 1,351.08
+     - 483.29
+     - 403.09
    * - Reset
      - ``rst_n`` in
      - 0.55 / 0.0
@@ -371,51 +373,51 @@ next edge, 1,000 ps later.
        ``cfg_ack``, ``cfg_rdata`` out
      - 0.55 / 0.0
      - SS
-     - 1,072.39
-     - 1,558.12
-     - 665.72
-     - 609.42
+     - 1,073.27
+     - 1,559.16
+     - 666.65
+     - 610.45
    * -
      -
      -
      - FF
-     - 663.75
-     - 1,366.47
-     - 427.30
-     - 406.88
+     - 664.44
+     - 1,367.25
+     - 428.01
+     - 407.64
    * - Flags
      - ``det_flag``, ``det_excess`` out
      - 0.55 / 0.0
      - SS
-     - 835.29
-     - 1,542.32
-     - 632.90
-     - 606.55
+     - 830.93
+     - 1,538.31
+     - 633.83
+     - 607.95
    * -
      -
      -
      - FF
-     - 518.10
-     - 1,352.68
-     - 410.19
-     - 404.68
+     - 516.40
+     - 1,351.11
+     - 410.90
+     - 405.71
    * - Haze
      - ``haze_valid``, ``haze_data``, ``haze_updated``, ``haze_bin``,
        ``haze_tag`` out
      - 0.55 / 0.0
      - SS
-     - 832.03
-     - 1,540.33
-     - 627.13
-     - 602.97
+     - 833.61
+     - 1,541.53
+     - 625.10
+     - 601.57
    * -
      -
      -
      - FF
-     - 510.39
-     - 1,345.93
-     - 409.84
-     - 403.98
+     - 508.70
+     - 1,344.20
+     - 410.52
+     - 404.71
    * - Scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 0.55 / 0.0
@@ -425,11 +427,10 @@ next edge, 1,000 ps later.
      - no group in flat timing
      - no group in flat timing
 
-Every group meets setup at both corners with at least 77 ps to spare
-(samples at SS, after the delay cells of run T12), and every group meets hold.
-The smallest hold margins are 5.51 ps in the flags group and 5.85 ps in the
-haze group, then 11.47 ps in the samples group (``smp_data[196]`` into
-collector 3), all at FF. The worst setup path of the configuration group is an
+Every group meets setup at both corners with at least 73 ps to spare
+(samples at SS), and every group meets hold. The smallest hold margins are
+5.19 ps in the flags group and 5.81 ps in the haze group, then 13.55 ps in the
+samples group (``smp_data[194]`` into collector 3), all at FF. The worst setup path of the configuration group is an
 input (the bridge's request into ``register_write_data[31]`` of collector 2 at
 both corners), and its worst hold path is an output (``cfg_rdata`` of
 collector 2 at both corners). The ``scan_`` and ``rst_n`` ports are timed in
@@ -442,35 +443,37 @@ about 48 ps after that register's early one, 40 ps of it on the tree that both
 share, between its early and late derate. That part is not given back, because
 a port delay has no clock path to share, so flat timing reads each sample
 input 10 to 15 ps worse at FF than the top does alone. The top therefore keeps
-25 ps of hold on every collector sample pin, with one HB4xp67 in front of each
-that had less (88 in T12).
+25 ps of hold on every collector sample pin: its ECO rounds put delay cells in
+front of each sample pin under 28 ps (212 in T13's round) and end only when
+every one has 25 ps.
 
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
 It is the collector's inner tree on one side and the top's local tree on the
 other. Flat timing estimates the common part from the reconvergence credit
-(about 451 to 454 ps at SS and 305 ps at FF), so the figures are approximate.
+(about 448 to 455 ps at SS and 304 to 306 ps at FF), so the figures are
+approximate.
 They are the same in ``func`` and ``shift`` mode. The worst hold path of the
 samples group starts at a port and has no launch clock.
 
-.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T12, ps)
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T13, ps)
    :header-rows: 1
 
    * - Group
      - SS
      - FF
    * - Flags
-     - 269.00
-     - 171.21
+     - 269.19
+     - 171.77
    * - Bins
-     - 281.32
-     - 180.85
+     - 281.33
+     - 178.52
    * - Configuration
-     - 287.50
-     - 177.93
+     - 287.36
+     - 178.27
    * - Haze
-     - 265.00
-     - 169.80
+     - 266.09
+     - 170.05
    * - Samples
      - none, starts at a port
      - none, starts at a port
@@ -481,8 +484,9 @@ Views
 Make writes each level's views into its own folder (Table 9). In run T11,
 make wrote every view of both levels from the clean checkout: the collector's
 from its routed database, which repeats C8, and the top's from T11's final
-database, the pin-order and keep-out views included. Run T12 wrote the top's
-views again from its own final database.
+database, the pin-order and keep-out views included. Runs T12 and T13 wrote
+the top's views again from their own final databases, and run E8 the late
+change's top's.
 
 .. list-table:: Table 9: Views of the closed design
    :header-rows: 1
@@ -562,10 +566,12 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The sign-off DRC of runs T11 and T12 ran on 389 of the die's 1,944 windows,
+* The sign-off DRC of runs T11 to T13 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
-* ``make -k signoff`` has not been run in one piece from a clean checkout: on
-  this machine it takes longer than a working session of 8 hours. Run T11 ran
+* ``make -k signoff`` has not been run in one piece from a clean checkout.
+  Before run T13 it took longer than a working session of 8 hours on this
+  machine; with one routed ECO round at each top it is estimated at about 6
+  hours from the stage times of T11, T13 and E8. Run T11 ran
   the frozen design's targets from one up to the top's last ECO round, and
   runs C9 and E7 the collector level's, closed and with the late change; the
   other stages ran later on the same build folders. The figures here come from

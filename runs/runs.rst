@@ -345,11 +345,35 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - sign-off's ``drc`` passes on each
      - ``record`` passes on each; release 1.0 not made (no clean-checkout ``make -k signoff``)
+   * - T13
+     - top, 057ba90
+     - T11's routed database; each ECO round judges its input against the top's targets first;
+       one routed round (sample-input margin folded in), final, GDS and ``signoff run``;
+       SIGNOFF PASS; flat timing
+     - +18.35 (extracted, SS); +17.75 (sign-off, SS); +14.70 (flat, SS)
+     - 0
+     - +6.46 (extracted, FF); +6.46 (sign-off, FF); +2.71 (flat, FF), +13.55 on the sample inputs
+       (flat, FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes
+     - 416 delay cells, 21 slew buffers, one balance stage; 24,966 cells; one detailed route after
+       the first in place of four; flat timing passes in all four sessions
+   * - E8
+     - top with the collector ECO, 057ba90
+     - T13's database re-timed with E4's views by the same rounds; one routed round, final, GDS
+       and ``signoff run``; SIGNOFF PASS; flat timing
+     - +14.62 (extracted, SS); +13.83 (sign-off, SS); +8.53 (flat, SS)
+     - 0
+     - +7.99 (extracted, FF); +7.99 (sign-off, FF); +2.87 (flat, FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes
+     - one balance stage and 53 delay cells, 54 cells added; ``frozen`` 5 of 5; flat timing passes in
+       all four sessions; top scan shift 29 of 29
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
 C8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
-``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T12's
+``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T13's
 final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from E4's final
 database.

@@ -13,7 +13,7 @@ partition, `collector` (four lanes and four map SRAMs each), and the top level `
 
 ![Routed collector (run C8)](runs/images/collector_final.png)
 
-![Routed top (run T12)](runs/images/top_final.png)
+![Routed top (run T13)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
@@ -26,42 +26,43 @@ timing across both levels passes for each, but the design is **not released**: `
 has not been run in one piece from a clean checkout (below), so release 1.0 is not made.
 
 - The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53
-  in run T11 with the same figures). The top gives SIGNOFF PASS in run T12 (29 passed), which is
-  T11's database with one more stage, a delay cell on each collector sample input that held
-  less than 25 ps of hold at the top.
+  in run T11 with the same figures). The top gives SIGNOFF PASS in run T13 (29 passed: setup
+  +17.75 ps at SS, hold +6.46 ps at FF), on T11's routed database closed by one routed ECO round:
+  since T13 each round first judges its input against the top's targets and ends the loop when
+  they are met, and the collectors' sample inputs take their 25 ps of hold in the same round, in
+  place of T12's stage of their own.
 - Flat timing across both levels (`scripts/flat_timing` on the sign-off runs' netlists and
-  parasitics) passes in all four sessions (run T12): setup +14.25 ps at SS, hold +2.71 ps at FF
-  inside collector 0, and +11.47 ps on the sample inputs, which missed by 1.20 ps in T11.
+  parasitics) passes in all four sessions (run T13): setup +14.70 ps at SS, hold +2.71 ps at FF
+  inside collector 0, and +13.55 ps on the sample inputs.
 - The late change (tail threshold) is specified, reviewed, modelled and written as patches with
   its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
   (SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
-  SRAM placement unchanged). The top with the changed collector (run E5, `make eco-top`) is
-  re-timed on the closed top's routing with one balance stage, 29 delay cells and 65
-  sample-input delay cells, and flat timing across the ECO'd design passes in all four sessions
-  (setup +6.98 ps at SS, hold +2.87 ps at FF). Its own sign-off gives SIGNOFF PASS (run E6, 29
-  passed: setup +17.24 ps at SS, hold +10.02 ps at FF, 95 cells added, logic, pins, pin order and
-  outline unchanged), with E5's surviving mutant now caught by a tail on segment 14, and the
-  scan shift checks pass on the ECO'd design with the chain lengths traced from its database (the
-  ECO's 328 new scan flops make five of the six collector chains 49 to 83 flops longer).
+  SRAM placement unchanged). The top with the changed collector (`make eco-top`) is re-timed on
+  the closed top's routing by the same rounds: in run E8, on T13's database, one routed round put
+  one balance stage and 53 delay cells in, and its own sign-off gives SIGNOFF PASS (29 passed:
+  setup +13.83 ps at SS, hold +7.99 ps at FF, 54 cells added, logic, pins, pin order and outline
+  unchanged). Flat timing across the ECO'd design passes in all four sessions (run E8: setup
+  +8.53 ps at SS, hold +2.87 ps at FF), and the top's scan shift check passes on it (29 of 29),
+  with the collector chains' lengths traced from the ECO'd collector's database as in run E6
+  (the ECO's 328 new scan flops make five of the six collector chains 49 to 83 flops longer).
   `signoff/pending` holds no row.
-- The release bars pass on every level: `signoff run --release` gives SIGNOFF PASS for
-  `collector`, `blustery_det`, `collector_eco` and `blustery_det_eco` (run R1, commit b1ee58b),
-  each with its figures equal to the recorded ones.
-- `make -k signoff` has not been run in one piece from a clean checkout. On this machine it
-  takes longer than one working session (8 hours): from a clean checkout the collector reached
-  SIGNOFF PASS after 1 hour 20 minutes and the top its last ECO round after about 5 hours 20
-  minutes (run T11); the top's sample-input stage (about 1 hour 20 minutes, T12), final
-  database and GDS (20 minutes) and sign-off (1 to 1.5 hours) follow, about 8 to 8.5 hours for
-  the frozen design alone. The late change's top starts from the end of the closed top's rounds
-  and takes about 4 hours of rounds, routing and its last stage (E5) and 1 hour of sign-off (E6),
-  with its detailed routes waiting for the closed top's under the routing lock, so the whole
-  run would take about 11 to 12 hours. Every result was built by make from committed files, in parts, on build
-  folders that kept their stages by content stamps. T11 ran the frozen design's targets from a
+- The release bars passed on every level in run R1 (`signoff run --release`, commit b1ee58b), on
+  the tops of T12 and E5; they have not been run on the tops of T13 and E8.
+- `make -k signoff` has not been run in one piece from a clean checkout, so release 1.0 is not
+  made. Before T13 it needed about 11 to 12 hours on this machine, against a working session of
+  8, because the top's closure routed the design five times and the late change's top three
+  times, and each detailed route of the top takes 35 to 45 minutes however little it changes
+  (T13 record, section Why). With one routed round at each, the measured stage times of T11,
+  T13 and E8 add up to about 6 hours: the collector's SIGNOFF PASS after 1 hour 20 minutes, the
+  top's route after about 2 hours 30 minutes, its round after 3 hours 20 and its final database
+  and views after 3 hours 40. The late change's top then takes its round (about 50 minutes,
+  under the routing lock, which holds the closed top's sign-off back until it ends), its final
+  database, and its sign-off beside the closed top's (about 1 hour each), to about 6 hours.
+  Every result was built by make from committed files, in parts, on build folders that kept
+  their stages by content stamps. T11 ran the frozen design's targets from a
   clean checkout up to the top's last ECO round. C9 and E7 ran the collector level's targets,
   closed and with the late change, in one make from a clean checkout of commit a28fedb
-  (2 h 8 min): both final databases came out byte for byte as the per-stage builds, and the
-  ECO's sign-off failed only on its `record` check, because the patched copy had no record;
-  the make rules now copy it there.
+  (2 h 8 min): both final databases came out byte for byte as the per-stage builds.
 
 ### RTL freeze
 
@@ -95,24 +96,24 @@ larger than the 145 um and 620 um first planned.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +14.92 ps at SS, hold +9.35 ps at FF (sign-off); flat timing across both levels setup +14.25 ps at SS, hold +10.31 ps at SS and +2.71 ps at FF, all four sessions pass | C8, T12 |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +17.75 ps at SS, hold +6.46 ps at FF (sign-off); flat timing across both levels setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF, all four sessions pass | C8, T13 |
 | Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
 | Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 31.5 ps, within 50 ps at every corner | C8, T12 |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 40.74 ps, none of 4,898 pins over (sign-off) | C8, T12 |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 32.3 ps, within 50 ps at every corner | C8, T13 |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 39.38 ps, none of 4,898 pins over (sign-off) | C8, T13 |
 | SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
 | Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
 | Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
 | Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
 | PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
 | Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T12 |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T13 |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 25,008 routed (fill and taps aside) | C7, C8, T12 |
-| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T12 |
-| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +17.24 ps, hold +10.02 ps, 95 cells added (SIGNOFF PASS); flat timing across both setup +6.98 ps at SS, hold +2.87 ps at FF, all four sessions pass; scan shift through every chain of both levels with the ECO's chain lengths (collector 6, top 28) passes | E4, E5, E6 |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,966 routed (fill and taps aside) | C7, C8, T13 |
+| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T13 |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +13.83 ps, hold +7.99 ps, 54 cells added (SIGNOFF PASS); flat timing across both setup +8.53 ps at SS, hold +2.87 ps at FF, all four sessions pass; scan shift through every chain of both levels with the ECO's chain lengths (collector 6, top 28) passes | E4, E6, E8 |
 
 ## Tools
 
@@ -152,11 +153,13 @@ lengths that `scripts/scan_chain_lengths.tcl` traces from its database), the tar
 (`scripts/check_floorplan ... final`, `scripts/check_top_floorplan ... final`), the
 four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. Run it with
 `-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
-at once, and the sign-off runs name their cores. From a clean checkout (run T11, commit
-8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes, and the top reached its last
-ECO round about 5 hours 20 minutes after the start. The top's sample-input stage (about 1 hour
-20 minutes, run T12) and its sign-off (1 hour 33 to 50 minutes on 10 cores) come after that. `make -k signoff` has not been run in one piece, since with the late
-change's top it takes longer than one working session on this machine. Every result is written
+at once, the two tops' sign-offs (about 20 GB each) take the same lock shared, so that neither
+runs beside a detailed route, and the sign-off runs name their cores. From a clean checkout (run T11, commit
+8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes and the top its routed
+database after about 2 hours 30 minutes. The top's ECO round (50 minutes, run T13), its final
+database and views (20 minutes) and its sign-off (1 hour 7 minutes on 10 cores) come after
+that, and the late change's top follows the round, so the whole run is estimated at about
+6 hours; it has not been run in one piece. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
 The late change is built from `eco/` into `build/eco/`, and the frozen sources stay as they
@@ -171,7 +174,7 @@ GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written i
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
 registers at each corner, which the top's clock tree balances against. The top's views in the
-build folder were written by run T12, and the collector's by run T11, whose collector repeats C8.
+build folder were written by run T13, and the collector's by run T11, whose collector repeats C8.
 
 | Folder | Contents |
 |---|---|
@@ -188,7 +191,7 @@ build folder were written by run T12, and the collector's by run T11, whose coll
 
 ### Surviving mutants
 
-Sign-off's mutation runs pass on both levels (collector run T11, top run T12): of the 30 mutants
+Sign-off's mutation runs pass on both levels (collector run T11, top run T13): of the 30 mutants
 of the general draw that sign-off does not find equivalent, 29 are caught at each level, and all
 20 such mutants of the control draw are caught. The one survivor at each level
 of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
