@@ -13,8 +13,9 @@ OPENROAD := /usr/bin/time -f "%e s, peak %M kB" openroad -exit -no_init -threads
 # DRC deck's workers), so it takes the same lock shared: the two tops' sign-offs may run together,
 # but never beside a detailed route, which together need about 46 GB of this machine's 47. The late
 # change's first round beside T13's sign-off was killed for want of memory.
-ROUTE_LOCK = flock $(abspath build)/detailed_route.lock
-TOP_SIGNOFF_LOCK = flock -s $(abspath build)/detailed_route.lock
+ROUTE_LOCK_FILE = $(abspath build)/detailed_route.lock
+ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
+TOP_SIGNOFF_LOCK = flock -s $(ROUTE_LOCK_FILE)
 
 .PHONY: all test signoff FORCE
 all: collector-place

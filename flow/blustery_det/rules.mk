@@ -207,15 +207,19 @@ $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/b
 # ECO round either finds its input within the targets, which ends the loop, or edits and routes
 # the next database. After three rounds that changed something, a last extraction is judged
 # against the same targets, and the loop fails if any is missed.
+# The loop holds the routing lock from its first extraction to its last judgement, so that a top's
+# sign-off, which takes the lock shared, cannot start between a round and the next one's judgement
+# and hold that back for an hour.
 # The arguments are the first round's database and the environment that names the collector's views.
 define top_eco_rounds
 mkdir -p $(@D)/objects
 input=$(1); \
+exec 9> $(ROUTE_LOCK_FILE); flock 9; \
 for round in 1 2 3 check; do \
   DATABASE=$$input SPEF=$(@D)/objects/6_eco_$$round.spef $(BLUSTERY_DET_OPENROAD) flow/common/extract.tcl 2>&1 \
     | tee $(@D)/6_eco_extract_$$round.log; \
   ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
-    $(2) TWO_CORNERS=1 $(ROUTE_LOCK) $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
+    $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
   if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
   input=$(@D)/6_eco_$$round.odb; \
 done; \
