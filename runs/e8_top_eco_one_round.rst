@@ -95,8 +95,9 @@ patched copy, as in E4 to E6.
 Flat timing and scan shift
 --------------------------
 
-``scripts/flat_timing`` on the sign-off runs' netlists and parasitics (the collector ECO's E4
-run, the top's E8 run) passes in all four sessions:
+``scripts/flat_timing`` on the sign-off runs' netlists and parasitics (the collector ECO's
+sign-off run on E4's database, kept from run E7, and the top's E8 run) passes in all four
+sessions:
 
 .. code-block:: text
 
