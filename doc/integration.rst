@@ -568,10 +568,12 @@ What has not been run
 
 * The sign-off DRC of runs T11 to T13 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
-* ``make -k signoff`` has not been run in one piece from a clean checkout.
-  Before run T13 it took longer than a working session of 8 hours on this
-  machine; with one routed ECO round at each top it is estimated at about 6
-  hours from the stage times of T11, T13 and E8. Run T11 ran
+* ``make -k signoff`` has not yet been run to its end in one piece from a
+  clean checkout. Before run T13 it took longer than a working session of 8
+  hours on this machine; with one routed ECO round at each top it is estimated
+  at about 6 hours from the stage times of T11, T13 and E8. Run R2 (commit
+  d724574) is the first such run; what it had done when these notes were
+  written is in its record. Run T11 ran
   the frozen design's targets from one up to the top's last ECO round, and
   runs C9 and E7 the collector level's, closed and with the late change; the
   other stages ran later on the same build folders. The figures here come from

@@ -22,8 +22,9 @@ are in `doc/`.
 ## Status
 
 Both levels of the frozen design and both levels of the late change pass sign-off, and flat
-timing across both levels passes for each, but the design is **not released**: `make -k signoff`
-has not been run in one piece from a clean checkout (below), so release 1.0 is not made.
+timing across both levels passes for each, but the design is **not released**: the first
+`make -k signoff` in one piece from a clean checkout (run R2, commit d724574) was still running
+when this was written (below), so release 1.0 is not made.
 
 - The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53
   in run T11 with the same figures). The top gives SIGNOFF PASS in run T13 (29 passed: setup
@@ -48,16 +49,16 @@ has not been run in one piece from a clean checkout (below), so release 1.0 is n
   `signoff/pending` holds no row.
 - The release bars passed on every level in run R1 (`signoff run --release`, commit b1ee58b), on
   the tops of T12 and E5; they have not been run on the tops of T13 and E8.
-- `make -k signoff` has not been run in one piece from a clean checkout, so release 1.0 is not
-  made. Before T13 it needed about 11 to 12 hours on this machine, against a working session of
-  8, because the top's closure routed the design five times and the late change's top three
+- Run R2 runs `make -k -j3 signoff` in one piece on a fresh clone of commit d724574 with an
+  empty build folder. When this was written, it had given SIGNOFF PASS for the collector (1 h
+  21 min, `lock` compared and passed) and for the late change's collector (2 h 21 min), the own
+  checks on both had passed, and the top's routed database had come out after 2 h 49 min; every
+  database so far is byte for byte that of the per-stage builds. The top's ECO round, the late
+  change's top, both top sign-offs and flat timing were still to come, so release 1.0 is not
+  made (R2 record, section Not yet done). Before T13 the whole make needed about 11 to 12
+  hours, because the top's closure routed the design five times and the late change's top three
   times, and each detailed route of the top takes 35 to 45 minutes however little it changes
-  (T13 record, section Why). With one routed round at each, the measured stage times of T11,
-  T13 and E8 add up to about 6 hours: the collector's SIGNOFF PASS after 1 hour 20 minutes, the
-  top's route after about 2 hours 30 minutes, its round after 3 hours 20 and its final database
-  and views after 3 hours 40. The late change's top then takes its round (about 50 minutes,
-  under the routing lock, which holds the closed top's sign-off back until it ends), its final
-  database, and its sign-off beside the closed top's (about 1 hour each), to about 6 hours.
+  (T13 record, section Why); with one routed round at each, it is estimated at about 6 hours.
   Every result was built by make from committed files, in parts, on build folders that kept
   their stages by content stamps. T11 ran the frozen design's targets from a
   clean checkout up to the top's last ECO round. C9 and E7 ran the collector level's targets,
@@ -159,7 +160,7 @@ runs beside a detailed route, and the sign-off runs name their cores. From a cle
 database after about 2 hours 30 minutes. The top's ECO round (50 minutes, run T13), its final
 database and views (20 minutes) and its sign-off (1 hour 7 minutes on 10 cores) come after
 that, and the late change's top follows the round, so the whole run is estimated at about
-6 hours; it has not been run in one piece. Every result is written
+6 hours; run R2 is the first run of it in one piece. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
 The late change is built from `eco/` into `build/eco/`, and the frozen sources stay as they
