@@ -49,6 +49,17 @@ Times are from the start of the make, read from the dates of the files that each
    * - Top routing (waited for the routing lock behind the ECO's route until about 1 h 53 min;
        detailed route 44.7 min, peak 22.1 GB)
      - 2 h 49 min
+   * - Top ECO round: one routed round (416 delay cells, detailed route 36.1 min, peak
+       23.3 GB), judgement of its result: converged
+     - 3 h 42 min
+   * - Top final database, GDS
+     - 3 h 50 min, 3 h 51 min
+   * - Top floorplan check on the routed database, top scan shift (29 chains), each beside its
+       damaged copies
+     - 4 h 4 min
+   * - Late change's top: one routed round on the top's round result (one balance stage, 53
+       delay cells, detailed route 33.9 min, peak 24.4 GB), converged, final database
+     - 4 h 30 min, 4 h 38 min
 
 The top's detailed route took 44.7 minutes on 12 threads, where T11's took 35.4. In R2 the late
 change's collector sign-off (about 11 GB with its workers) ran beside it on the same 15 cores for
@@ -76,9 +87,17 @@ Results so far
    scan_chain_lengths_fails: the cut chain was rejected
    scan_shift: 7 passed, 0 failed
    scan_shift_fails: the broken chain was rejected
+   check_top_floorplan 2_floorplan: 33 passed, 0 failed
+   check_top_floorplan 4_place: 70 passed, 0 failed
+   check_top_floorplan final: 73 passed, 0 failed
+   check_top_floorplan: 176 passed, 0 failed
+   check_top_floorplan_final_fails: every damaged copy was rejected
+   top_scan_shift: 29 passed, 0 failed
+   top_scan_shift_fails: the broken chains were rejected
 
-Every database so far is byte for byte the one that the per-stage builds made and that the
-committed figures come from:
+The collectors' databases and the routed top are byte for byte the ones that the per-stage
+builds made and that the committed figures come from, and the tops after their rounds give the
+same DEF:
 
 .. list-table:: Table 2: SHA-256 of the databases, per-stage build and R2
    :header-rows: 1
@@ -98,6 +117,23 @@ committed figures come from:
    * - Top, routed (``6_route.odb``), the input of T13's round
      - T11
      - ``2b8c84a521c67f2b``
+   * - Top, after the round (``6_eco.odb``, ``final.odb``)
+     - T13
+     - DEF the same byte for byte; the database differs (below)
+   * - Late change's top, final
+     - E8
+     - DEF the same byte for byte; the database differs (below)
+
+The two tops' databases after their ECO rounds are the same size as T13's and E8's and give the
+same DEF, byte for byte (placement, netlist and every wire and via, written by ``final.tcl``), and
+the rounds' logs are the same line for line apart from times and memory, with the same figures
+to the hundredth of a picosecond (top: setup +18.35 ps at SS and hold +6.46 ps at FF on the
+judged input, 272 sample pins at 28.90 to 60.16 ps of hold; late change's top: +14.62 ps and
++7.99 ps). The ``.odb`` files themselves differ in 10.7 MB from about 178 MB in, in data that
+the DEF does not carry; instances and nets come in the same order with the same masters,
+locations and connections. Where the difference lies in the database was not traced. The GDS
+files of all four levels differ only in the dates of their library and structure records: read
+record by record with the dates left out, each is the same as the per-stage build's.
 
 Both collector sign-offs give the figures of ``runs/signoff.csv`` to the last digit (``record``
 passes on each): collector setup +22.688 ps at SS, hold +2.712 ps at FF, 37.42 mW; late change's
@@ -108,9 +144,12 @@ clean checkout.
 Not yet done
 ------------
 
-When this record was written, the top's ECO round was routing its 416 delay cells (the same
-count as T13's round). Still to come, in this order: the round's judgement, the top's final
-database, GDS and views, the late change's top (its round holds the routing lock), the two top
-sign-offs side by side, flat timing across both levels for each, the top's floorplan and scan
-checks and the hand-off views. Release 1.0 is not made until they have passed, and the release
-bars (``signoff run --release``) have not been run on R2's build.
+When this record was written (5 h 46 min after the start), both top sign-offs were running side
+by side: the closed top's since 4 h 30 min, after the late change's round had released the
+routing lock, and the late change's top's since about 5 h 4 min. No check of any sign-off run in
+R2 had failed or stopped; the closed top's run had passed, among others, ``slack``,
+``electrical``, ``clocks``, ``drc``, ``ir`` and ``macros``, and the late change's top's
+``frozen`` (5 of 5), ``gatesim`` and ``mutants``. Still to come: both tops' verdicts, flat
+timing across both levels for each (with its damaged inputs), and the end of make with the time
+taken. Release 1.0 is not made until they have passed, and the release bars (``signoff run
+--release``) have not been run on R2's build.

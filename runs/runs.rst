@@ -372,15 +372,15 @@ that the stage does not give the figure. Each run has a record beside this table
    * - R2
      - all levels, d724574 (clean checkout)
      - ``make -k -j3 signoff`` in one piece from a fresh clone and an empty build folder; at the
-       landing time the collector and the late change's collector had SIGNOFF PASS and the top
-       was in its ECO round
+       landing time the collector and the late change's collector had SIGNOFF PASS, both tops
+       had converged in one routed round each and their sign-offs were running
      - +22.7 and +15.5 (sign-off, SS)
      - 0
      - +2.7 and +2.9 (sign-off, FF)
      - 0
      - 0 (router)
-     - collector, ECO collector and routed top byte for byte those of the per-stage builds;
-       see the record for the rest of the run
+     - collector, ECO collector and routed top byte for byte those of the per-stage builds,
+       both tops' final DEF byte for byte T13's and E8's; see the record for the rest
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

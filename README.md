@@ -53,9 +53,11 @@ when this was written (below), so release 1.0 is not made.
   empty build folder. When this was written, it had given SIGNOFF PASS for the collector (1 h
   21 min, `lock` compared and passed) and for the late change's collector (2 h 21 min), the own
   checks on both had passed, and the top's routed database had come out after 2 h 49 min; every
-  database so far is byte for byte that of the per-stage builds. The top's ECO round, the late
-  change's top, both top sign-offs and flat timing were still to come, so release 1.0 is not
-  made (R2 record, section Not yet done). Before T13 the whole make needed about 11 to 12
+  collector database and the routed top are byte for byte those of the per-stage builds. The
+  top's round and the late change's top's round then converged in one routed round each, with
+  the same DEF, byte for byte, as T13 and E8, and the top's floorplan and scan checks passed.
+  Both top sign-offs were running, with no check failed so far, and flat timing was still to
+  come, so release 1.0 is not made (R2 record, section Not yet done). Before T13 the whole make needed about 11 to 12
   hours, because the top's closure routed the design five times and the late change's top three
   times, and each detailed route of the top takes 35 to 45 minutes however little it changes
   (T13 record, section Why); with one routed round at each, it is estimated at about 6 hours.
