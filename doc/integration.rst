@@ -21,11 +21,13 @@ found no marker outside the rule classes that stock blocks also break, on the
 389 of 1,944 windows that the deck ran on. Flat timing across both levels
 passes at SS and FF in both modes (section Partition budgets). The late
 change passes its own sign-off at both levels (runs E4 and E8) and flat timing
-across both (run E8). Sign-off's release bars passed on all four levels in run
-R1, on the top's databases before T13 and E8, and have not been run on those of
-T13 and E8. The block is not released, because ``make -k signoff`` has not been run
-in one piece from a clean checkout (section What has not been run). Every
-figure below names the run that gave it.
+across both (run E8). Release 1.0 is commit d724574: ``make -k -j3 signoff``
+ran in one piece from a clean checkout of it in 6 h 25 min (run R2), with
+SIGNOFF PASS on all four levels, flat timing passing in all four sessions for
+the closed design and the late change, and every figure the same as the
+per-stage runs'. Sign-off's release bars passed on all four levels in run R1,
+on the top's databases before T13 and E8; run R3 runs them on R2's build.
+Every figure below names the run that gave it.
 
 Pins
 ----
@@ -568,15 +570,8 @@ What has not been run
 
 * The sign-off DRC of runs T11 to T13 ran on 389 of the die's 1,944 windows,
   and the others have not been checked.
-* ``make -k signoff`` has not yet been run to its end in one piece from a
-  clean checkout. Before run T13 it took longer than a working session of 8
-  hours on this machine; with one routed ECO round at each top it is estimated
-  at about 6 hours from the stage times of T11, T13 and E8. Run R2 (commit
-  d724574) is the first such run; what it had done when these notes were
-  written is in its record. Run T11 ran
-  the frozen design's targets from one up to the top's last ECO round, and
-  runs C9 and E7 the collector level's, closed and with the late change; the
-  other stages ran later on the same build folders. The figures here come from
-  the runs that they name.
+* ``make -k signoff`` ran in one piece from a clean checkout once, in run R2
+  (commit d724574, 6 h 25 min on 15 cores and 47 GB). It has not been run on
+  another machine, nor at another thread count.
 * Flat timing was run at SS and FF only, and it reports no boundary group for
   the ``rst_n`` and ``scan_`` ports.

@@ -14,9 +14,13 @@ applicable, as in every ECO run.
    ln -s /var/cache/.../clean_build build
    /usr/bin/time -v make -k -j3 signoff
 
-The make started at 02:56 on 2026-12-28. This record gives what it had done when the working
-session landed, six hours after the session's start (section Not yet done); the rest of the run
-is to be recorded from its log.
+The make started at 02:56 on 2026-12-28 and ended after 6 h 25 min 31 s with exit status 0
+and the line ``make signoff: every step ran``. All four sign-off configurations give SIGNOFF
+PASS, flat timing across both levels passes in all four sessions for the closed design and for
+the late change, and every own check passes and rejects its damaged input. Every sign-off
+figure is the one that the per-stage runs recorded in ``runs/signoff.csv``. The first part of
+this record was written while the run was going on; the sections Results and Top sign-offs,
+flat timing and the end of make were completed from its log and build folder after it ended.
 
 Timeline
 --------
@@ -60,13 +64,25 @@ Times are from the start of the make, read from the dates of the files that each
    * - Late change's top: one routed round on the top's round result (one balance stage, 53
        delay cells, detailed route 33.9 min, peak 24.4 GB), converged, final database
      - 4 h 30 min, 4 h 38 min
+   * - Top sign-off: SIGNOFF PASS (started at 4 h 30 min, once the late change's round had
+       released the routing lock); flat timing across both levels and its damaged inputs
+     - 5 h 46 min, 5 h 47 min
+   * - Late change's top sign-off: SIGNOFF PASS (started at about 5 h 4 min); flat timing
+       across both levels with the late change
+     - 6 h 22 min, 6 h 22 min
+   * - End of make (exit status 0; largest process 28.1 GB resident; machine peak 39.4 GB of
+       47 GB, read every 30 s by a memory logger beside the run)
+     - 6 h 25 min
 
 The top's detailed route took 44.7 minutes on 12 threads, where T11's took 35.4. In R2 the late
 change's collector sign-off (about 11 GB with its workers) ran beside it on the same 15 cores for
 22 minutes, which is the likely cause; the route's result is the same to the byte.
 
-Results so far
---------------
+Results
+-------
+
+The closing lines of each step, as the log gives them, in the order that make ran them (the
+lines of the runs on damaged inputs that must fail are left out, apart from their verdicts):
 
 .. code-block:: text
 
@@ -94,6 +110,29 @@ Results so far
    check_top_floorplan_final_fails: every damaged copy was rejected
    top_scan_shift: 29 passed, 0 failed
    top_scan_shift_fails: the broken chains were rejected
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS blustery_det: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: func SS setup WNS 14.70 ps, hold WNS 10.32 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: func FF setup WNS 230.93 ps, hold WNS 2.71 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: shift SS setup WNS 506.78 ps, hold WNS 10.32 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: shift FF setup WNS 667.22 ps, hold WNS 2.71 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: 4 passed, 0 failed
+   flat_timing_fails: both damaged inputs were rejected
+   PASS  frozen       5 of 5 items passed, 447 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS blustery_det_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   flat_timing: func SS setup WNS 8.53 ps, hold WNS 10.29 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: func FF setup WNS 227.15 ps, hold WNS 2.87 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: shift SS setup WNS 506.78 ps, hold WNS 10.29 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: shift FF setup WNS 667.22 ps, hold WNS 2.87 ps, TNS 0.00 ps setup and 0.00 ps hold, 0 violating endpoints: passed
+   flat_timing: 4 passed, 0 failed
+   make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 6:25:31
+   Exit status: 0
+
+The four-state reset simulation (16 of 16 and its damaged runs 2 of 2) and the assertion probe
+(12 of 12) ran at the start of the make, before the collector's synthesis ended.
 
 The collectors' databases and the routed top are byte for byte the ones that the per-stage
 builds made and that the committed figures come from, and the tops after their rounds give the
@@ -141,15 +180,56 @@ collector setup +15.538 ps, hold +2.872 ps, 38.08 mW. The fix after C9 and E7 (t
 ``runs/signoff.csv`` into the patched copy) holds: the late change's ``record`` check passes in a
 clean checkout.
 
-Not yet done
-------------
+Top sign-offs, flat timing and the end of make
+----------------------------------------------
 
-When this record was written (5 h 46 min after the start), both top sign-offs were running side
-by side: the closed top's since 4 h 30 min, after the late change's round had released the
-routing lock, and the late change's top's since about 5 h 4 min. No check of any sign-off run in
-R2 had failed or stopped; the closed top's run had passed, among others, ``slack``,
-``electrical``, ``clocks``, ``drc``, ``ir`` and ``macros``, and the late change's top's
-``frozen`` (5 of 5), ``gatesim`` and ``mutants``. Still to come: both tops' verdicts, flat
-timing across both levels for each (with its damaged inputs), and the end of make with the time
-taken. Release 1.0 is not made until they have passed, and the release bars (``signoff run
---release``) have not been run on R2's build.
+Both top sign-offs ran side by side for about 42 minutes and passed every check: the closed
+top's in 1 h 16 min (of which ``drc`` took 59 min and ``slack`` 38 min, in parallel), the late
+change's top's in 1 h 18 min. Their figures are those of T13 and E8 to the
+last digit, and ``record`` passes on each:
+
+.. list-table:: Table 3: the tops' sign-off figures in R2
+   :header-rows: 1
+
+   * - Figure
+     - ``blustery_det`` (as T13)
+     - ``blustery_det_eco`` (as E8)
+   * - Setup slack, worst corner (SS)
+     - +17.750 ps
+     - +13.825 ps
+   * - Hold slack, worst corner (FF)
+     - +6.457 ps
+     - +7.989 ps
+   * - Port skew
+     - 32.3 ps
+     - 29.8 ps
+   * - Clock pin slew, worst (TT)
+     - 39.375 ps
+     - 39.368 ps
+   * - Static IR drop, VDD
+     - 1.193%
+     - 1.193%
+   * - Power in the workload
+     - 175.28 mW
+     - 177.92 mW
+   * - Placed cells (fill and taps aside)
+     - 24,959
+     - 25,013
+   * - DRC markers outside the stock classes, router violations
+     - 0, 0
+     - 0, 0
+
+Flat timing (``scripts/flat_timing``) read the sign-off runs' netlists and extracted SPEFs of
+both levels and passed in all four sessions for each design, with the figures of T13 and E8;
+its damaged inputs (a 500 ps core clock, and the top without its slow-corner SPEF) were both
+rejected. The clock arrival of the collectors' registers and of the top's differ by 1.02 ps at
+SS and 1.96 ps at FF in the closed design, and by 5.49 ps and 4.84 ps with the late change.
+
+The make also wrote the hand-off views of all four levels (integration notes, section Views):
+for each level GDS, LEF abstract, netlist, extracted SPEF, Liberty at SS, TT and FF, the
+pin-order and keep-out views, and the SDC of each mode (the late change's collector keeps the
+closed collector's constraints).
+
+Nothing that the per-stage runs gave was missing or different in R2, apart from the ``.odb``
+data and GDS record dates above. Release 1.0 is made at commit d724574 on this run; the release
+bars (``signoff run --release``) on R2's build are run R3.

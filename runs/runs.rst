@@ -371,16 +371,17 @@ that the stage does not give the figure. Each run has a record beside this table
        all four sessions; top scan shift 29 of 29
    * - R2
      - all levels, d724574 (clean checkout)
-     - ``make -k -j3 signoff`` in one piece from a fresh clone and an empty build folder; at the
-       landing time the collector and the late change's collector had SIGNOFF PASS, both tops
-       had converged in one routed round each and their sign-offs were running
-     - +22.7 and +15.5 (sign-off, SS)
+     - ``make -k -j3 signoff`` in one piece from a fresh clone and an empty build folder,
+       6 h 25 min, exit status 0; SIGNOFF PASS on all four levels; flat timing passes in all
+       four sessions for the closed design and the late change; every own check passes
+     - +22.7, +17.75, +15.5, +13.83 (sign-off, SS); +14.70 and +8.53 (flat, SS)
      - 0
-     - +2.7 and +2.9 (sign-off, FF)
+     - +2.7, +6.46, +2.9, +7.99 (sign-off, FF); +2.71 and +2.87 (flat, FF)
      - 0
-     - 0 (router)
+     - 0 (router); sign-off's ``drc`` passes on each
      - collector, ECO collector and routed top byte for byte those of the per-stage builds,
-       both tops' final DEF byte for byte T13's and E8's; see the record for the rest
+       both tops' final DEF byte for byte T13's and E8's; every sign-off figure equals
+       ``runs/signoff.csv``; release 1.0 is this commit
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

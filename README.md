@@ -21,51 +21,34 @@ are in `doc/`.
 
 ## Status
 
-Both levels of the frozen design and both levels of the late change pass sign-off, and flat
-timing across both levels passes for each, but the design is **not released**: the first
-`make -k signoff` in one piece from a clean checkout (run R2, commit d724574) was still running
-when this was written (below), so release 1.0 is not made.
+**Release 1.0 is commit d724574.** From a fresh clone of it, with an empty build folder,
+`make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2):
+both levels of the frozen design and both levels of the late change give SIGNOFF PASS, flat
+timing across both levels passes in all four sessions for each, and every own check passes and
+rejects its damaged input. Commits after d724574 change only the records and documents
+(`README.md`, `doc/`, `runs/`); the design, flow, constraints and sign-off configurations are
+those of d724574. `signoff/pending` holds no row.
 
-- The collector gives SIGNOFF PASS (run C8, built again from a clean checkout of commit 8883a53
-  in run T11 with the same figures). The top gives SIGNOFF PASS in run T13 (29 passed: setup
-  +17.75 ps at SS, hold +6.46 ps at FF), on T11's routed database closed by one routed ECO round:
-  since T13 each round first judges its input against the top's targets and ends the loop when
-  they are met, and the collectors' sample inputs take their 25 ps of hold in the same round, in
-  place of T12's stage of their own.
+- Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
+  setup +22.688 ps at SS, hold +2.712 ps at FF, 37.42 mW (runs C8, T11; repeated byte for byte
+  in R2).
+- Top: SIGNOFF PASS, 30 passed: setup +17.75 ps at SS, hold +6.457 ps at FF, port skew 32.3 ps,
+  clock pin slew 39.38 ps, VDD drop 1.19% (run T13: T11's routed database closed by one routed
+  ECO round; R2 gives the same DEF byte for byte and the same figures).
 - Flat timing across both levels (`scripts/flat_timing` on the sign-off runs' netlists and
-  parasitics) passes in all four sessions (run T13): setup +14.70 ps at SS, hold +2.71 ps at FF
-  inside collector 0, and +13.55 ps on the sample inputs.
-- The late change (tail threshold) is specified, reviewed, modelled and written as patches with
-  its tests, which pass on the patched RTL. Its collector ECO passes its own sign-off in run E4
-  (SIGNOFF PASS, setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added, outline, pins and
-  SRAM placement unchanged). The top with the changed collector (`make eco-top`) is re-timed on
-  the closed top's routing by the same rounds: in run E8, on T13's database, one routed round put
-  one balance stage and 53 delay cells in, and its own sign-off gives SIGNOFF PASS (29 passed:
-  setup +13.83 ps at SS, hold +7.99 ps at FF, 54 cells added, logic, pins, pin order and outline
-  unchanged). Flat timing across the ECO'd design passes in all four sessions (run E8: setup
-  +8.53 ps at SS, hold +2.87 ps at FF), and the top's scan shift check passes on it (29 of 29),
-  with the collector chains' lengths traced from the ECO'd collector's database as in run E6
-  (the ECO's 328 new scan flops make five of the six collector chains 49 to 83 flops longer).
-  `signoff/pending` holds no row.
-- The release bars passed on every level in run R1 (`signoff run --release`, commit b1ee58b), on
-  the tops of T12 and E5; they have not been run on the tops of T13 and E8.
-- Run R2 runs `make -k -j3 signoff` in one piece on a fresh clone of commit d724574 with an
-  empty build folder. When this was written, it had given SIGNOFF PASS for the collector (1 h
-  21 min, `lock` compared and passed) and for the late change's collector (2 h 21 min), the own
-  checks on both had passed, and the top's routed database had come out after 2 h 49 min; every
-  collector database and the routed top are byte for byte those of the per-stage builds. The
-  top's round and the late change's top's round then converged in one routed round each, with
-  the same DEF, byte for byte, as T13 and E8, and the top's floorplan and scan checks passed.
-  Both top sign-offs were running, with no check failed so far, and flat timing was still to
-  come, so release 1.0 is not made (R2 record, section Not yet done). Before T13 the whole make needed about 11 to 12
-  hours, because the top's closure routed the design five times and the late change's top three
-  times, and each detailed route of the top takes 35 to 45 minutes however little it changes
-  (T13 record, section Why); with one routed round at each, it is estimated at about 6 hours.
-  Every result was built by make from committed files, in parts, on build folders that kept
-  their stages by content stamps. T11 ran the frozen design's targets from a
-  clean checkout up to the top's last ECO round. C9 and E7 ran the collector level's targets,
-  closed and with the late change, in one make from a clean checkout of commit a28fedb
-  (2 h 8 min): both final databases came out byte for byte as the per-stage builds.
+  extracted parasitics): setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF; the
+  mean clock arrivals of the collectors' and the top's registers differ by 1.02 ps at SS and
+  1.96 ps at FF (T13, R2).
+- Late change (tail threshold), as an ECO on the closed collector with outline, pins, pin order
+  and SRAM placement unchanged: collector ECO SIGNOFF PASS, 29 passed, setup +15.538 ps, hold
+  +2.872 ps, 4,104 cells added (E4); top with it SIGNOFF PASS, 30 passed, setup +13.825 ps, hold
+  +7.989 ps, 54 cells added (E8); flat timing setup +8.53 ps at SS, hold +2.87 ps at FF (E8, R2);
+  scan shift through every chain with the ECO's chain lengths, 29 of 29 (E6, R2).
+- Release bars (`signoff run --release`): passed on every level in run R1 on the tops of T12
+  and E5; run R3 runs them on R2's build (its run record).
+- Known limits of what was run, listed in the integration notes (section What has not been
+  run): sign-off's DRC ran on 389 of the top's 1,944 windows, and flat timing ran at SS and FF
+  only.
 
 ### RTL freeze
 
@@ -97,26 +80,29 @@ larger than the 145 um and 620 um first planned.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector +22.7 ps setup, +2.7 ps hold (sign-off, extracted, all corners); top setup +17.75 ps at SS, hold +6.46 ps at FF (sign-off); flat timing across both levels setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF, all four sessions pass | C8, T13 |
-| Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist | T7 |
-| Scan shift | 100 MHz, `scan_en` = 1 | collector met in sign-off's shift mode; top setup met in shift mode, hold as in the functional mode; every chain of both levels flushed in simulation (collector 6 chains, top 28 chains through the four collectors, all pass) | C8, T7 |
-| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both | C8, T7 |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps; top port skew 32.3 ps, within 50 ps at every corner | C8, T13 |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector met; top 39.38 ps, none of 4,898 pins over (sign-off) | C8, T13 |
-| SLVT share | at most 28% of cells | collector 18.4%, top 15.6% (final databases) | C8, T7 |
-| Partition utilization | 53% at the start | 52.98% at the floorplan, 57.5% routed with taps and fill area | C3, C8 |
-| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC | C8 |
-| Top channels | plain channels at most 12 um | none over 12 um (top floorplan check) | T7 |
-| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, wire, via, patch, fill or pin inside on the routed top (top floorplan check, 176 passed) | T7 |
-| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router markers, sign-off's `routing`, `drc` and `lvs` pass | T7 |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19% and VSS 0.96%, fed at the bump sites | C8, T13 |
-| Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters | benches |
-| Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench | benches |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,966 routed (fill and taps aside) | C7, C8, T13 |
-| Power | (none stated) | collector 37.4 mW in its workload; top 175.3 mW with the four collectors at 37.4 mW each | C8, T13 |
-| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO setup +15.5 ps at SS, hold +2.9 ps at FF, 4,104 cells added (SIGNOFF PASS); top with it setup +13.83 ps, hold +7.99 ps, 54 cells added (SIGNOFF PASS); flat timing across both setup +8.53 ps at SS, hold +2.87 ps at FF, all four sessions pass; scan shift through every chain of both levels with the ECO's chain lengths (collector 6, top 28) passes | E4, E6, E8 |
+Every figure below was measured in run R2, the `make -k -j3 signoff` from a clean checkout of
+commit d724574 (release 1.0), and equals the figure of the per-stage run named in brackets.
+
+| Target | Specification | Measured in R2 (commit d724574) |
+|---|---|---|
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector setup +22.69 ps, hold +2.71 ps (sign-off, extracted, all corners; C8); top setup +17.75 ps at SS, hold +6.46 ps at FF (sign-off; T13); flat timing across both levels setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF, all four sessions pass (T13) |
+| Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist (T13) |
+| Scan shift | 100 MHz, `scan_en` = 1 | both levels met in sign-off's shift mode and in flat timing's (setup +506.78 ps at SS, hold +2.71 ps at FF); every chain flushed in simulation, collector 7 of 7 checks, top 29 of 29 (28 chains through the four collectors) (C8, T13) |
+| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both (C8, T13) |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps, top 32.3 ps, within 50 ps at every corner (C8, T13) |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector 28.8 ps, top 39.38 ps; none of the top's 4,898 pins over (C8, T13) |
+| SLVT share | at most 28% of cells | collector 18.4% (10,756 of 58,580), top 15.7% (3,930 of 24,959) on the final databases (C8, T13) |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.5% routed with taps and fill area (C8) |
+| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC markers (C8) |
+| Top channels | plain channels at most 12 um | 9 plain channels, widest 10.152 um (top floorplan check, 176 passed; T13) |
+| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, row, supply shape, wire or pin inside on the routed top (top floorplan check; T13) |
+| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router violations, sign-off's `routing`, `drc` and `lvs` pass (T13) |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19%, fed at the bump sites (C8, T13) |
+| Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters (sign-off's `bench`) |
+| Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,959 placed (fill and taps aside) (C7, C8, T13) |
+| Power | (none stated) | collector 37.42 mW in its workload; top 175.28 mW with the four collectors at 37.42 mW each (C8, T13) |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO SIGNOFF PASS, setup +15.54 ps at SS, hold +2.87 ps at FF, 4,104 cells added, 38.08 mW (E4); top with it SIGNOFF PASS, setup +13.83 ps, hold +7.99 ps, 54 cells added, 177.92 mW (E8); flat timing across both setup +8.53 ps at SS, hold +2.87 ps at FF, all four sessions pass (E8); scan shift through every chain of both levels with the ECO's chain lengths passes (collector 7 of 7, top 29 of 29; E6) |
 
 ## Tools
 
@@ -157,12 +143,11 @@ lengths that `scripts/scan_chain_lengths.tcl` traces from its database), the tar
 four-state reset simulation (`scripts/four_state_reset`) and the assertion probe. Run it with
 `-j3`: the routing stages take a lock, so that two detailed routers (20 to 28 GB each) never run
 at once, the two tops' sign-offs (about 20 GB each) take the same lock shared, so that neither
-runs beside a detailed route, and the sign-off runs name their cores. From a clean checkout (run T11, commit
-8883a53), the collector reached SIGNOFF PASS in 1 hour 20 minutes and the top its routed
-database after about 2 hours 30 minutes. The top's ECO round (50 minutes, run T13), its final
-database and views (20 minutes) and its sign-off (1 hour 7 minutes on 10 cores) come after
-that, and the late change's top follows the round, so the whole run is estimated at about
-6 hours; run R2 is the first run of it in one piece. Every result is written
+runs beside a detailed route, and the sign-off runs name their cores. From a clean checkout of
+commit d724574 on this machine (15 cores, 47 GB), it ran in 6 hours 25 minutes (run R2): the
+collector reached SIGNOFF PASS after 1 hour 21 minutes, the top its routed database after
+2 hours 49 minutes and its SIGNOFF PASS after 5 hours 46 minutes, and the late change's top
+after 6 hours 22 minutes; memory use peaked at 39.4 GB. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
 
 The late change is built from `eco/` into `build/eco/`, and the frozen sources stay as they
