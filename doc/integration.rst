@@ -25,8 +25,8 @@ across both (run E8). Release 1.0 is commit d724574: ``make -k -j3 signoff``
 ran in one piece from a clean checkout of it in 6 h 25 min (run R2), with
 SIGNOFF PASS on all four levels, flat timing passing in all four sessions for
 the closed design and the late change, and every figure the same as the
-per-stage runs'. Sign-off's release bars passed on all four levels in run R1,
-on the top's databases before T13 and E8; run R3 runs them on R2's build.
+per-stage runs'. Sign-off's release bars (``signoff run --release``) pass on
+all four levels of R2's build (run R3).
 Every figure below names the run that gave it.
 
 Pins

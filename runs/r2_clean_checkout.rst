@@ -232,4 +232,4 @@ closed collector's constraints).
 
 Nothing that the per-stage runs gave was missing or different in R2, apart from the ``.odb``
 data and GDS record dates above. Release 1.0 is made at commit d724574 on this run; the release
-bars (``signoff run --release``) on R2's build are run R3.
+bars (``signoff run --release``) on R2's build pass on all four levels (run R3).

@@ -382,6 +382,16 @@ that the stage does not give the figure. Each run has a record beside this table
      - collector, ECO collector and routed top byte for byte those of the per-stage builds,
        both tops' final DEF byte for byte T13's and E8's; every sign-off figure equals
        ``runs/signoff.csv``; release 1.0 is this commit
+   * - R3
+     - all four levels, d724574 (R2's build)
+     - ``signoff run --release`` on the closed collector and top and on both levels of the
+       late change; SIGNOFF PASS on each
+     - +22.7, +17.75, +15.5, +13.83 (SS)
+     - 0
+     - +2.7, +6.46, +2.9, +7.99 (FF)
+     - 0
+     - sign-off's ``drc`` passes on each
+     - ``record`` passes on each; the release bars of release 1.0
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

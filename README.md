@@ -44,8 +44,9 @@ those of d724574. `signoff/pending` holds no row.
   +2.872 ps, 4,104 cells added (E4); top with it SIGNOFF PASS, 30 passed, setup +13.825 ps, hold
   +7.989 ps, 54 cells added (E8); flat timing setup +8.53 ps at SS, hold +2.87 ps at FF (E8, R2);
   scan shift through every chain with the ECO's chain lengths, 29 of 29 (E6, R2).
-- Release bars (`signoff run --release`): passed on every level in run R1 on the tops of T12
-  and E5; run R3 runs them on R2's build (its run record).
+- Release bars (`signoff run --release`): SIGNOFF PASS on all four levels of R2's build in run
+  R3 (collector 29 passed, top 30, late change's collector 29, late change's top 30), with
+  every figure as above.
 - Known limits of what was run, listed in the integration notes (section What has not been
   run): sign-off's DRC ran on 389 of the top's 1,944 windows, and flat timing ran at SS and FF
   only.
