@@ -27,7 +27,8 @@ both levels of the frozen design and both levels of the late change give SIGNOFF
 timing across both levels passes in all four sessions for each, and every own check passes and
 rejects its damaged input. Commits after d724574 change only the records and documents
 (`README.md`, `doc/`, `runs/`); the design, flow, constraints and sign-off configurations are
-those of d724574. `signoff/pending` holds no row.
+those of d724574. No item is pending: the project has no `signoff/pending` list since its last
+row was removed in run E6.
 
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
   setup +22.688 ps at SS, hold +2.712 ps at FF, 37.42 mW (runs C8, T11; repeated byte for byte
