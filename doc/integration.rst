@@ -568,8 +568,11 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The sign-off DRC of runs T11 to T13 ran on 389 of the die's 1,944 windows,
-  and the others have not been checked.
+* The sign-off DRC of runs T11 to T13 and R2 ran on 389 of the die's 1,944
+  windows, and R4 on another draw of 389 (seed 2) on R2's closed top, with no
+  marker outside the stock rule classes; the overlap of the two draws was not
+  measured, so at most 778 windows have been checked and the others have not.
+  The collector's sign-off DRC ran on 52 of its 260 windows.
 * ``make -k signoff`` ran in one piece from a clean checkout once, in run R2
   (commit d724574, 6 h 25 min on 15 cores and 47 GB). It has not been run on
   another machine, nor at another thread count.

@@ -73,3 +73,24 @@ What the release runs do not show
 
 The release bars judge the same sampled points as the sign-off runs: the top's DRC ran on the
 same 389 of 1,944 windows, which sign-off draws from its seed. A check of other windows is run R4 (below).
+
+R4: a second draw of the top's DRC windows
+------------------------------------------
+
+R4 ran sign-off's ``drc`` alone on R2's closed top with another seed, which draws another 389
+of the 1,944 windows, in a folder of its own:
+
+.. code-block:: text
+
+   signoff run signoff/blustery_det.toml --only drc --seed 2 -j 4 --out build/signoff/blustery_det_drc_seed2
+
+   PASS  drc          3 of 3 items passed, 4738 s
+           note: black boxes with no layout, taken as their LEF pins: fakeram_256x128, fakeram_256x64
+           note: the deck ran on 389 of the die's 1944 windows; --seed draws others
+           note: 270072 markers lie in 21 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL blustery_det (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No marker lies outside the rule classes that stock blocks also break. How far the two draws
+overlap was not measured (the window files do not carry their place in a form read here), so
+at most 778 of the 1,944 windows have been checked, and the rest have not. R4 was not run on the
+late change's top, nor on the collector (whose sign-off ran on 52 of its 260 windows).

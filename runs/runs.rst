@@ -392,6 +392,15 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - sign-off's ``drc`` passes on each
      - ``record`` passes on each; the release bars of release 1.0
+   * - R4
+     - top, d724574 (R2's build)
+     - sign-off's ``drc`` alone with seed 2, another draw of 389 of the 1,944 windows
+     - ―
+     - ―
+     - ―
+     - ―
+     - ``drc`` passes: no marker outside the 21 stock rule classes
+     - overlap with the first draw not measured
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

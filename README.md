@@ -49,8 +49,9 @@ row was removed in run E6.
   R3 (collector 29 passed, top 30, late change's collector 29, late change's top 30), with
   every figure as above.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC ran on 389 of the top's 1,944 windows, and flat timing ran at SS and FF
-  only.
+  run): sign-off's DRC ran on 389 of the top's 1,944 windows, and a second draw of 389 (run
+  R4, seed 2) found no marker either, so at most 778 windows have been checked; flat timing ran
+  at SS and FF only.
 
 ### RTL freeze
 
