@@ -314,7 +314,9 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T13 flat timing, ``func`` mode). Times
+in flat timing across both levels (run T13 flat timing, ``func`` mode; the
+reset and scan rows are from run R6 on R2's build of the same databases, whose
+other rows repeat T13's figures exactly). Times
 are counted from the ``clk`` edge at the block's pin to the data pin of the
 receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
@@ -365,11 +367,19 @@ next edge, 1,000 ps later.
    * - Reset
      - ``rst_n`` in
      - 0.55 / 0.0
-     - SS, FF
-     - no group in flat timing
-     - no group in flat timing
-     - no group in flat timing
-     - no group in flat timing
+     - SS
+     - 999.74
+     - 1,522.16
+     - 774.44
+     - 612.55
+   * -
+     -
+     -
+     - FF
+     - 613.11
+     - 1,355.52
+     - 480.14
+     - 414.93
    * - Configuration
      - ``cfg_req``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in,
        ``cfg_ack``, ``cfg_rdata`` out
@@ -423,11 +433,19 @@ next edge, 1,000 ps later.
    * - Scan
      - ``scan_en``, ``scan_in`` in, ``scan_out`` out
      - 0.55 / 0.0
-     - SS, FF
-     - no group in flat timing
-     - no group in flat timing
-     - no group in flat timing
-     - no group in flat timing
+     - SS
+     - 1,398.57
+     - 1,488.77
+     - 774.67
+     - 656.55
+   * -
+     -
+     -
+     - FF
+     - 951.01
+     - 1,317.75
+     - 487.87
+     - 431.44
 
 Every group meets setup at both corners with at least 73 ps to spare
 (samples at SS), and every group meets hold. The smallest hold margins are
@@ -435,8 +453,14 @@ Every group meets setup at both corners with at least 73 ps to spare
 samples group (``smp_data[194]`` into collector 3), all at FF. The worst setup path of the configuration group is an
 input (the bridge's request into ``register_write_data[31]`` of collector 2 at
 both corners), and its worst hold path is an output (``cfg_rdata`` of
-collector 2 at both corners). The ``scan_`` and ``rst_n`` ports are timed in
-each level's own sign-off but not across the boundary.
+collector 2 at both corners). The worst reset paths run from the top's reset
+copy registers into each collector's reset register and the registers that it
+clears synchronously. The worst scan paths start at the die's ``scan_in``
+ports, which feed the collectors' chains with no register between. In the
+``func`` mode those ports are timed as settled 10 ps after the clock edge,
+because the chains do not move while ``scan_en`` is low. In the ``shift`` mode
+the scan group has 7,100.20 ps of setup at SS and the same hold as above, and
+the reset group the same hold (run R6).
 
 In run T11 the samples group missed hold at FF by 1.20 ps on 16 endpoints.
 A sample port's hold budget counts from the clock pin of one reference
@@ -568,13 +592,14 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The sign-off DRC of runs T11 to T13 and R2 ran on 389 of the die's 1,944
-  windows, and R4 on another draw of 389 (seed 2) on R2's closed top, with no
-  marker outside the stock rule classes; the overlap of the two draws was not
-  measured, so at most 778 windows have been checked and the others have not.
-  The collector's sign-off DRC ran on 52 of its 260 windows.
+* Sign-off's DRC checks a fifth of the windows, drawn from its seed. With the
+  draws of runs R4 and R5 on R2's build, 968 to 1,039 of the top's 1,944
+  windows have been checked (five draws), 567 to 587 of the late change's top
+  (two draws) and 138 of the collector's 260 (five draws), with no marker
+  outside the stock rule classes. The other windows have not been checked.
 * ``make -k signoff`` ran in one piece from a clean checkout once, in run R2
   (commit d724574, 6 h 25 min on 15 cores and 47 GB). It has not been run on
   another machine, nor at another thread count.
-* Flat timing was run at SS and FF only, and it reports no boundary group for
-  the ``rst_n`` and ``scan_`` ports.
+* ``make signoff`` runs flat timing at SS and FF, the corners at which the
+  specification sets timing. It passed once at TT as well, outside make, in
+  run R6.

@@ -400,7 +400,29 @@ that the stage does not give the figure. Each run has a record beside this table
      - ―
      - ―
      - ``drc`` passes: no marker outside the 21 stock rule classes
-     - overlap with the first draw not measured
+     - shares 196 windows with the first draw (measured in R5)
+   * - R5
+     - top, late change's top and collector, d724574 (R2's build)
+     - sign-off's ``drc`` alone with further seeds: top 3 to 5, late change's top 2, collector
+       2 to 5; first attempts of top seed 4 and collector seed 5 stopped on a full disk
+     - ―
+     - ―
+     - ―
+     - ―
+     - ``drc`` passes on every draw: no marker outside the stock rule classes
+     - distinct windows checked: top 968 to 1,039 of 1,944 (5 draws); late change's top
+       567 to 587 of 1,944 (2 draws); collector 138 of 260 (5 draws)
+   * - R6
+     - both levels, closed and late change (R2's sign-off runs)
+     - flat timing with boundary groups for the collectors' ``rst_n`` and ``scan_`` ports
+     - +14.70 and +8.53 (flat, SS)
+     - 0
+     - +2.71 and +2.87 (flat, FF)
+     - ―
+     - ―
+     - all four sessions pass for each; reset group hold at least +63.92 ps, scan group
+       at least +56.05 ps; a further run at TT passes in both modes for each (+154.67 and
+       +151.19 ps setup, +10.04 and +10.02 ps hold)
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

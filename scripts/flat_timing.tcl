@@ -89,6 +89,8 @@ foreach {group ports} {
     configuration {cfg_*}
     haze {haze_*}
     samples {smp_*}
+    reset {rst_n}
+    scan {scan_*}
 } {
     set pins [get_pins [lmap collector $collectors { string cat $collector / $ports }]]
     report_checks -path_delay max -through $pins -format full_clock_expanded -digits 2

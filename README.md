@@ -25,9 +25,10 @@ are in `doc/`.
 `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2):
 both levels of the frozen design and both levels of the late change give SIGNOFF PASS, flat
 timing across both levels passes in all four sessions for each, and every own check passes and
-rejects its damaged input. Commits after d724574 change only the records and documents
-(`README.md`, `doc/`, `runs/`); the design, flow, constraints and sign-off configurations are
-those of d724574. No item is pending: the project has no `signoff/pending` list since its last
+rejects its damaged input. Commits after d724574 change the records and documents, add
+boundary groups for the collectors' reset and scan ports to flat timing (run R6, on R2's
+sign-off runs) and add `scripts/drc_windows.py`, which counts the DRC windows checked; the
+design, flow, constraints and sign-off configurations are those of d724574. No item is pending: the project has no `signoff/pending` list since its last
 row was removed in run E6.
 
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
@@ -49,9 +50,10 @@ row was removed in run E6.
   R3 (collector 29 passed, top 30, late change's collector 29, late change's top 30), with
   every figure as above.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC ran on 389 of the top's 1,944 windows, and a second draw of 389 (run
-  R4, seed 2) found no marker either, so at most 778 windows have been checked; flat timing ran
-  at SS and FF only.
+  run): sign-off's DRC checks a fifth of the windows of a die. Further draws (runs R4 and R5)
+  found no marker outside the stock rule classes either, and bring the windows checked to
+  968 to 1,039 of the top's 1,944, 567 to 587 of the late change's top and 138 of the
+  collector's 260. Flat timing also passes at TT (run R6), which is not part of `make signoff`.
 
 ### RTL freeze
 
