@@ -594,8 +594,8 @@ What has not been run
 
 * Sign-off's DRC checks a fifth of the windows, drawn from its seed. With the
   draws of runs R4 and R5 on R2's build, 968 to 1,039 of the top's 1,944
-  windows have been checked (five draws), 567 to 587 of the late change's top
-  (two draws) and 138 of the collector's 260 (five draws), with no marker
+  windows have been checked (five draws), 846 to 901 of the late change's top
+  (four draws) and 138 of the collector's 260 (five draws), with no marker
   outside the stock rule classes. The other windows have not been checked.
 * ``make -k signoff`` ran in one piece from a clean checkout once, in run R2
   (commit d724574, 6 h 25 min on 15 cores and 47 GB). It has not been run on

@@ -17,6 +17,7 @@ Each draw below ran in a folder of its own, at a fixed thread count:
    signoff run signoff/blustery_det.toml --only drc --seed 3 -j 4 --out build/signoff/blustery_det_drc_seed3
    signoff run signoff/blustery_det.toml --only drc --seed N -j 6 --out build/signoff/blustery_det_drc_seedN   (N = 4, 5)
    signoff run signoff/blustery_det_eco.toml --only drc --seed 2 -j 4 --out ../signoff/blustery_det_eco_drc_seed2   (from build/eco/src)
+   signoff run signoff/blustery_det_eco.toml --only drc --seed N -j 5 --out ../signoff/blustery_det_eco_drc_seedN   (N = 3, 4)
    signoff run signoff/collector.toml --only drc --seed N -j 2 --out build/signoff/collector_drc_seedN   (N = 2 to 5)
 
 Every draw passes, with no marker outside the rule classes that stock blocks also break. The
@@ -73,6 +74,18 @@ first draw of each level is its sign-off run in R2, and seed 2 of the closed top
      - 271,805 in 21 rules
      - pass
      - 5,674
+   * -
+     - 3
+     - 389
+     - 268,864 in 21 rules
+     - pass
+     - 4,437
+   * -
+     - 4
+     - 389
+     - 266,424 in 21 rules
+     - pass
+     - 4,267
    * - Collector
      - sign-off's (R2)
      - 52 of 260
@@ -104,7 +117,7 @@ first draw of each level is its sign-off run in R2, and seed 2 of the closed top
      - pass
      - 1,136
 
-The check times differ with the load beside each run (three or four draws ran side by side).
+The check times differ with the load beside each run (two to four draws ran side by side).
 
 ``scripts/drc_windows.py`` counts the distinct windows of several draws. It knows a window by
 the hash of its GDS records with the library and structure dates left out, or by the hash of its
@@ -132,10 +145,10 @@ measures coverage only. The verdict on each window is sign-off's.
      - 968 to 1,039 of 1,944
      - 50 to 53%
    * - Late change's top
-     - 2
-     - 567
-     - 567 to 587 of 1,944
-     - 29 to 30%
+     - 4 (seeds 1 to 4)
+     - 846
+     - 846 to 901 of 1,944
+     - 44 to 46%
    * - Collector
      - 5
      - 138
@@ -250,5 +263,5 @@ What was not run
 
 The whole ``make -k signoff`` was not run again after the flat timing change, since the change
 adds report groups only and R6 ran the changed script on R2's sign-off outputs. DRC has checked
-about half of the top's windows and of the collector's, and under a third of the late change's
+about half of the windows of the top and of the collector, and 44 to 46% of the late change's
 top. The rest of each die has not been checked.

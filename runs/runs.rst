@@ -403,7 +403,7 @@ that the stage does not give the figure. Each run has a record beside this table
      - shares 196 windows with the first draw (measured in R5)
    * - R5
      - top, late change's top and collector, d724574 (R2's build)
-     - sign-off's ``drc`` alone with further seeds: top 3 to 5, late change's top 2, collector
+     - sign-off's ``drc`` alone with further seeds: top 3 to 5, late change's top 2 to 4, collector
        2 to 5; first attempts of top seed 4 and collector seed 5 stopped on a full disk
      - ―
      - ―
@@ -411,7 +411,7 @@ that the stage does not give the figure. Each run has a record beside this table
      - ―
      - ``drc`` passes on every draw: no marker outside the stock rule classes
      - distinct windows checked: top 968 to 1,039 of 1,944 (5 draws); late change's top
-       567 to 587 of 1,944 (2 draws); collector 138 of 260 (5 draws)
+       846 to 901 of 1,944 (4 draws); collector 138 of 260 (5 draws)
    * - R6
      - both levels, closed and late change (R2's sign-off runs)
      - flat timing with boundary groups for the collectors' ``rst_n`` and ``scan_`` ports

@@ -52,7 +52,7 @@ row was removed in run E6.
 - Known limits of what was run, listed in the integration notes (section What has not been
   run): sign-off's DRC checks a fifth of the windows of a die. Further draws (runs R4 and R5)
   found no marker outside the stock rule classes either, and bring the windows checked to
-  968 to 1,039 of the top's 1,944, 567 to 587 of the late change's top and 138 of the
+  968 to 1,039 of the top's 1,944, 846 to 901 of the late change's top and 138 of the
   collector's 260. Flat timing also passes at TT (run R6), which is not part of `make signoff`.
 
 ### RTL freeze
