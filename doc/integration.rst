@@ -168,7 +168,8 @@ Resets
 
 Both resets are active low, may be asserted at any time, and are released
 through a two-flop synchronizer in their own domain. Both clocks must run
-while either reset is low. The path from each reset pin to its synchronizer is
+while either reset is low. ``clk_reg`` may stop while ``reg_req`` and
+``reg_ack`` are low. The path from each reset pin to its synchronizer is
 bounded to 1.0 ns. *Blustery-DET interface*, section Resets at the ports, gives
 what you see at the ports during and after each reset.
 

@@ -350,7 +350,9 @@ word addresses and data are 32 bits.
 ``reg_ack`` rises at most 10 ``clk_reg`` cycles plus the answer time of the
 addressed unit after ``reg_req`` rises. The top registers and unmapped
 addresses answer at once, and the collector registers and the map window take
-the collector's answer time (Table 9).
+the collector's answer time (Table 9). A read through the register port
+returns the value of one ``clk`` cycle between the rise of ``reg_req`` and
+the rise of ``reg_ack``.
 
 Inside, the front end turns each request into a toggle that crosses into
 ``clk`` through a two-flop synchronizer. The request fields are held stable in
@@ -577,7 +579,12 @@ Init start on a running lane, and you clear it by writing 1.
 A write of 1 to an INIT bit starts an Init on a stopped lane whose Init busy
 bit is clear. On a running lane it is ignored and sets MAP_BUSY. On a lane
 whose Init is busy it is ignored, so a second INIT write never queues a
-second Init.
+second Init. On an idle engine an Init starts in the cycle of the INIT
+write's ``cfg_ack``.
+
+An Init writes INIT_HAZE and INIT_NOISE into every entry. At their reset
+values T is 0 and every sample above the offset crosses, so the map cannot
+learn. Set them near the expected haze and noise before an Init.
 
 UNARMED counts each boundary of a running lane whose new bin is unarmed,
 including the first bin after a core reset when the lane already runs. The
@@ -598,7 +605,8 @@ is the late change, added by ECO to the closed collector. The frozen
 collector reads 0 at this address and ignores writes. In ``func`` mode the
 ECO behaves the same way at every other port while F or R stays at 0.
 
-A register write takes effect in the cycle of ``cfg_ack``. Table 16 gives
+A register write takes effect in the cycle of ``cfg_ack``. A read returns the
+register as it stands in the cycle after ``cfg_req``. Table 16 gives
 the outcome for jobs and samples in flight, and for a clearing write that
 meets a counted event.
 
@@ -611,7 +619,9 @@ request outstanding. It raises ``cfg_req`` for one cycle, with ``cfg_we``,
 ``cfg_ack``. The collector answers with a one-cycle ``cfg_ack``, at least 2
 cycles after ``cfg_req``. ``cfg_rdata`` carries the read data in that cycle.
 It is 0 in every other cycle, after a write and after a map access to a
-running lane. ``cfg_req`` is never raised again before ``cfg_ack``.
+running lane. ``cfg_req`` is raised again at the earliest in the cycle after
+``cfg_ack``. A request that a reset cuts off gets no ``cfg_ack``, and
+``cfg_req`` may be raised again from cycle 1 of the reset on (Table 17).
 
 .. table:: Table 9: Collector answer time
 
@@ -708,7 +718,7 @@ moves in each cycle in which ``dma_valid`` and ``dma_ready`` are both 1.
 Every packet is a header beat followed by 4 data beats, and ``dma_last`` is 1
 on the fifth beat. Beats of one packet may be separated by idle cycles, up to
 5 in a row inside a haze packet while the haze buffer writes a bin, but a
-packet is never interleaved with another. When both sources have a packet at
+packet is never interleaved with another. Record packets have no idle cycles. When both sources have a packet at
 a packet boundary, they take turns, and after a core reset the haze buffer
 has the first turn. A source that alone has a packet sends it.
 
@@ -785,7 +795,8 @@ A bin is thus written to the buffer whole or not at all, and the buffer holds
 beats. While the stream is stalled, a haze packet that has begun to leave is
 held in the prefetch and output registers outside the SRAM. If the stall
 catches such a packet, 52 bins reach the host before the next one is
-dropped, and if it catches a record packet, 51.
+dropped, and if it catches a record packet, 51. A packet that begins to leave
+while ``dma_ready`` is already 0 counts as caught by the stall.
 
 Drops
 -----
@@ -828,6 +839,9 @@ Nothing holds back the samples, so an overflow drops data and counts it.
      - 256 records in the SRAMs and one in the output register
      - The newest record
      - RECORD_DROPS
+
+If the stall catches a record packet, 257 or 258 records reach the host
+before the next one is dropped, and otherwise 257.
 
 Where requests meet
 -------------------
@@ -906,8 +920,9 @@ accept any outcome that the table allows.
    * - Both stream sources have a packet
      - They take turns at packet boundaries.
    * - Write of ANGLE_ZERO while position words arrive
-     - Words taken after ``reg_ack`` rises use the new value. Words during
-       the access use either.
+     - Words taken after ``reg_ack`` rises, and the word held while
+       ``pos_valid`` is 0, use the new value. Words during the access use
+       either.
 
 Resets at the ports
 -------------------
@@ -966,7 +981,8 @@ undefined state.
    * - Collector ports (collector ``rst_n``)
      - Count cycle 0 as the first cycle with ``rst_n`` low. ``det_flag``,
        ``haze_valid`` and ``cfg_ack`` are 0 from cycle 2 on. Inputs,
-       ``cfg_req`` among them, are ignored.
+       ``cfg_req`` among them, are ignored, and a request that the reset
+       cuts off gets no ``cfg_ack``.
      - Count cycle 0 as the first cycle with ``rst_n`` high. From cycle 0 on,
        ``smp_valid``, ``bin_valid`` and ``cfg_req`` are taken. The rest of
        the collector leaves reset one cycle later, which the ports do not

@@ -260,7 +260,8 @@ is set. A bin whose Prepare had not finished is unarmed too. An unarmed bin
 raises no flag, is not updated, and stays unarmed to its end. Because the
 next Prepare is requested at every boundary, armed or not, the bin after an
 unarmed one arms normally. A Prepare that finishes after a newer boundary
-sets the ready flag for a bin that is no longer next, so it arms nothing.
+sets the ready flag for a bin that is no longer next, which then arms only if
+the next boundary enters that bin before another Prepare ends.
 
 Stopping and running a lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -282,7 +283,8 @@ armed bin that closes in between is counted in LOST. Only bins far below the
 minimum length can close that soon. A job that is already running finishes.
 
 When you set RUN, the bin in progress stays unarmed and is not counted in
-UNARMED, and a Prepare of the last bin seen plus s is requested at once, so
+UNARMED, and a Prepare of the last bin seen plus s is requested at once, in
+the cycle of ``cfg_ack``, and on an idle engine it runs from the next cycle, so
 that the next bin can arm. If no bin has been seen since the core reset,
 there is nothing to prepare and no Prepare is requested. Samples presented
 within 8 cycles of a change of RUN may or may not be processed.
@@ -303,7 +305,7 @@ snapshot at this close. The tag is the number of closes since the core reset,
 every close, dropped ones too.
 
 The close-event queue holds 4 events. When it is full, the new event is
-dropped and counted in HAZE_DROPS, and no lane loads its snapshot for it. The
+dropped, even if the head leaves in that cycle, and counted in HAZE_DROPS, and no lane loads its snapshot for it. The
 bin is then lost, and the lanes for which it was armed count it in LOST.
 
 Each lane has a one-entry result register (an updated bit and a 16-bit haze
@@ -328,7 +330,8 @@ of the word::
 
    bin = ((pos_word[31:16] - ANGLE_ZERO) mod 2^16) >> 7
 
-The bin reaches all four collectors with the same latency L_b = 4 (Table 6).
+A new ANGLE_ZERO applies to the held word as well, so the bin can change
+while ``pos_valid`` is 0. The bin reaches all four collectors with the same latency L_b = 4 (Table 6).
 Samples go from the ``smp_`` pins to the collectors through one buffer each,
 in the same cycle. The sample presented at the die pins in cycle n is
 therefore paired with the position word presented in cycle n − 4, or with the
