@@ -30,6 +30,7 @@ module blustery_det (
   logic       port_reset_n;
   logic       port_core_reset_n;
   logic       bridge_port_reset_n;
+  logic       bridge_core_reset_n;
 
   reset_unit u_reset_unit (
     .clk                 (clk),
@@ -40,7 +41,8 @@ module blustery_det (
     .collector_reset_n   (collector_reset_n),
     .port_reset_n        (port_reset_n),
     .port_core_reset_n   (port_core_reset_n),
-    .bridge_port_reset_n (bridge_port_reset_n)
+    .bridge_port_reset_n (bridge_port_reset_n),
+    .bridge_core_reset_n (bridge_core_reset_n)
   );
 
   // Bin unit
@@ -346,6 +348,7 @@ module blustery_det (
   reg_bridge u_reg_bridge (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
+    .port_core_reset_n  (bridge_core_reset_n),
     .port_reset_n       (bridge_port_reset_n),
     .scan_en            (scan_en),
     .request_toggle     (request_toggle),

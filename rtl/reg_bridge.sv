@@ -3,6 +3,7 @@
 module reg_bridge (
   input  logic             clk,
   input  logic             core_reset_n,
+  input  logic             port_core_reset_n,
   input  logic             port_reset_n,
   input  logic             scan_en,
   input  logic             request_toggle,
@@ -27,9 +28,12 @@ module reg_bridge (
   // Reset the handshake on either reset
   // The collector request tracking follows only the core reset, so that a request
   // still outstanding at a port reset is drained before the port accepts again.
+  // The core reset clears the answer toggle and data only once it has come back from
+  // the port, which by then takes no answer. Until then the core reset holds the
+  // access steps, so that nothing is answered while the core is in reset.
   logic handshake_reset_n;
 
-  assign handshake_reset_n = core_reset_n & port_reset_n;
+  assign handshake_reset_n = port_core_reset_n & port_reset_n;
 
   // Synchronize the request toggle
   logic request_seen;
@@ -127,6 +131,8 @@ module reg_bridge (
     if (!handshake_reset_n) begin
       state <= IDLE;
       answer_toggle <= 1'b0;
+    end else if (!core_reset_n) begin
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -159,7 +165,7 @@ module reg_bridge (
   logic answer_clk;
   logic answer_now;
 
-  assign answer_now = ((state == ACCESS) & !(to_collector | to_map)) | ((state == WAIT_COLLECTOR) & collector_answer);
+  assign answer_now = core_reset_n & (((state == ACCESS) & !(to_collector | to_map)) | ((state == WAIT_COLLECTOR) & collector_answer));
 
   clock_gate u_answer_gate (
     .clk       (clk),

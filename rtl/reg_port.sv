@@ -62,7 +62,10 @@ module reg_port (
   logic answer;
 
   assign accept = request_in & !busy & !reg_ack & ready_seen;
-  assign answer = busy & (answer_seen == request_toggle);
+
+  // Take no answer once the core reset is seen here. The clk side clears its answer
+  // only after this copy has reached it, and the access is sent again after the reset.
+  assign answer = busy & handshake_reset_n & (answer_seen == request_toggle);
 
   always_ff @(posedge clk_reg) begin
     if (!handshake_reset_n) begin

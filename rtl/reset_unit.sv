@@ -9,7 +9,8 @@ module reset_unit (
   output logic [3:0] collector_reset_n,
   output logic       port_reset_n,
   output logic       port_core_reset_n,
-  output logic       bridge_port_reset_n
+  output logic       bridge_port_reset_n,
+  output logic       bridge_core_reset_n
 );
 
   // Synchronize the core reset pin
@@ -62,6 +63,14 @@ module reset_unit (
     .rst_n    (1'b1),
     .data_in  (port_reset_n),
     .data_out (bridge_port_reset_n)
+  );
+
+  // Return the port's copy of the core reset to the bridge
+  sync_2ff u_port_core_to_core (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (port_core_reset_n),
+    .data_out (bridge_core_reset_n)
   );
 
 endmodule

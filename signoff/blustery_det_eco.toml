@@ -122,9 +122,9 @@ reason = "register port reset pin, asserted asynchronously, into its two-flop sy
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_unit.core_reset_n", "u_reset_unit.u_port_sync.data_out"]
+from = ["u_reset_unit.core_reset_n", "u_reset_unit.u_port_sync.data_out", "u_reset_unit.u_core_to_port.data_out"]
 modes = ["func"]
-reason = "each synchronized reset reaches the other domain's side of the handshake through a two-flop synchronizer there"
+reason = "each synchronized reset reaches the other domain's side of the handshake through a two-flop synchronizer there, and the port's copy of the core reset returns to the bridge the same way"
 
 [[crossing]]
 scheme = "qualified"

@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Give each synchronizer gate a tie cell of its own
-# The synchronizers' reset inputs are tied high, and synthesis left one TIEHI for all eight of
+# The synchronizers' reset inputs are tied high, and synthesis left one TIEHI for all ten of
 # their gates, which stand up to 270 um apart. repair_design never buffers a net driven by
 # a constant, so each gate gets its own tie cell beside it instead.
 set tie_count 0
