@@ -10,7 +10,8 @@ module bin_unit (
   output logic [3:0]      bin_valid,
   output logic [31:0]     paired_word,
   output logic [8:0]      paired_bin,
-  output logic            position_seen
+  output logic            position_seen,
+  output logic            bin_close
 );
 
   // Register the position at the west edge
@@ -101,5 +102,24 @@ module bin_unit (
   end
 
   assign position_seen = bin_seen;
+
+  // Mark each bin boundary but the first after reset
+  // The collectors see the same bins two cycles later and close on the same boundaries.
+  logic [8:0] previous_bin;
+  logic       previous_seen;
+
+  always_ff @(posedge clk) begin
+    previous_bin <= bin_value;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_seen <= 1'b0;
+      bin_close <= 1'b0;
+    end else begin
+      previous_seen <= bin_seen;
+      bin_close <= bin_seen & previous_seen & (bin_value != previous_bin);
+    end
+  end
 
 endmodule

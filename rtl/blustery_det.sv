@@ -52,6 +52,7 @@ module blustery_det (
   logic [31:0]     paired_word;
   logic [8:0]      paired_bin;
   logic            position_seen;
+  logic            bin_close;
 
   bin_unit u_bin_unit (
     .clk           (clk),
@@ -63,7 +64,8 @@ module blustery_det (
     .bin_valid     (bin_valid),
     .paired_word   (paired_word),
     .paired_bin    (paired_bin),
-    .position_seen (position_seen)
+    .position_seen (position_seen),
+    .bin_close     (bin_close)
   );
 
   // Collectors
@@ -286,6 +288,7 @@ module blustery_det (
     .haze_updated   (haze_updated),
     .haze_bin       (haze_bin),
     .haze_tag       (haze_tag),
+    .bin_close      (bin_close),
     .beat_valid     (haze_beat_valid),
     .beat           (haze_beat),
     .beat_taken     (haze_beat_taken),

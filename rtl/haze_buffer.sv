@@ -9,6 +9,7 @@ module haze_buffer (
   input  logic [3:0][3:0]  haze_updated,
   input  logic [3:0][8:0]  haze_bin,
   input  logic [3:0][7:0]  haze_tag,
+  input  logic             bin_close,
   output logic             beat_valid,
   output logic [63:0]      beat,
   input  logic             beat_taken,
@@ -88,6 +89,35 @@ module haze_buffer (
     assign behind[c] = |ahead;
   end
 
+  // Count the closes of the bin unit
+  // The close pulse comes from the west edge, so it is registered again on arrival.
+  logic       close_in;
+  logic [7:0] close_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_in <= 1'b0;
+      close_count <= 8'd0;
+    end else begin
+      close_in <= bin_close;
+      if (close_in) begin
+        close_count <= close_count + 8'd1;
+      end
+    end
+  end
+
+  // Find the stale heads
+  // The count runs ahead of every collector's own, so a head that it leads by 128 or more
+  // can no longer be ordered by its tag and is dropped without a compare.
+  logic [3:0] stale;
+
+  for (genvar c = 0; c < 4; c++) begin : age
+    logic [7:0] lead;
+
+    assign lead = close_count - stage_tag[c];
+    assign stale[c] = stage_valid[c] & lead[7];
+  end
+
   // Decide on the four heads
   // A pop passes three registers (the pop register here, the pop register in the queue
   // and the head register) before the staged heads show it, so a decision waits three
@@ -96,6 +126,8 @@ module haze_buffer (
   logic [2:0] write_index;
   logic [8:0] used;
   logic [1:0] settle;
+  logic       settled;
+  logic       drop_stale;
   logic       decide;
   logic       accept_bin;
   logic       drop_bin;
@@ -105,7 +137,9 @@ module haze_buffer (
   logic       write_pop;
 
   assign low_space = used > 9'd251;
-  assign decide = !writing & (settle == 2'd0) & (&stage_valid);
+  assign settled = !writing & (settle == 2'd0);
+  assign drop_stale = settled & (|stale);
+  assign decide = settled & (&stage_valid) & !(|stale);
   assign accept_bin = decide & same_tag & !low_space;
   assign drop_bin = decide & same_tag & low_space;
   assign drop_behind = decide & !same_tag;
@@ -121,15 +155,21 @@ module haze_buffer (
       mismatch_words <= 3'd0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        pop[c] <= drop_bin | write_pop | (drop_behind & behind[c]);
+        pop[c] <= drop_bin | write_pop | (drop_behind & behind[c]) | (drop_stale & stale[c]);
       end
-      if (drop_bin | write_pop | drop_behind) begin
+      if (drop_bin | write_pop | drop_behind | drop_stale) begin
         settle <= 2'd3;
       end else if (settle != 2'd0) begin
         settle <= settle - 2'd1;
       end
       bin_drop <= drop_bin;
-      mismatch_words <= drop_behind ? 3'(behind[0]) + 3'(behind[1]) + 3'(behind[2]) + 3'(behind[3]) : 3'd0;
+      if (drop_behind) begin
+        mismatch_words <= 3'(behind[0]) + 3'(behind[1]) + 3'(behind[2]) + 3'(behind[3]);
+      end else if (drop_stale) begin
+        mismatch_words <= 3'(stale[0]) + 3'(stale[1]) + 3'(stale[2]) + 3'(stale[3]);
+      end else begin
+        mismatch_words <= 3'd0;
+      end
     end
   end
 
