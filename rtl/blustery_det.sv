@@ -30,6 +30,7 @@ module blustery_det (
   logic       port_reset_n;
   logic       port_core_reset_n;
   logic       bridge_port_reset_n;
+  logic       bridge_core_reset_n;
 
   reset_unit u_reset_unit (
     .clk                 (clk),
@@ -40,7 +41,8 @@ module blustery_det (
     .collector_reset_n   (collector_reset_n),
     .port_reset_n        (port_reset_n),
     .port_core_reset_n   (port_core_reset_n),
-    .bridge_port_reset_n (bridge_port_reset_n)
+    .bridge_port_reset_n (bridge_port_reset_n),
+    .bridge_core_reset_n (bridge_core_reset_n)
   );
 
   // Bin unit
@@ -50,6 +52,7 @@ module blustery_det (
   logic [31:0]     paired_word;
   logic [8:0]      paired_bin;
   logic            position_seen;
+  logic            bin_close;
 
   bin_unit u_bin_unit (
     .clk           (clk),
@@ -61,7 +64,8 @@ module blustery_det (
     .bin_valid     (bin_valid),
     .paired_word   (paired_word),
     .paired_bin    (paired_bin),
-    .position_seen (position_seen)
+    .position_seen (position_seen),
+    .bin_close     (bin_close)
   );
 
   // Collectors
@@ -284,6 +288,7 @@ module blustery_det (
     .haze_updated   (haze_updated),
     .haze_bin       (haze_bin),
     .haze_tag       (haze_tag),
+    .bin_close      (bin_close),
     .beat_valid     (haze_beat_valid),
     .beat           (haze_beat),
     .beat_taken     (haze_beat_taken),
@@ -346,6 +351,7 @@ module blustery_det (
   reg_bridge u_reg_bridge (
     .clk                (clk),
     .core_reset_n       (core_reset_n),
+    .port_core_reset_n  (bridge_core_reset_n),
     .port_reset_n       (bridge_port_reset_n),
     .scan_en            (scan_en),
     .request_toggle     (request_toggle),
