@@ -1,7 +1,7 @@
 diff -ruN a/model/collector.py b/model/collector.py
 --- a/model/collector.py
 +++ b/model/collector.py
-@@ -23,7 +23,7 @@
+@@ -24,7 +24,7 @@
  UNARMED = 0x1
  LOST = 0x2
  SAMPLES = 0x3
@@ -10,7 +10,7 @@ diff -ruN a/model/collector.py b/model/collector.py
  FLAGS = 0x5
  
  MAP_WINDOW = 0x1000
-@@ -277,6 +277,9 @@
+@@ -304,6 +304,9 @@
              register = address & 0xF
              if register == OFFSET:
                  lane.offset = value & 0xFFFF
@@ -20,7 +20,7 @@ diff -ruN a/model/collector.py b/model/collector.py
              elif register == UNARMED:
                  lane.unarmed = 0
              elif register == LOST:
-@@ -323,6 +326,8 @@
+@@ -350,6 +353,8 @@
                  return lane.lost
              if register == SAMPLES:
                  return lane.samples
@@ -165,9 +165,9 @@ diff -ruN a/model/lane.py b/model/lane.py
              self.prepared_threshold = data["threshold"]
 +            self.prepared_tail = data["tail"]
              self.prepared_haze = data["haze"]
-             self.ready = True
+             self.ready = self.running
  
-@@ -281,6 +298,7 @@
+@@ -282,6 +299,7 @@
          self.armed = armed
          if armed:
              self.threshold = self.prepared_threshold
@@ -175,7 +175,7 @@ diff -ruN a/model/lane.py b/model/lane.py
              self.haze = self.prepared_haze
          self.ready = False
          if self.running:
-@@ -296,10 +314,21 @@
+@@ -297,10 +315,21 @@
          crossing = valid and self.running and self.armed and residual > self.threshold
          excess = residual - self.threshold if crossing else 0
  
@@ -197,7 +197,7 @@ diff -ruN a/model/lane.py b/model/lane.py
              self.crossings.append(cycle)
  
          self.line.append((cycle, x, valid, marker))
-@@ -382,6 +411,55 @@
+@@ -383,6 +412,55 @@
      entry = pack_entry(100 << 8, 1, 1000 << 8)
      check("saturated threshold", prepare_threshold(entry, 0xFFFF, 0x0100)[0], 0xFFFF)
  
@@ -274,7 +274,7 @@ diff -ruN a/model/top.py b/model/top.py
  FLAGS = 0x015
  
  COLLECTOR_RESET_VALUES = {K: 0x0400, C: 0x0100, BLEND: 0x33, MIN_COUNT: 16}
-@@ -339,13 +339,16 @@
+@@ -339,14 +339,17 @@
          self.armed = False
          self.certain = True
          self.threshold = None
@@ -284,6 +284,7 @@ diff -ruN a/model/top.py b/model/top.py
          self.prepared_threshold = None
 +        self.prepared_tail = None
          self.prepared_haze = None
+         self.ready_by = None
          self.sums = {}
          self.candidates = deque()
          self.crossings = deque()
@@ -291,7 +292,7 @@ diff -ruN a/model/top.py b/model/top.py
          self.unarmed = 0
          self.lost = 0
          self.counts_known = True
-@@ -489,9 +492,12 @@
+@@ -493,9 +496,12 @@
          lane.prepared = bin_number
          if entry is None:
              lane.prepared_threshold = None
@@ -304,7 +305,7 @@ diff -ruN a/model/top.py b/model/top.py
  
      def boundary(self, number, new_bin):
          previous = self.last_bin
-@@ -539,6 +545,7 @@
+@@ -545,6 +551,7 @@
              elif not (lane.armed and lane.certain):
                  lane.counts_known = False
              lane.threshold = lane.prepared_threshold
@@ -312,7 +313,7 @@ diff -ruN a/model/top.py b/model/top.py
              lane.haze = lane.prepared_haze
              self.bin_history.setdefault(lane.segment, {})[new_bin] = (lane.armed, lane.certain)
              self.prepare(lane, (new_bin + self.step) % BINS)
-@@ -564,7 +571,15 @@
+@@ -570,7 +577,15 @@
                  raise ModelError(f"{self.case.name}: segment {lane.segment} crosses at {number} in a bin whose arming is not certain")
              lane.crossings.append(number)
              self.flag_counts[lane.segment] += 1

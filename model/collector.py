@@ -7,6 +7,7 @@ from .lane import (BINS, BOUNDARY_STAGE, FLAG_LATENCY, GUARD_DEPTH, Lane, Regist
 
 LANES = 4
 QUEUE_DEPTH = 4
+HEAD_LIFETIME = 65
 
 CONTROL = 0x000
 INIT = 0x001
@@ -82,6 +83,7 @@ class Collector:
         self.markers = deque()
         self.events = deque()
         self.close_count = 0
+        self.owed = [0] * LANES
         self.outputs = {}
         self.request = None
         self.answer = None
@@ -110,12 +112,16 @@ class Collector:
             self.pins.append((t, tuple(data), tuple(valid), bin_index, bin_valid))
         self.front_end(t)
 
+        closes = self.close_count
         if self.timing.queue_free_first:
             result.haze = self.send_word(t)
             self.guard_exit(t)
         else:
             self.guard_exit(t)
             result.haze = self.send_word(t)
+        if result.haze is None:
+            self.expire_head(t, closes)
+        self.discard_results(t)
 
         flags, excess = self.outputs.pop(t, ((False,) * LANES, (0,) * LANES))
         result.flags = list(flags)
@@ -180,7 +186,8 @@ class Collector:
         if self.decisions is not None:
             self.decisions.append(("close", t, closed_bin, accepted, tuple(will_update)))
         if accepted:
-            self.events.append({"tag": tag, "bin": closed_bin, "will": will_update, "time": t})
+            self.events.append({"tag": tag, "index": self.close_count - 1, "bin": closed_bin,
+                                "will": will_update, "time": t})
         else:
             self.haze_drops = min(self.haze_drops + 1, 0xFFFF)
 
@@ -190,8 +197,8 @@ class Collector:
         head = self.events[0]
         if t < head["time"] + self.timing.haze_send:
             return None
-        for lane, will in zip(self.lanes, head["will"]):
-            if will and not lane.result_ready(t):
+        for owed, lane, will in zip(self.owed, self.lanes, head["will"]):
+            if will and (owed or not lane.result_ready(t)):
                 return None
         self.events.popleft()
         updated = []
@@ -201,6 +208,26 @@ class Collector:
             updated.append(bit)
             haze.append(value if bit else 0)
         return HazeWord(head["tag"], head["bin"], updated, haze)
+
+    # Drop a head that 64 later closes have passed before this cycle. An
+    # expiry does not make room for a close of the same cycle.
+    def expire_head(self, t, closes):
+        if not self.events or closes - self.events[0]["index"] < HEAD_LIFETIME:
+            return
+        head = self.events.popleft()
+        for index, will in enumerate(head["will"]):
+            if will:
+                self.owed[index] += 1
+        self.haze_drops = min(self.haze_drops + 1, 0xFFFF)
+        if self.decisions is not None:
+            self.decisions.append(("expire", t, head["bin"]))
+
+    # Results owed to expired heads come first in each lane and are thrown away
+    def discard_results(self, t):
+        for index, lane in enumerate(self.lanes):
+            if self.owed[index] and lane.result_ready(t):
+                lane.take_result()
+                self.owed[index] -= 1
 
     # Configuration bus, one request at a time
     def serve_request(self, t):

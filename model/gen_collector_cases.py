@@ -1144,7 +1144,8 @@ class Replay:
         if collector.events:
             raise ValueError(f"{name}: close events still queued at the end")
         self.expected.haze_drops = sum(1 for decision in collector.decisions
-                                       if decision[0] == "close" and not decision[3])
+                                       if decision[0] == "expire"
+                                       or decision[0] == "close" and not decision[3])
         return self.expected
 
 

@@ -221,7 +221,7 @@ class Lane:
             self.prepared_bin = data["bin"]
             self.prepared_threshold = data["threshold"]
             self.prepared_haze = data["haze"]
-            self.ready = True
+            self.ready = self.running
 
         elif job.kind == "update":
             closed_bin = data["bin"]
@@ -262,6 +262,7 @@ class Lane:
             self.prepare_request = ((last_bin + step) % BINS, t)
             return
         self.armed = False
+        self.ready = False
         self.accumulating_armed = False
         self.prepare_request = None
 

@@ -343,6 +343,7 @@ class LaneState:
         self.prepared = None
         self.prepared_threshold = None
         self.prepared_haze = None
+        self.ready_by = None
         self.sums = {}
         self.candidates = deque()
         self.crossings = deque()
@@ -477,9 +478,12 @@ class TopModel:
         lane.running = running
         lane.armed = False
         lane.run_since = window.end if running else None
+        if not running:
+            lane.prepared = None
         if running and self.last_bin is not None:
             self.prepare(lane, (self.last_bin + self.step) % BINS)
             self.busy_until = max(self.busy_until, window.end) + PREPARE_CYCLES
+            lane.ready_by = self.busy_until
 
     # Lanes
 
@@ -525,7 +529,9 @@ class TopModel:
             settled = number - lane.run_since >= RUN_SETTLE
             started_during = previous_start is not None and lane.run_since > previous_start
             started_long_before = previous_start is not None and lane.run_since + RUN_SETTLE <= previous_start
-            lane.certain = settled and (started_during or long_before or (started_long_before and prompt))
+            # A stop clears the ready flag, so a lane started during the bin arms only from the Prepare of its start
+            restart_ready = lane.ready_by is not None and lane.ready_by <= number
+            lane.certain = settled and ((started_during and restart_ready) or long_before or (started_long_before and prompt))
             prepared = previous is not None and lane.prepared == new_bin
             lane.armed = prepared and lane.prepared_threshold is not None
 

@@ -47,6 +47,7 @@ module collector #(
   logic             close_accept;
   logic [3:0]       will_update;
   logic             haze_drop;
+  logic             head_expired;
 
   logic [3:0]       run;
   logic [15:0]      k_factor;
@@ -123,6 +124,7 @@ module collector #(
     .init_haze               (init_haze),
     .init_noise              (init_noise),
     .haze_drop               (haze_drop),
+    .head_expired            (head_expired),
     .lane_register_write     (lane_register_write),
     .lane_register_address   (lane_register_address),
     .register_write_data     (register_write_data),
@@ -194,6 +196,7 @@ module collector #(
     .will_update    (will_update),
     .close_accept   (close_accept),
     .haze_drop      (haze_drop),
+    .head_expired   (head_expired),
     .result_full    (result_full),
     .result_updated (result_updated),
     .result_haze    (result_haze),

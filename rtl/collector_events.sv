@@ -10,6 +10,7 @@ module collector_events (
   input  logic [3:0]       will_update,
   output logic             close_accept,
   output logic             haze_drop,
+  output logic             head_expired,
 
   // Lane results
   input  logic [3:0]       result_full,
@@ -26,8 +27,10 @@ module collector_events (
 );
 
   localparam int QUEUE_DEPTH = 4;
+  localparam logic [7:0] HEAD_LIFETIME = 8'd65;
 
   logic [7:0] close_tag;
+  logic [7:0] expiry_tag;
   logic [7:0] queue_tag [QUEUE_DEPTH];
   logic [8:0] queue_bin [QUEUE_DEPTH];
   logic [3:0] queue_will_update [QUEUE_DEPTH];
@@ -36,9 +39,15 @@ module collector_events (
   logic [2:0] occupancy;
   logic       push;
   logic       send;
+  logic       head_stale;
+  logic       pop;
   logic [3:0] head_will_update;
   logic [3:0] head_updated;
   logic [63:0] head_data;
+  logic [3:0] result_ready;
+  logic [3:0] result_discarded;
+  logic [3:0][1:0] owed;
+  logic [3:0] owing;
 
   // Queue the close, or drop it when the queue is full
   assign close_accept = occupancy != 3'(QUEUE_DEPTH);
@@ -46,11 +55,15 @@ module collector_events (
   assign haze_drop = close && !close_accept;
 
   // Tag every close, dropped ones too
+  // The expiry tag runs 65 closes behind, so that the head's age is judged by one compare of
+  // registered tags rather than by a subtraction.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       close_tag <= 8'd0;
+      expiry_tag <= 8'd0 - HEAD_LIFETIME;
     end else if (close) begin
       close_tag <= close_tag + 8'd1;
+      expiry_tag <= expiry_tag + 8'd1;
     end
   end
 
@@ -64,9 +77,36 @@ module collector_events (
 
   // Send the head once every lane that loaded it has a result
   assign head_will_update = queue_will_update[read_pointer];
-  assign send = occupancy != 3'd0 && (head_will_update & ~result_full) == 4'd0;
-  assign result_taken = send ? head_will_update : 4'd0;
+  assign result_ready = result_full & ~owing;
+  assign send = occupancy != 3'd0 && (head_will_update & ~result_ready) == 4'd0;
   assign head_updated = head_will_update & result_updated;
+
+  // Drop a head that 64 later closes have passed, unless it leaves now
+  assign head_stale = occupancy != 3'd0 && queue_tag[read_pointer] == expiry_tag;
+  assign head_expired = head_stale && !send;
+  assign pop = send || head_stale;
+
+  // Discard the results owed to expired heads, which arrive in close order ahead of the next head's
+  // The discard and the owed count use the stale head without send, to keep send off these paths.
+  // A head sent in the same cycle has every result in place, so each is taken once and none is owed.
+  assign result_discarded = result_full & (owing | (head_stale ? head_will_update : 4'd0));
+  assign result_taken = (send ? head_will_update : 4'd0) | result_discarded;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (!reset_n) begin
+        owed[i] <= 2'd0;
+      end else begin
+        owed[i] <= owed[i] + 2'(head_stale && head_will_update[i]) - 2'(result_discarded[i]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      owing[i] = owed[i] != 2'd0;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -83,10 +123,10 @@ module collector_events (
       if (push) begin
         write_pointer <= write_pointer + 2'd1;
       end
-      if (send) begin
+      if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      occupancy <= occupancy + 3'(push) - 3'(send);
+      occupancy <= occupancy + 3'(push) - 3'(pop);
     end
   end
 

@@ -24,6 +24,7 @@ module collector_registers (
   output logic [23:0]         init_haze,
   output logic [23:0]         init_noise,
   input  logic                haze_drop,
+  input  logic                head_expired,
 
   // Lane registers
   output logic [3:0]          lane_register_write,
@@ -75,6 +76,8 @@ module collector_registers (
   logic        settings_clk;
   logic [3:0]  map_busy;
   logic [15:0] haze_drops;
+  logic [1:0]  drop_amount;
+  logic [16:0] drop_total;
 
   // Capture a request at the pins. The pin reset lets a request in from the
   // first cycle after reset.
@@ -149,7 +152,7 @@ module collector_registers (
   clock_gate u_settings_gate (
     .clk       (clk),
     .rst_n     (reset_n),
-    .enable    (request_q || haze_drop),
+    .enable    (request_q || haze_drop || head_expired),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
@@ -192,14 +195,20 @@ module collector_registers (
     end
   end
 
+  // Count a close dropped at the full queue and an expired head, two in one cycle
+  assign drop_amount = 2'(haze_drop) + 2'(head_expired);
+  assign drop_total = 17'(haze_drops) + 17'(drop_amount);
+
   // A write clears the drop count, and a drop in the same cycle is lost
   always_ff @(posedge settings_clk) begin
     if (!reset_n) begin
       haze_drops <= 16'd0;
     end else if (register_write && address_q[11:0] == HAZE_DROPS_ADDRESS) begin
       haze_drops <= 16'd0;
-    end else if (haze_drop && haze_drops != 16'hffff) begin
-      haze_drops <= haze_drops + 16'd1;
+    end else if (drop_total[16]) begin
+      haze_drops <= 16'hffff;
+    end else begin
+      haze_drops <= drop_total[15:0];
     end
   end
 

@@ -353,13 +353,15 @@ module lane_engine (
     end
   end
 
-  // Mark the prepared bin ready; every boundary clears the flag
+  // Mark the prepared bin ready while the lane runs
+  // A stop clears the flag and a Prepare that ends while stopped leaves it clear, because the host
+  // can rewrite the map, K or C before the restart.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prepared_ready <= 1'b0;
-    end else if (busy && job == JOB_PREPARE && step == PREPARE_LAST) begin
+    end else if (running && busy && job == JOB_PREPARE && step == PREPARE_LAST) begin
       prepared_ready <= 1'b1;
-    end else if (bin_boundary) begin
+    end else if (bin_boundary || !running) begin
       prepared_ready <= 1'b0;
     end
   end
@@ -424,12 +426,13 @@ module lane_engine (
   end
 
   // Select the addressed half-entry
+  // The reserved byte reads 0, since the SRAM holds arbitrary bits there until the entry is written.
   always_comb begin
     case (host_address[1:0])
       2'd0: host_read_data = word[31:0];
-      2'd1: host_read_data = word[63:32];
+      2'd1: host_read_data = {8'd0, word[55:32]};
       2'd2: host_read_data = word[95:64];
-      default: host_read_data = word[127:96];
+      default: host_read_data = {8'd0, word[119:96]};
     endcase
   end
   assign host_done = busy && job == JOB_HOST && step == HOST_LAST;
