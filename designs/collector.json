@@ -12,7 +12,8 @@
             "seconds": 40,
             "plusargs": ["+test=basic", "+test=guard", "+test=bins", "+test=arming", "+test=short_bins",
                          "+test=variance", "+test=map", "+test=reset", "+test=run_changes",
-                         "+test=stops", "+test=workload"]},
+                         "+test=stops", "+test=workload",
+                         "+test=engine +verilator+rand+reset+2"]},
   "spec": "doc/plan.rst",
   "model": "model/lane.py",
   "macros": ["fakeram_256x128"],
