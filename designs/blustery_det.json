@@ -14,7 +14,7 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": true}],
   "bench": {"top": "blustery_det_tb", "files": ["tb/blustery_det_stream.sv", "tb/blustery_det_tb.sv"], "inc": [],
             "data": ["tests/cases/top"], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=defects", "+test=position", "+test=haze", "+test=registers",
+            "plusargs": ["+test=workload", "+test=defects", "+test=position", "+test=haze", "+test=registers +verilator+rand+reset+2",
                          "+test=core_reset", "+test=port_reset", "+test=both_resets", "+test=reset_sweep",
                          "+test=reset_sweep +reg_phase=3.9", "+test=arming", "+test=buffer"]},
   "spec": "doc/plan.rst",

@@ -36,12 +36,15 @@ WAIT_BOTH_RESETS = 4
 RESET_SWEEP = 5
 HAZE_ACCOUNTS = 6
 RECORD_ACCOUNTS = 7
+CORE_RESET_SWEEP = 8
+FRESH_HAZE = 9
 
 # READ latency codes
 LATENCY_REFERENCE = 1
 LATENCY_AT_ONCE = 2
 ACK_AFTER_CORE_RESET = 3
 VALUE_OR_ZERO = 4
+RESERVED_ZERO = 5
 
 
 def offset_of(segment):
@@ -372,6 +375,16 @@ def position():
 SHORT_BINS = 100
 RUSH_BINS = 60
 
+# Collector 3 alone runs, at MIN_COUNT 1, through bins of 1 to 12 cycles, so that its Prepares hold back an
+# Update while the stopped collectors send at once. Then every lane stops and bins last 60 cycles, long
+# enough for the tags to come round again, and the last closes must all reach the host.
+STARVED_CYCLES = 8000
+STARVED_LENGTHS = (1, 12)
+SLOW_BINS = 300
+SLOW_LENGTH = 60
+SLOW_SETTLE = 30
+STOP_LENGTH = 600
+
 
 def haze():
     case = Case("haze")
@@ -408,17 +421,39 @@ def haze():
         rush += 45 + (index * 7) % 37
     calm = rush
     case.position(calm, ramp_angle(first + 12 + SHORT_BINS + RUSH_BINS), 0x7000, RAMP_STEP)
-    end = calm + 4 * 322
+
+    # One collector starved of Updates while the others are stopped
+    rng = random.Random(17)
+    setup = calm + 4 * 322
+    held_bin = first + 16 + SHORT_BINS + RUSH_BINS
+    case.position(setup, ramp_angle(held_bin) + 64, 0x7800, 0)
+    for collector in (0, 1):
+        case.write(setup + 100, collector_address(collector, CONTROL), 0)
+    case.write(setup + 100, collector_address(3, MIN_COUNT), 1)
+    case.write(setup + 100, collector_address(3, CONTROL), 0xF)
+    case.deadline(setup + 1500)
+    starved = setup + 1800
+    case.ready(starved, READY_RANDOM)
+    lengths = []
+    while sum(lengths) < STARVED_CYCLES:
+        lengths.append(rng.randint(*STARVED_LENGTHS))
+    bins = [(held_bin + 1 + index, length) for index, length in enumerate(lengths)]
+    _, stop = hold_bins(case, starved, bins + [(held_bin + 1 + len(lengths), STOP_LENGTH)])
+    case.ready(stop, READY_ALWAYS)
+    case.write(stop - STOP_LENGTH + 50, collector_address(3, CONTROL), 0)
+    case.deadline(stop - 100)
+    _, end = hold_bins(case, stop, [(held_bin + 2 + len(lengths) + index, SLOW_LENGTH) for index in range(SLOW_BINS)])
     case.end(end)
 
-    # Give every bin its own level, changed with the bin of the samples
+    # Give every bin before that its own level, changed with the bin of the samples
     bins = paired_bins(case)
     for cycle in bin_starts(bins):
-        if cycle < ramp:
+        if cycle < ramp or cycle >= setup:
             continue
         for segment in range(SEGMENTS):
             step = (bins[cycle] * 7 + segment * 3) % 23
             case.level(cycle, segment, level_of(segment) + step)
+    case.procedure(end + 2500, FRESH_HAZE, b=SLOW_BINS - SLOW_SETTLE)
     case.procedure(end + 3000, HAZE_ACCOUNTS, c=0b11)
     case.procedure(end + 3000, RECORD_ACCOUNTS, c=0b1)
     return case, {0: EpochRule(record_drops=True, haze_drops=True)}, end
@@ -429,6 +464,11 @@ def registers():
     baseline(case, 0)
     case.ready(0, READY_RANDOM)
     reset_values(case, 20, 2)
+
+    # Half 1 of entries that nothing has written since power-up, which the run starts from arbitrary data
+    for segment in (0, 6, 9, 15):
+        for bin_number in (1, 300):
+            case.read(20, map_address(segment, bin_number, 1), 0, latency=RESERVED_ZERO)
 
     # Unmapped and read-only addresses ignore writes
     for address in (0x0100, 0x0FFF, 0x5000, 0x7FFF, 0xC000, 0xFFFF, collector_address(1, 0x00A)):
@@ -442,10 +482,10 @@ def registers():
     for collector in range(COLLECTORS):
         case.write(20, collector_address(collector, BLEND), 0x45 + collector)
         case.read(20, collector_address(collector, BLEND), 0x45 + collector)
-    case.deadline(8000)
+    case.deadline(9000)
 
     # Segment 5 stays stopped for the map window
-    at = 8100
+    at = 9100
     case.position(at, ramp_angle(199) + 40, 0x0100, 0)
     run = (0xF, 0xD, 0xF, 0xF)
     deadline = configure(case, at + 40, run=run)
@@ -837,6 +877,8 @@ def generate(name):
         final_reads(case, model, end + 2000)
     if name == "arming":
         clear_one_counter(case, model, end + 2000)
+    if name == "reset_sweep":
+        case.procedure(end + 3000, CORE_RESET_SWEEP, b=collector_address(1, K), c=COLLECTOR_RESET_VALUES[K])
     if name in MAP_READBACK:
         map_readback(case, model, end + 2000, unchanged=UNCHANGED.get(name, ()))
     write_file(OUTPUT / f"{name}.stim.hex", [event_word(event) for event in case.stimulus()], 32)

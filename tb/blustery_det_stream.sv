@@ -53,6 +53,27 @@ module blustery_det_stream (
   logic [63:0] beats [5];
   int beat_count = 0;
 
+  // Closes of the epoch, noted by the bench from the position words. A head whose tag the top's close
+  // count leads by 128 or more must be dropped, and the top's count is never behind the closes seen
+  // here. A packet's write is bounded from below by the end of a long idle stretch of the stream,
+  // less the write path, and by the delivery of the packet that left 54 packets before it, since
+  // the buffer and its output registers hold fewer.
+  localparam int STALE_CLOSES = 128;
+  localparam int IDLE_STRETCH = 32;
+  localparam int WRITE_PATH = 64;
+  localparam int BUFFER_PACKETS = 54;
+
+  int unsigned cycle = 0;
+  int unsigned close_cycles [$];
+  logic [8:0] close_bins [$];
+  bit close_delivered [$];
+  int last_close = -1;
+  int unsigned haze_ends [$];
+  int unsigned idle_cycles = 0;
+  int unsigned idle_end = 0;
+  int oldest_packet = 0;
+  bit finished = 1'b0;
+
   int alternation_left = 0;
   logic [7:0] last_type = 8'h00;
 
@@ -107,6 +128,81 @@ module blustery_det_stream (
     started = 1'b1;
   endtask
 
+  function automatic void note_close(logic [8:0] closed_bin, int unsigned delay);
+    close_cycles.push_back(cycle + delay);
+    close_bins.push_back(closed_bin);
+    close_delivered.push_back(1'b0);
+  endfunction
+
+  function automatic void forget_closes();
+    close_cycles.delete();
+    close_bins.delete();
+    close_delivered.delete();
+    haze_ends.delete();
+    last_close = -1;
+  endfunction
+
+  // The close of a haze packet, from its tag and bin, in close order and not stale when written
+  function automatic void check_close(logic [63:0] head);
+    logic [7:0] tag;
+    logic [8:0] packet_bin;
+    int index;
+    int later;
+    int unsigned written;
+    tag = head[TAG_LOW+:8];
+    packet_bin = head[BIN_LOW+:9];
+    index = -1;
+    for (int close = close_cycles.size() - 1; close >= 0 && close >= int'(close_cycles.size()) - 512; close--) begin
+      if (8'(close) == tag && close_bins[close] == packet_bin) begin
+        index = close;
+        break;
+      end
+    end
+    if (index < 0) begin
+      fail($sformatf("haze packet of bin %0d tag %0d matches no close of epoch %0d", packet_bin, tag, epoch));
+      return;
+    end
+    if (index <= last_close) begin
+      fail($sformatf("haze packet of close %0d (bin %0d) follows that of close %0d", index, packet_bin, last_close));
+      return;
+    end
+    written = idle_end > WRITE_PATH ? idle_end - WRITE_PATH : 0;
+    if (haze_ends.size() >= BUFFER_PACKETS && haze_ends[haze_ends.size() - BUFFER_PACKETS] > written) begin
+      written = haze_ends[haze_ends.size() - BUFFER_PACKETS];
+    end
+    later = 0;
+    for (int close = index + 1; close < close_cycles.size(); close++) begin
+      if (close_cycles[close] <= written) begin
+        later++;
+      end
+    end
+    if (later >= STALE_CLOSES) begin
+      fail($sformatf("haze packet of close %0d (bin %0d tag %0d) was written at least %0d closes after its close",
+                     index, packet_bin, tag, later));
+    end
+    if (later > oldest_packet) begin
+      oldest_packet = later;
+    end
+    close_delivered[index] = 1'b1;
+    last_close = index;
+    haze_ends.push_back(cycle);
+  endfunction
+
+  // How many of the last closes of the epoch sent no packet
+  function automatic int missing_closes(int closes);
+    int missing;
+    missing = 0;
+    for (int close = close_cycles.size() - closes; close < close_cycles.size(); close++) begin
+      if (close < 0 || !close_delivered[close]) begin
+        missing++;
+        if (missing <= 3) begin
+          $display("stream: close %0d of bin %0d sent no haze packet", close, close < 0 ? 0 : close_bins[close]);
+        end
+      end
+    end
+    return missing;
+  endfunction
+
   // Check alternation of the next packets after a stall
   task automatic expect_alternation(int packets);
     alternation_left = packets;
@@ -143,9 +239,15 @@ module blustery_det_stream (
     haze_next = 0;
     beat_count = 0;
     held_valid = 1'b0;
+    forget_closes();
   endfunction
 
   function automatic void final_check();
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    started = 1'b0;
     if (epoch != epochs - 1) begin
       fail($sformatf("the run ended in epoch %0d of %0d", epoch, epochs));
     end
@@ -273,6 +375,7 @@ module blustery_det_stream (
       check_record();
     end else begin
       check_haze();
+      check_close(beats[0]);
     end
   endfunction
 
@@ -300,6 +403,11 @@ module blustery_det_stream (
   // Beats, hold rule and reset behaviour
   always @(posedge clk) begin
     if (started) begin
+      cycle++;
+      idle_cycles = rst_n && !dma_valid && beat_count == 0 ? idle_cycles + 1 : 0;
+      if (idle_cycles >= IDLE_STRETCH) begin
+        idle_end = cycle;
+      end
       if (!rst_n) begin
         reset_cycles++;
         if (reset_cycles == RESET_DELAY) begin

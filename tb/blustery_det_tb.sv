@@ -30,6 +30,21 @@ module blustery_det_tb;
   // The core's reset state reaches the port through a two-flop synchronizer in clk_reg
   localparam int CORE_CLEAR_EDGES = 3;
 
+  // Core reset sweep: rst_n falls 0.25 to 119.75 ns after the clk_reg edge that raises an access, so
+  // that it never falls on a clock edge, and stays low for 70 ns
+  localparam int CORE_SWEEP_STEPS = 240;
+  localparam realtime CORE_SWEEP_STEP = 0.5;
+  localparam realtime CORE_SWEEP_OFFSET = 0.25;
+  localparam realtime CORE_SWEEP_LOW = 70.0;
+  localparam int CORE_SWEEP_CYCLES = 1000000;
+  localparam int CORE_SWEEP_REPORTED = 3;
+
+  // A change of bin reaches the collectors L_b = 4 cycles after its word, and closes the previous bin
+  // G + 5 cycles after that
+  localparam int BIN_LATENCY = 4;
+  localparam int GUARD_DEPTH = 16;
+  localparam int CLOSE_LAG = BIN_LATENCY + GUARD_DEPTH + 5;
+
   // Case file event kinds
   localparam logic [7:0] POSITION = 8'h01;
   localparam logic [7:0] LEVEL = 8'h02;
@@ -57,12 +72,15 @@ module blustery_det_tb;
   localparam int RESET_SWEEP = 5;
   localparam int HAZE_ACCOUNTS = 6;
   localparam int RECORD_ACCOUNTS = 7;
+  localparam int CORE_RESET_SWEEP = 8;
+  localparam int FRESH_HAZE = 9;
 
   // Read checks
   localparam int LATENCY_REFERENCE = 1;
   localparam int LATENCY_AT_ONCE = 2;
   localparam int ACK_AFTER_CORE_RESET = 3;
   localparam int VALUE_OR_ZERO = 4;
+  localparam int RESERVED_ZERO = 5;
 
   // dma_ready modes
   localparam int STALL = 0;
@@ -240,6 +258,37 @@ module blustery_det_tb;
     end
   end
 
+  // Bins as the collectors take them, from the words on the pins, so that the stream can match each
+  // haze packet to its close
+  logic [15:0] angle_zero = '0;
+  bit held_valid = 1'b0;
+  logic [31:0] held_word = '0;
+  bit bin_known = 1'b0;
+  logic [8:0] current_bin = '0;
+
+  function automatic void track_bins(bit word_valid, logic [31:0] word);
+    logic [8:0] bin_number;
+    if (!rst_n) begin
+      held_valid = 1'b0;
+      bin_known = 1'b0;
+      angle_zero = '0;
+      return;
+    end
+    if (word_valid) begin
+      held_valid = 1'b1;
+      held_word = word;
+    end
+    if (!held_valid) begin
+      return;
+    end
+    bin_number = 9'((held_word[31:16] - angle_zero) >> 7);
+    if (bin_known && bin_number != current_bin) begin
+      stream.note_close(current_bin, CLOSE_LAG);
+    end
+    bin_known = 1'b1;
+    current_bin = bin_number;
+  endfunction
+
   function automatic logic [31:0] next_noise(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
@@ -365,6 +414,7 @@ module blustery_det_tb;
         pos_word <= $urandom;
         pos_valid <= 1'b0;
       end
+      track_bins(ramp_valid && !idle, word);
 
       case (idle ? READY_ALWAYS : ready_mode)
         STALL: dma_ready <= 1'b0;
@@ -416,6 +466,11 @@ module blustery_det_tb;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
+
+    // The design may take a new ANGLE_ZERO at any time during the access, so its bins are followed from the request
+    if (write && address == ANGLE_ZERO) begin
+      angle_zero = data[15:0];
+    end
     waited = 0;
     crossed_core_reset = 1'b0;
     do begin
@@ -614,6 +669,161 @@ module blustery_det_tb;
     $display("cycle %0d: phases that lost the write:%s", now, lost_phases);
   endtask
 
+  // Core reset in every phase of the first 120 ns of a register access, for writes and reads of one
+  // register, as an odd or even access since the last reset. An answer may still rise in the first 4
+  // clk_reg edges of the reset, before the port can know of it, and must then carry the data from
+  // before the reset. Any later answer waits for the end of the reset and carries out the access.
+  bit core_sweep_on = 1'b0;
+
+  task automatic core_reset_pulse(realtime delay);
+    #(delay);
+    rst_n = 1'b0;
+    #(CORE_SWEEP_LOW);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_sweep(logic [15:0] address, logic [31:0] reset_value);
+    logic [31:0] held;
+    logic [31:0] value;
+    logic [31:0] expected;
+    realtime delay;
+    realtime fall;
+    realtime rise;
+    realtime answered;
+    int edges;
+    int since;
+    int problems;
+    int shown;
+    int answered_before;
+    int answered_early;
+    int answered_after;
+    int answered_late;
+    int lost;
+    int wrong;
+    bit write;
+    string kind_name;
+    string when;
+
+    drain_stream();
+    core_sweep_on = 1'b1;
+    watchdog_cycles += CORE_SWEEP_CYCLES;
+    $display("cycle %0d: core reset sweep over %0d phases of reads and writes of %h", now, CORE_SWEEP_STEPS,
+             address);
+
+    // Start from a core reset
+    @(posedge clk_reg);
+    core_reset_pulse(CORE_SWEEP_OFFSET);
+    held = reset_value;
+    since = 0;
+    problems = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      write = kind == 0;
+      for (int parity = 1; parity <= 2; parity++) begin
+        if (write) begin
+          kind_name = "writes";
+        end else begin
+          kind_name = "reads";
+        end
+        kind_name = $sformatf("%s as access %0d, %0d, ... since a reset", kind_name, parity, parity + 2);
+        answered_before = 0;
+        answered_early = 0;
+        answered_after = 0;
+        answered_late = 0;
+        lost = 0;
+        wrong = 0;
+        shown = 0;
+        for (int step = 0; step < CORE_SWEEP_STEPS; step++) begin
+          delay = CORE_SWEEP_OFFSET + step * CORE_SWEEP_STEP;
+          value = 32'h1000 + 32'(step);
+
+          // Reads of the register set the access count since the reset
+          while ((since + 1) % 2 != parity % 2) begin
+            read_register(address);
+            since++;
+            if (read_data != held) begin
+              problems++;
+              fail($sformatf("core reset sweep: read of %h gives %h, %h expected", address, read_data, held));
+            end
+          end
+
+          fork
+            access(write, address, value);
+            begin
+              @(posedge clk_reg);
+              fall = $realtime + delay;
+              core_reset_pulse(delay);
+              rise = $realtime;
+            end
+          join
+          answered = ack_time;
+          edges = int'($floor((answered - reg_phase) / (2.0 * REG_HALF_PERIOD) + 0.5))
+                  - int'($floor((fall - reg_phase) / (2.0 * REG_HALF_PERIOD)));
+
+          // Answer before, in the first edges of, or after the reset
+          expected = held;
+          if (answered < fall) begin
+            answered_before++;
+            when = "before the reset";
+            since = 0;
+          end else if (answered < rise) begin
+            when = $sformatf("%0d clk_reg edges into the reset", edges);
+            since = 0;
+            if (edges > ACK_RESET_DELAY) begin
+              answered_late++;
+              problems++;
+              if (shown++ < CORE_SWEEP_REPORTED) begin
+                $display("cycle %0d: ERROR %s, rst_n %0.2f ns after the request edge: reg_ack rose %0d clk_reg edges into the core reset",
+                         now, kind_name, delay, edges);
+              end
+            end else begin
+              answered_early++;
+            end
+          end else begin
+            answered_after++;
+            when = "after the reset";
+            expected = reset_value;
+            since = 1;
+          end
+          if (!write && read_data != expected) begin
+            wrong++;
+            problems++;
+            if (shown++ < CORE_SWEEP_REPORTED) begin
+              $display("cycle %0d: ERROR %s, rst_n %0.2f ns after the request edge: answered %s with %h, %h expected",
+                       now, kind_name, delay, when, read_data, expected);
+            end
+          end
+
+          // The first read after the reset shows whether a write was carried out
+          read_register(address);
+          since++;
+          expected = write && answered >= rise ? value : reset_value;
+          if (read_data != expected) begin
+            if (write && expected == value) begin
+              lost++;
+            end else begin
+              wrong++;
+            end
+            problems++;
+            if (shown++ < CORE_SWEEP_REPORTED) begin
+              $display("cycle %0d: ERROR %s, rst_n %0.2f ns after the request edge: answered %s, then reads back %h, %h expected",
+                       now, kind_name, delay, when, read_data, expected);
+            end
+          end
+          held = read_data;
+        end
+        $display("cycle %0d: %s: %0d answered before the reset, %0d in its first edges, %0d after it, %0d late; %0d writes lost, %0d wrong values",
+                 now, kind_name, answered_before, answered_early, answered_after, answered_late, lost, wrong);
+      end
+    end
+    core_sweep_on = 1'b0;
+    if (problems > 0) begin
+      fail($sformatf("core reset sweep: %0d phases broke the rules", problems));
+
+      // Let the $finish take effect before the main flow goes on
+      @(posedge clk);
+    end
+  endtask
+
   // Drop counters against what the stream delivered
   task automatic haze_accounts(logic [31:0] flags);
     int space;
@@ -695,6 +905,39 @@ module blustery_det_tb;
     end
   endtask
 
+  // Drain the stream after the stimulus and close its checks
+  task automatic drain_stream();
+    int waited;
+    if (stream.finished) begin
+      return;
+    end
+    $display("cycle %0d: stimulus done, draining the stream", now);
+    waited = 0;
+    while (!stream.drained() && !(stream.quiet >= QUIET_CYCLES && stream.drops_allowed())) begin
+      @(posedge clk);
+      waited++;
+      if (waited > DRAIN_TIMEOUT) begin
+        fail($sformatf("stream not drained after %0d cycles", waited));
+      end
+    end
+    stream.final_check();
+  endtask
+
+  // The last closes of the epoch must all reach the host as haze packets
+  task automatic fresh_haze(int closes);
+    int missing;
+    missing = stream.missing_closes(closes);
+    $display("cycle %0d: %0d of the last %0d closes reached the host, no packet written more than %0d closes late",
+             now, closes - missing, closes, stream.oldest_packet);
+    if (missing > 0) begin
+      fail($sformatf("%0d of the last %0d closes never reached the host as haze packets", missing, closes));
+    end
+  endtask
+
+  // Reads of half 1 of map entries that nothing has written since power-up
+  int reserved_reads = 0;
+  int arbitrary_reads = 0;
+
   // Host operations of the case
   task automatic run_host();
     for (int index = 0; index < host_count; index++) begin
@@ -721,7 +964,14 @@ module blustery_det_tb;
             fail($sformatf("cycle %0d: the read meant for the core reset started outside it", now));
           end
           read_register(b[15:0]);
-          if (a == VALUE_OR_ZERO ? (read_data != c && read_data != 0) : read_data != c) begin
+          if (a == RESERVED_ZERO) begin
+            reserved_reads++;
+            arbitrary_reads += read_data[23:0] != 24'h0;
+            if (read_data[31:24] != 8'h0) begin
+              fail($sformatf("cycle %0d: map read %h gives %h, whose bits 31:24 must read 0", now, b[15:0],
+                             read_data));
+            end
+          end else if (a == VALUE_OR_ZERO ? (read_data != c && read_data != 0) : read_data != c) begin
             fail($sformatf("cycle %0d: read %h gives %h, expected %h", now, b[15:0], read_data, c));
           end
           if (a == LATENCY_REFERENCE) begin
@@ -777,11 +1027,22 @@ module blustery_det_tb;
             RESET_SWEEP: reset_sweep(b[15:0]);
             HAZE_ACCOUNTS: haze_accounts(c);
             RECORD_ACCOUNTS: record_accounts(c);
+            CORE_RESET_SWEEP: core_reset_sweep(b[15:0], c);
+            FRESH_HAZE: fresh_haze(int'(b));
             default: fail($sformatf("unknown host procedure %0d", a));
           endcase
         end
         default: fail($sformatf("unknown host operation %h", operation));
       endcase
+    end
+
+    // A cleared start would leave the reserved bits untested
+    if (reserved_reads > 0) begin
+      $display("cycle %0d: %0d of %0d reads of unwritten map entries show nonzero noise from the power-up contents", now,
+               arbitrary_reads, reserved_reads);
+      if (arbitrary_reads == 0) begin
+        fail("every unwritten map entry read zero noise, so the map SRAMs did not start from arbitrary data");
+      end
     end
   endtask
 
@@ -867,7 +1128,7 @@ module blustery_det_tb;
         if (!reg_ack && previous_ack && previous_request) begin
           fail("reg_ack fell while the request was still raised");
         end
-        if (core_reset_edges > ACK_RESET_DELAY && reg_ack && !previous_ack) begin
+        if (core_reset_edges > ACK_RESET_DELAY && reg_ack && !previous_ack && !core_sweep_on) begin
           fail("reg_ack rose while the core was in reset");
         end
       end
@@ -876,11 +1137,16 @@ module blustery_det_tb;
     previous_ack = reg_ack && rst_reg_n;
   end
 
-  // Watchdog
+  // Watchdog, which a long procedure extends by its own budget
+  int unsigned watchdog_cycles = 0;
+
   initial begin
     #1;
     wait (end_cycle != 0);
-    #((real'(end_cycle) + 60000.0) * period_ns);
+    watchdog_cycles += end_cycle + 60000;
+    while ($realtime < real'(watchdog_cycles) * period_ns) begin
+      #(1000.0 * period_ns);
+    end
     fail($sformatf("watchdog: no verdict by cycle %0d", now));
   end
 
@@ -902,19 +1168,7 @@ module blustery_det_tb;
 
     run_host();
     wait_cycle(end_cycle);
-    $display("cycle %0d: stimulus done, draining the stream", now);
-    begin
-      int waited;
-      waited = 0;
-      while (!stream.drained() && !(stream.quiet >= QUIET_CYCLES && stream.drops_allowed())) begin
-        @(posedge clk);
-        waited++;
-        if (waited > DRAIN_TIMEOUT) begin
-          fail($sformatf("stream not drained after %0d cycles", waited));
-        end
-      end
-    end
-    stream.final_check();
+    drain_stream();
     check_turns();
     $display("BENCH PASS");
     $finish;
