@@ -440,7 +440,8 @@ drop one cycle after it happens.
      - 0
    * - 0x003
      - HAZE_MISMATCH
-     - [15:0] haze words dropped because their tag fell behind, saturating
+     - [15:0] haze words dropped because their tag fell behind or was stale,
+       saturating
      - RC
      - 0
    * - 0x004
@@ -536,7 +537,7 @@ the register port, collector c's register at word address A is reached at
      - 0
    * - 0x009
      - HAZE_DROPS
-     - [15:0] close events dropped at a full queue, saturating
+     - [15:0] close events dropped at a full queue or expired, saturating
      - RC
      - 0
    * - 0x010 + 0x10 × i
@@ -782,6 +783,16 @@ hold a word, the top compares the head tags. A head is behind when another
 head's tag is 1 to 128 ahead of it, counted mod 256. Two heads 128 apart are
 therefore both behind.
 
+The compare holds only for words less than 128 closes apart, so the age of a
+word is bounded at both levels. A collector sends no word more than 64 closes
+after its close (*Blustery-DET specification*, section Haze words). The top
+counts the bin boundaries that its bin unit sends, except the first bin after
+a core reset, in a close count of 8 bits, wrapping. It counts each boundary
+before any collector closes that bin, so the count runs ahead of a fresh
+word's tag by the boundaries still in flight, at most G + 3. A head whose tag
+the close count leads by 128 or more, mod 256, is stale. It is dropped and
+counted in HAZE_MISMATCH, whether or not the other queues hold a word.
+
 * When the four tags are equal, the four heads leave their queues. If the
   haze buffer has at least 5 free entries, the top writes the header entry
   and then the four words, collector 0 first. Otherwise it drops the bin and
@@ -823,12 +834,16 @@ Nothing holds back the samples, so an overflow drops data and counts it.
      - 4 events waiting
      - The event, the lanes' updates of that bin and its haze word
      - Collector HAZE_DROPS, and LOST where the bin was armed
+   * - Collector close-event queue
+     - Head event 64 later closes old
+     - Its haze word (the map is updated)
+     - Collector HAZE_DROPS
    * - Top haze queue
      - 4 words waiting
      - The arriving word
      - HAZE_OVERFLOW
    * - Top tag compare
-     - Tag behind another head's
+     - Tag behind another head's, or stale
      - That word
      - HAZE_MISMATCH
    * - Haze buffer
@@ -958,7 +973,10 @@ undefined state.
    * - Register port (``rst_n`` alone)
      - ``reg_ack`` stays low for a request that is waiting or in progress.
        An access whose ``reg_ack`` is already high completes its handshake
-       normally.
+       normally. An access that the core answered just before its reset can
+       still be acknowledged, with its true data, in the first 4 ``clk_reg``
+       cycles after ``rst_n`` falls. A write in it took effect and is then
+       cleared by the reset.
      - A request that was waiting or in progress is carried out once the
        core is out of reset. A write that had reached its register before
        the reset is applied again.

@@ -272,7 +272,9 @@ no Prepare or Update, and all its bins are unarmed. It still follows the bin
 index, so the last bin seen and the bin step stay current.
 
 When you clear RUN, the current bin is disarmed at once, and so is every bin
-whose close is still on its way through the guard line. These bins are
+whose close is still on its way through the guard line. The ready flag is
+cleared too, and a Prepare that ends while the lane is stopped leaves it
+clear. These bins are
 neither loaded nor counted in LOST, even if you set RUN again before they
 close, with one exception in the cycle of the stop that the interface
 document gives. A pending Prepare request is dropped. A waiting Update (snapshot full, job not started) is
@@ -305,15 +307,29 @@ snapshot at this close. The tag is the number of closes since the core reset,
 every close, dropped ones too.
 
 The close-event queue holds 4 events. When it is full, the new event is
-dropped, even if the head leaves in that cycle, and counted in HAZE_DROPS, and no lane loads its snapshot for it. The
-bin is then lost, and the lanes for which it was armed count it in LOST.
+dropped, even if the head leaves in that cycle, and counted in HAZE_DROPS, and
+no lane loads its snapshot for it. The bin is then lost, and the lanes for
+which it was armed count it in LOST.
 
 Each lane has a one-entry result register (an updated bit and a 16-bit haze
 value), which an Update writes at its end. The event at the head of the queue
 is sent when every lane whose will-update bit is set has a result, and those
 result registers are then cleared. A lane without its will-update bit sends a
 haze value of 0, marked not updated. A collector therefore sends one haze word
-for each close, in close order, except for closes that a full queue dropped.
+for each close, in close order, except for closes that a full queue dropped
+and events that expired.
+
+The head event waits for its results for at most 64 later closes, because
+the tag resolves the order of words only up to 128 closes apart. Bins far
+below the minimum length can keep the engines busy with Prepares, so that the
+Updates wait. In the cycle after the 64th later close is counted (the close
+count is then 65 ahead of the head's tag, mod 256), the head event expires
+unless it is sent in that cycle. It is dropped and counted in HAZE_DROPS, and
+the results that its lanes owe it are discarded, those already waiting at
+once and the others as they arrive. The Updates still run and write the map,
+so only the haze word is lost. An expiry makes no room for a close in the
+same cycle, and a close dropped in the cycle of an expiry counts as a second
+drop.
 *Blustery-DET interface* describes the word on the pins.
 
 Top
@@ -543,8 +559,9 @@ request or a finished one.
        unarmed, registers and counters return to their reset values, the
        close-event queues, record FIFO and haze buffer are emptied,
        ``dma_valid`` is low and samples are ignored. The ``clk`` side of the
-       register handshake is cleared, and its synchronized copy clears the
-       toggle state on the ``clk_reg`` side.
+       register handshake stops answering at once. The reset's synchronized
+       copy clears the toggle state on the ``clk_reg`` side, and once that
+       copy has come back, the ``clk`` side clears its own toggle and data.
      - The register port's four-phase state and ``reg_ack``. A request that
        was accepted but not yet answered waits with ``reg_ack`` low and is
        carried out again once the core is out of reset.
