@@ -593,6 +593,11 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
+* The RTL mends of run R7 (register port at a core reset, ready flag across a
+  stop, haze word age at both levels, reserved bits of half 1) have passed
+  both benches with coverage and mutants only. Every layout, timing and
+  sign-off figure in these notes is of release 1.0 (commit d724574), and the
+  mended design has not been laid out or signed off.
 * Sign-off's DRC checks a fifth of the windows, drawn from its seed. With the
   draws of runs R4 and R5 on R2's build, 968 to 1,039 of the top's 1,944
   windows have been checked (five draws), 846 to 901 of the late change's top

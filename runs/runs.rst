@@ -423,6 +423,16 @@ that the stage does not give the figure. Each run has a record beside this table
      - all four sessions pass for each; reset group hold at least +63.92 ps, scan group
        at least +56.05 ps; a further run at TT passes in both modes for each (+154.67 and
        +151.19 ps setup, +10.04 and +10.02 ps hold)
+   * - R7
+     - both levels, 5af93c3 (RTL mends) against the RTL of d724574
+     - sign-off's ``design``, ``bench``, ``coverage`` and ``mutants``
+     - ―
+     - ―
+     - ―
+     - ―
+     - ―
+     - new checks for the four faults fail on release 1.0 and pass on the mended RTL;
+       mutants 29 of 30 at each level (the listed survivors); no layout run
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

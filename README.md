@@ -21,15 +21,26 @@ are in `doc/`.
 
 ## Status
 
+**The RTL at HEAD is not signed off.** Commits after d724574 mend four faults of release 1.0
+at its ports, in the RTL of both levels and in the model (run R7): a register access in flight
+when `rst_n` falls was acknowledged during the reset and lost, a ready flag set before a stop
+armed the next bin after the restart, a haze word could wait while its 8-bit tag wrapped and
+join words of other closes in one packet, and map-window reads of half 1 returned the SRAM's
+reserved byte. Each has a test that fails on the RTL of release 1.0 and passes on the mended
+RTL, and both benches pass with coverage and mutants as before. The mended design has not yet
+been laid out, signed off or timed flat across both levels; every layout and sign-off figure
+below is of release 1.0. The specification, interface and integration notes state the mended
+behaviour.
+
 **Release 1.0 is commit d724574.** From a fresh clone of it, with an empty build folder,
 `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2):
 both levels of the frozen design and both levels of the late change give SIGNOFF PASS, flat
 timing across both levels passes in all four sessions for each, and every own check passes and
-rejects its damaged input. Commits after d724574 change the records and documents, add
-boundary groups for the collectors' reset and scan ports to flat timing (run R6, on R2's
-sign-off runs) and add `scripts/drc_windows.py`, which counts the DRC windows checked; the
-design, flow, constraints and sign-off configurations are those of d724574. No item is pending: the project has no `signoff/pending` list since its last
-row was removed in run E6.
+rejects its damaged input. Commits after d724574 and before the RTL mends change the records
+and documents, add boundary groups for the collectors' reset and scan ports to flat timing
+(run R6, on R2's sign-off runs) and add `scripts/drc_windows.py`, which counts the DRC windows
+checked. No item is pending: the project has no `signoff/pending` list since its last row was
+removed in run E6.
 
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
   setup +22.688 ps at SS, hold +2.712 ps at FF, 37.42 mW (runs C8, T11; repeated byte for byte
@@ -58,14 +69,17 @@ row was removed in run E6.
 ### RTL freeze
 
 The RTL is frozen at commit be77c47 (`rtl/`, `tb/`, `designs/`). A later RTL change needs a
-reason from a report, a review or a failing test. Two changes have been made since:
+reason from a report, a review or a failing test. These changes have been made since:
 
 | Commit | Change | Reason |
 |---|---|---|
 | dfc2477 | The collector's two assertions are judged only once its reset has acted. | In run T5's gate-level runs of the top, every run on the synthesized netlist stopped at the first clock edge on the collector's request assertion, because a random or all-ones start holds `reset_n` high before the reset reaches the collector. |
 | a5d40b3 | The assertions are armed only after `reset_n` has been low at 4 clock edges in a row. | In run T8's gate-level runs from seed 3, a one-cycle low on the collector's reset copy from a random start armed them while the request registers held random values. |
+| 6575211 | The `clk` side of the register handshake clears its answer only after the port has seen the core reset. | The top bench's `reset_sweep` case: an access in flight when `rst_n` fell was acknowledged during the reset with data 0 (R7). |
+| 231a962 | The top drops a haze queue head that its own close count leads by 128 or more. | The top bench's `haze` case: a packet written 230 closes after its close (R7). |
+| 03b70fc | The ready flag is cleared while a lane is stopped, a head event expires 64 closes after its close, and half 1 reads its reserved byte as 0. | The collector bench's `engine` run and the top bench's `registers` case (R7). |
 
-Neither change adds cells. The first left the collector's synthesized netlist at 57,005 cells,
+The first two changes add no cells. The first left the collector's synthesized netlist at 57,005 cells,
 differing only in the names of two nets, and the collector was built again from it (run C7). The
 second left the netlist byte for byte the same, so nothing after synthesis ran again, and the
 collector was signed off again on C8's database (SIGNOFF PASS).
@@ -87,6 +101,8 @@ larger than the 145 um and 620 um first planned.
 
 Every figure below was measured in run R2, the `make -k -j3 signoff` from a clean checkout of
 commit d724574 (release 1.0), and equals the figure of the per-stage run named in brackets.
+None of them has been measured on the mended RTL at HEAD, whose bench figures alone are known
+(16.0 GS/s top bench, 4.0 GS/s collector bench, 5-cycle flag latency; run R7).
 
 | Target | Specification | Measured in R2 (commit d724574) |
 |---|---|---|
