@@ -26,15 +26,21 @@ $(ECO_HASH_DIR)/%.sha256: FORCE
 # The ECO's design file starts as a copy of the frozen one, so that eco/tb.patch can add runs to it
 # without changing the frozen benches. git apply is stopped from looking for a repository above the
 # copy, because it would then take the paths as relative to that repository's root.
+# Leave the bins run out of the ECO's design file to make room for the tail run. Sign-off takes at
+# most 12 bench runs, and the frozen design file has 12. The bins run checks map addressing, the wrap
+# of the revolution and the blend shifts of the Update, none of which the tail threshold touches, and
+# it still runs on the patched RTL in make eco-bench, from the frozen design file.
 $(ECO_SOURCE)/source.stamp: $(ECO_HASH_DIR)/eco-source.sha256
 	@echo "Copying the sources to $(ECO_SOURCE)"
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
 	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	jq '.' designs/collector.json > $(ECO_SOURCE)/designs/collector_eco.json
+	jq '.bench.plusargs |= map(select(. != "+test=bins"))' designs/collector.json \
+	  > $(ECO_SOURCE)/designs/collector_eco.json
 	@echo "Applying $(ECO_PATCHES)"
 	cd $(ECO_SOURCE) && GIT_CEILING_DIRECTORIES=$$(cd .. && pwd -P) git apply -v $(abspath $(ECO_PATCHES))
+	test "$$(jq '.bench.plusargs | length' $(ECO_SOURCE)/designs/collector_eco.json)" -eq 12
 	@echo "Writing the cases from the patched model"
 	cd $(ECO_SOURCE) && python3 -m model.gen_collector_cases
 	cd $(ECO_SOURCE) && python3 -m model.gen_top_cases

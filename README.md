@@ -191,9 +191,9 @@ of the frozen design was traced in simulation on hand-made copies of the mutant,
 specification can tell it from the design, so no test was added for either. The run on the
 late change's patched RTL kept the collector's survivor and one more, the condition of the
 Prepare step's last cycle stuck at 1, which loads `prepared_threshold` on every cycle. That one
-shows when RUN is set again late in a bin after a stop and a new K, so that the boundary falls
-inside the second Prepare. The `tail` test now covers that case (in `eco/tb.patch`) and kills it,
-and the ECO's sign-off was run again with it (SIGNOFF PASS).
+shows when a Prepare that ended after a newer boundary has set the ready flag for its bin, and the
+boundary back into that bin falls in the last steps of the next Prepare. The `tail` test covers
+that case (in `eco/tb.patch`) and kills it in `make eco-signoff-bench`.
 
 The mutation run of the late change's top in run E5 kept a survivor that was a test gap, not an
 equivalent mutant: `above_tail` stuck at 1 in the tail crossing term of collector 3's lane 2
