@@ -30,9 +30,9 @@ reserved byte. Each has a test that fails on the RTL of release 1.0 and passes o
 RTL, and both benches pass with coverage and mutants as before. The mended design has not yet
 been laid out, signed off or timed flat across both levels; every layout and sign-off figure
 below is of release 1.0. The specification, interface and integration notes state the mended
-behaviour. At HEAD `eco/tb.patch` no longer applies (its hunk of the late
-change's collector design file expects the run list before the new `engine` run), so
-`make eco-source`, and with it every late-change step of `make signoff`, fails. No run in R7
+behaviour. The late change's collector bench leaves out the frozen `bins` run
+to stay within sign-off's 12 runs (`make eco-bench` still runs it), and `make eco-source`,
+`make eco-bench` and `make eco-signoff-bench` pass on the mended RTL. No run in R7
 makes a head stale at the top, so the top's stale drop has no test yet.
 
 **Release 1.0 is commit d724574.** From a fresh clone of it, with an empty build folder,
