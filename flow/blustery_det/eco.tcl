@@ -400,6 +400,33 @@ if {[llength $balance_nets] == 0 && $resized == 0 && !$slew_repaired} {
     exit 0
 }
 
+# Legalize with padding on the given cells
+# The padding is set on the database instances, since get_cells does not find a cell that
+# insert_buffer has put inside an arrayed module (a name such as queue\[0\].u_haze_queue/...).
+# A cell within the placer's search reach of the core's west or east edge gets no padding on
+# that side: the detailed placer of this OpenROAD build stops with signal 11 (in
+# PlacementDRC::checkPadding) when a cell with left padding is searched for up to the core's west
+# edge, as a delay cell at a position input beside that edge was in run R8's first round, and
+# the same cell legalized without left padding.
+proc legalize {cells padding} {
+    global block
+    set core [$block getCoreArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set reach [expr {500 * [$site getWidth]}]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set left [expr {[$box xMin] - [$core xMin] < $reach ? 0 : $padding}]
+        set right [expr {[$core xMax] - [$box xMax] < $reach ? 0 : $padding}]
+        if {$left != $padding || $right != $padding} {
+            puts [format "6_eco: %s at %.3f um is legalized with padding %d on the left, %d on the right" \
+                [$inst getName] [expr {[$box xMin] / 1000.0}] $left $right]
+        }
+        dpl::set_padding_inst $inst $left $right
+    }
+    detailed_placement
+    puts "6_eco: legalized [llength $cells] cells"
+}
+
 # Legalize the new cells, and the resized ones, which may now overlap a neighbour
 # The new cells keep a site free on each side, because one that abutted a locked flop left the
 # router no access point on that flop's scan enable pin (DRT-1231) in run T8.
@@ -413,10 +440,7 @@ foreach inst [$block getInsts] {
         lappend moved_cells $inst
     }
 }
-if {[llength $moved_cells] > 0} {
-    set_placement_padding -instances [get_cells [lmap inst $moved_cells {$inst getName}]] -left 1 -right 1
-}
-detailed_placement
+legalize $moved_cells 1
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
         $inst setPlacementStatus PLACED
@@ -559,8 +583,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
                 $inst setPlacementStatus LOCKED
             }
         }
-        set_placement_padding -instances [get_cells [lmap inst $moved {$inst getName}]] -left 2 -right 2
-        detailed_placement
+        legalize $moved 2
         foreach inst [$block getInsts] {
             if {[$inst getPlacementStatus] eq "LOCKED"} {
                 $inst setPlacementStatus PLACED
