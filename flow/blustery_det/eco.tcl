@@ -546,7 +546,7 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set text [read $channel]
     close $channel
     set pins [lsort -unique [lmap {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        string map {\\ ""} $pin
+        set pin
     }]]
     puts "6_eco: detailed route attempt $attempt stopped ($message) on [llength $pins] pins: $pins"
     if {[llength $pins] == 0} {
@@ -556,7 +556,12 @@ for {set attempt 1} {$attempt <= 3} {incr attempt} {
     set again {}
     set moved {}
     foreach pin $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        # Look the cell up by the router's name, whose brackets keep their escapes as in odb
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
         if {$inst eq "NULL"} {
             error "6_eco: no cell for pin $pin"
         }
