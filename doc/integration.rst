@@ -1,9 +1,9 @@
 Blustery-DET integration notes
 ==============================
 
-Blustery-DET (``blustery_det``) is a hard block of 805.194 × 230.850 µm in
+Blustery-DET (``blustery_det``) is a hard block of 804.978 × 230.850 µm in
 ASAP7, built for 1.0 GHz at the slow corner. Four copies of the ``collector``
-partition (191.592 × 124.000 µm each) stand in one unmirrored row along its
+partition (191.376 × 124.000 µm each) stand in one unmirrored row along its
 north edge, and the top logic with its three SRAMs fills a strip along the
 south edge. The southwest corner is kept free for the die's PLL and analog
 column. You connect the block through signal pins on all four edges, feed it
@@ -12,22 +12,21 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-Both levels pass their own sign-off. The collector passed in run C8, and
-again when run T11 built it from a clean checkout. The top passes in run T13,
-which is T11's routed database closed by one routed ECO round, whose targets
-include 25 ps of hold at every collector sample input, and gives SIGNOFF PASS
-with every class met. DRC
-found no marker outside the rule classes that stock blocks also break, on the
-389 of 1,944 windows that the deck ran on. Flat timing across both levels
-passes at SS and FF in both modes (section Partition budgets). The late
-change passes its own sign-off at both levels (runs E4 and E8) and flat timing
-across both (run E8). Release 1.0 is commit d724574: ``make -k -j3 signoff``
-ran in one piece from a clean checkout of it in 6 h 25 min (run R2), with
-SIGNOFF PASS on all four levels, flat timing passing in all four sessions for
-the closed design and the late change, and every figure the same as the
-per-stage runs'. Sign-off's release bars (``signoff run --release``) pass on
-all four levels of R2's build (run R3).
-Every figure below names the run that gave it.
+Run R8 lays out the mended RTL at both levels. The collector passes its own
+sign-off in R8, and DRC found no marker outside the rule classes that stock
+blocks also break, on the 52 of its 260 windows that the deck ran on. The
+late change's collector, built by its ECO on R8's collector, passes its own
+sign-off with outline, pins and pin order unchanged (run R8). The top of R8 is
+placed and routed, but its ECO rounds have not ended and it has not been
+signed off.
+
+The top's figures of timing, flat timing, IR drop, power and scan shift, and
+its views, are therefore still those of release 1.0 (commit d724574), and
+each is marked so. In release 1.0 the top passed in run T13 with SIGNOFF PASS
+in every class, flat timing across both levels passed at SS and FF in both
+modes, and the late change passed at both levels and in flat timing (run E8).
+``make -k -j3 signoff`` gave the same figures from a clean checkout of that
+release (run R2). Every figure below names the run that gave it.
 
 Pins
 ----
