@@ -31,12 +31,14 @@ release (run R2). Every figure below names the run that gave it.
 Pins
 ----
 
-Table 1 gives the block's signal pins as the pin-order view reads them from
-run T8's routed database. The view numbers the pins from west to east along
-the north and south edges and from south to north along the east and west
-edges, and gives each pin's layer, centre and size.
+Table 1 gives the block's signal pins as ``scripts/pin_order.tcl`` reads them
+from run R8's floorplan database. The pins are placed in the floorplan and do
+not move in later stages. The script, which also writes the pin-order view,
+numbers the pins from west to east along the north and south edges and from
+south to north along the east and west edges, and gives each pin's layer,
+centre and size.
 
-.. list-table:: Table 1: Block pins (run T8)
+.. list-table:: Table 1: Block pins (run R8 floorplan)
    :header-rows: 1
 
    * - Edge
@@ -49,7 +51,7 @@ edges, and gives each pin's layer, centre and size.
      - ``smp_data``, ``smp_valid``
      - 272
      - M5
-     - x = 23.820 to 781.644
+     - x = 23.820 to 781.404
      - 0.024 × 0.192
    * - West
      - ``pos_word``, ``pos_valid``
@@ -67,25 +69,26 @@ edges, and gives each pin's layer, centre and size.
      - ``clk``, ``rst_n``, ``scan_``
      - 59
      - M5
-     - x = 163.164 to 203.052
+     - x = 163.164 to 202.908
      - 0.024 × 0.084
 
 The 68 sample pins of collector c lie straight above that collector's own
-sample pins, between x = 23.820 + 201.744c and 176.412 + 201.744c µm, and the
+sample pins, between x = 23.820 + 201.744c and 176.172 + 201.744c µm, and the
 north pins follow the bit order of ``smp_data`` from west to east. The pin
 placer ordered the west, east and south pins, so their order does not follow
 the bit numbers. Take it from the view. ``clk`` is at x = 164.028 µm and
-``rst_n`` at x = 197.292 µm on the south edge, and ``clk_reg`` at
+``rst_n`` at x = 197.148 µm on the south edge, and ``clk_reg`` at
 y = 87.420 µm on the east edge.
 
 The collector's 327 signal pins are all on M5, 0.024 × 0.084 µm. Its pin-order
-view of run C8 matches the sides of *Blustery-DET interface* and the south
+view of run R8 matches the sides of *Blustery-DET interface* and the south
 groups of *Blustery-DET specification*, section Pins. Every group lies on its
 edge and within its channel, and its bits run from west to east in the
 specification's order (Table 2). The ECO database of the collector has the
-same 327 pins at the same places and layers.
+same 327 pins at the same places and layers (run R8 sign-off of the late
+change).
 
-.. list-table:: Table 2: Collector pin groups (run C8)
+.. list-table:: Table 2: Collector pin groups (run R8)
    :header-rows: 1
 
    * - Edge
@@ -95,23 +98,23 @@ same 327 pins at the same places and layers.
    * - North
      - Lane i: ``smp_data[16i+15:16i]``, then ``smp_valid[i]``
      - 17 each
-     - 19.500 to 47.100, 48.684 to 76.284, 115.308 to 142.908 and 144.492
-       to 172.092 for lanes 0 to 3
+     - 19.500 to 47.052, 48.636 to 75.756, 115.212 to 142.764 and 144.300
+       to 171.852 for lanes 0 to 3
    * - South
      - West channel: outputs of lanes 0 and 1, ``bin_index``,
        ``bin_valid``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - 85
-     - 19.020 to 76.764
+     - 19.020 to 76.668
    * - South
      - Middle: ``clk``, ``rst_n``
      - 2
-     - 95.292 and 96.300
+     - 95.196 and 96.204
    * - South
      - East channel: outputs of lanes 2 and 3, ``haze_valid``,
        ``haze_bin``, ``haze_tag``, ``cfg_``, ``scan_in[5:3]``,
        ``scan_out[5:3]``
      - 172
-     - 114.684 to 172.716
+     - 114.588 to 172.476
 
 Clocks
 ------
