@@ -132,7 +132,7 @@ arrival, which means that your tree must reach ``clk`` earlier than those
 registers by the insertion delay of Table 3. The flat figures give the spread
 over the top's and the collectors' registers.
 
-.. list-table:: Table 3: Clock insertion delay, pin to registers (ps)
+.. list-table:: Table 3: Clock insertion delay, pin to registers (release 1.0, ps)
    :header-rows: 1
 
    * - Clock and registers
@@ -144,22 +144,22 @@ over the top's and the collectors' registers.
      - 587.2
      - 461.1
      - 389.9
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - ``clk_reg``, register port, mean
      - 148.2
      - 105.8
      - 82.5
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - ``clk``, top registers, flat
      - 584.6 (553.0 to 614.4)
      - not run
      - 388.1 (364.7 to 424.6)
-     - T13 flat timing
+     - T13 flat timing, release 1.0
    * - ``clk``, collector registers, flat
      - 585.6 (568.0 to 612.9)
      - not run
      - 390.1 (376.6 to 414.4)
-     - T13 flat timing
+     - T13 flat timing, release 1.0
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -214,9 +214,11 @@ from the top's power grid.
 
 The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
-applies each collector's workload power (37.42 mW, run C8) at the collector's
-supply pins and 3 mW to each SRAM, and the block draws 175.3 mW in all (run
-T13 sign-off). The drops are against 0.70 V.
+applies each collector's workload power at the collector's supply pins and
+3 mW to each SRAM. The collector draws 37.55 mW in its workload (run R8
+sign-off). The top's figures below are of release 1.0, whose analysis applied
+37.42 mW to each collector (run C8), and the block drew 175.3 mW in all then
+(run T13 sign-off, release 1.0). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -228,19 +230,19 @@ T13 sign-off). The drops are against 0.70 V.
      - Run
    * - Collector
      - 1.0%
-     - 0.61% (4.28 mV), worse rail
-     - 0.61% or less
-     - C8 sign-off
+     - 0.72% (5.03 mV)
+     - 0.72% (5.07 mV), worse rail
+     - R8 sign-off
    * - Top
      - 2.0%
      - 1.19% (8.35 mV)
      - 0.96% (6.70 mV)
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - Both, if the worst points coincide
      - 3.0%
-     - 1.80%
-     - 1.57%
-     - sum of the above
+     - 1.91%
+     - 1.68%
+     - sum of the above, the top's of release 1.0
 
 Keep-out
 --------
