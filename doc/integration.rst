@@ -248,21 +248,21 @@ Keep-out
 --------
 
 The PLL keep-out is the rectangle from the block's southwest corner to
-x = 161.082 µm and y = 92.340 µm (run T8), a fifth of the width by two fifths
-of the height on the site and row grids. The top's floorplan check on run T8's
-routed database found no cell, row, wire, via, patch, fill or pin inside it on
-any layer.
+x = 161.028 µm and y = 92.340 µm (run R8 floorplan), a fifth of the width by
+two fifths of the height on the site and row grids. The top's floorplan check
+found no cell, row, wire, via, patch, fill or pin inside it on any layer of
+run T8's routed database (release 1.0).
 
 The keep-out view is a DEF. Its outline is the block's, its region
 ``keep_out_0`` is the keep-out, and its blockages cover the outline less the
 keep-out for placement and on every layer that the level draws on (M1 to M9 in
-run T8). The block draws nothing on the Pad layer, so the view leaves it
-unblocked for your bumps. Note that the block's LEF abstract (run T7) blocks
+the view of run T8, release 1.0). The block draws nothing on the Pad layer, so the view leaves it
+unblocked for your bumps. Note that the block's LEF abstract (run T7, release 1.0) blocks
 the whole outline on every layer, the keep-out included, because its occupied
 layers are drawn to the outline. Replace the abstract's obstructions with the
 view's blockages where you place the PLL.
 
-The collector's keep-out view of run C8 blocks its whole outline for placement
+The collector's keep-out view of run R8 blocks its whole outline for placement
 and on M1 to M6, and it has no keep-out region. Over the collectors the top
 may route signals on M7 and runs its supply on M8 and M9.
 
