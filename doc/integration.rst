@@ -274,38 +274,50 @@ at 1.0 ns and ``clk_reg`` at 10 ns. In ``shift`` you set ``scan_en`` to 1 and
 run both clocks at 10 ns. ``scan_en`` also enables the clock gates. Every chain
 stays within one clock domain and starts and ends at the block's pins.
 
-.. list-table:: Table 6: Scan chains (run T8 scan shift)
+.. list-table:: Table 6: Scan chains (run R8)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
      - Flops per chain
      - ``scan_out`` gives
-   * - 6c to 6c + 5
-     - Collector c, six chains
-     - 1,240
+   * - 6c and 6c + 3
+     - Collector c, chains 0 and 3
+     - 1,242
      - the bits as shifted in
+   * - 6c + 1, 6c + 2, 6c + 4 and 6c + 5
+     - Collector c, chains 1, 2, 4 and 5
+     - 1,243
+     - the bits inverted
    * - 24
      - Top, ``clk``
-     - 1,601
+     - 1,605
      - the bits inverted
    * - 25 and 26
      - Top, ``clk``
-     - 1,602
+     - 1,606
      - the bits as shifted in
    * - 27
      - Top, ``clk_reg``
      - 93
      - the bits inverted
 
-The scan shift simulation of run T8 flushed all 28 chains through the four
-collectors at 10 ns, and that of run T13 again on its final database. The late change adds 328 scan flops to each collector and
-stitches each into the chain of its nearest flop, so that its collector chains
-0 to 5 hold 1,289, 1,291, 1,318, 1,323, 1,307 and 1,240 flops (7,768 in all,
-traced on run E4's final database by ``scripts/scan_chain_lengths.tcl``). The
-top's chains do not change. With those lengths the scan shift simulation of
-run E6 flushed the six chains of the ECO'd collector and all 28 chains of the
-top with it, and that of run E8 the top's 28 chains again on E8's database. ``make eco-collector-scan-shift`` writes the lengths to
+The lengths are those that each level's scan stage of run R8 stitched. Every
+scan flop inverts, so a chain of odd length gives the bits inverted. The scan
+shift simulation of run R8 flushed the collector's six chains at 10 ns on its
+final netlist, with the lengths and polarities of Table 6. The top's scan
+shift simulation has not run on R8. All 28 chains were last flushed through
+the four collectors on release 1.0 (runs T8 and T13), whose chains held 1,240
+flops in each collector chain and 1,601 or 1,602 in the top's ``clk`` chains.
+
+The late change adds 328 scan flops to each collector and stitches each into
+the chain of its nearest flop, so that its collector chains 0 to 5 hold 1,291,
+1,264, 1,337, 1,342, 1,290 and 1,260 flops (7,784 in all, traced on run R8's
+ECO database by ``scripts/scan_chain_lengths.tcl``). The top's chains do not
+change. With those lengths the scan shift simulation of run R8 flushed the
+six chains of the late change's collector. The late change's top with all 28
+chains was last flushed on release 1.0 (runs E6 and E8).
+``make eco-collector-scan-shift`` writes the lengths to
 ``build/eco/collector/reports/scan_chains.log``, in the stitching log's form,
 for a tester's patterns.
 
