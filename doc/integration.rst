@@ -331,14 +331,14 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T13 flat timing, ``func`` mode; the
-reset and scan rows are from run R6 on R2's build of the same databases, whose
-other rows repeat T13's figures exactly). Times
-are counted from the ``clk`` edge at the block's pin to the data pin of the
-receiving register, so they include the clock insertion delay. Setup uses the
+in flat timing across both levels. These figures are of release 1.0 (run T13
+flat timing, ``func`` mode; the reset and scan rows are from run R6 on R2's
+build of the same databases, whose other rows repeat T13's figures exactly).
+Times are counted from the ``clk`` edge at the block's pin to the data pin of
+the receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
 
-.. list-table:: Table 7: Collector port budgets and flat timing (ps)
+.. list-table:: Table 7: Collector port budgets and flat timing (release 1.0, ps)
    :header-rows: 1
 
    * - Group
@@ -464,8 +464,8 @@ next edge, 1,000 ps later.
      - 487.87
      - 431.44
 
-Every group meets setup at both corners with at least 73 ps to spare
-(samples at SS), and every group meets hold. The smallest hold margins are
+In release 1.0 every group met setup at both corners with at least 73 ps to
+spare (samples at SS), and every group met hold. The smallest hold margins were
 5.19 ps in the flags group and 5.81 ps in the haze group, then 13.55 ps in the
 samples group (``smp_data[194]`` into collector 3), all at FF. The worst setup path of the configuration group is an
 input (the bridge's request into ``register_write_data[31]`` of collector 2 at
@@ -477,7 +477,7 @@ ports, which feed the collectors' chains with no register between. In the
 ``func`` mode those ports are timed as settled 10 ps after the clock edge,
 because the chains do not move while ``scan_en`` is low. In the ``shift`` mode
 the scan group has 7,100.20 ps of setup at SS and the same hold as above, and
-the reset group the same hold (run R6).
+the reset group the same hold (run R6, release 1.0).
 
 In run T11 the samples group missed hold at FF by 1.20 ps on 16 endpoints.
 A sample port's hold budget counts from the clock pin of one reference
@@ -487,19 +487,19 @@ share, between its early and late derate. That part is not given back, because
 a port delay has no clock path to share, so flat timing reads each sample
 input 10 to 15 ps worse at FF than the top does alone. The top therefore keeps
 25 ps of hold on every collector sample pin: its ECO rounds put delay cells in
-front of each sample pin under 28 ps (212 in T13's round) and end only when
+front of each sample pin under 28 ps (212 in T13's round, release 1.0) and end only when
 every one has 25 ps.
 
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
 It is the collector's inner tree on one side and the top's local tree on the
 other. Flat timing estimates the common part from the reconvergence credit
-(about 448 to 455 ps at SS and 304 to 306 ps at FF), so the figures are
-approximate.
+(about 448 to 455 ps at SS and 304 to 306 ps at FF in run T13, release 1.0),
+so the figures are approximate.
 They are the same in ``func`` and ``shift`` mode. The worst hold path of the
 samples group starts at a port and has no launch clock.
 
-.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T13, ps)
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T13, release 1.0, ps)
    :header-rows: 1
 
    * - Group
