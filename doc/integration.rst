@@ -524,12 +524,13 @@ samples group starts at a port and has no launch clock.
 Views
 -----
 
-Make writes each level's views into its own folder (Table 9). In run T11,
-make wrote every view of both levels from the clean checkout: the collector's
-from its routed database, which repeats C8, and the top's from T11's final
-database, the pin-order and keep-out views included. Runs T12 and T13 wrote
-the top's views again from their own final databases, and run E8 the late
-change's top's.
+Make writes each level's views into its own folder (Table 9). In run R8 make
+wrote every view of the collector from its final database, and the late
+change's collector's GDS, netlist, LEF abstract, SPEF and Liberty from its ECO
+database. The late change's collector's pin-order and keep-out views have not
+been written in R8. The top's views, the pin-order and keep-out views
+included, are of release 1.0. Run T13 wrote them from its final database, and
+run E8 those of the late change's top.
 
 .. list-table:: Table 9: Views of the closed design
    :header-rows: 1
