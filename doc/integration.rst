@@ -256,10 +256,10 @@ run T8's routed database (release 1.0).
 The keep-out view is a DEF. Its outline is the block's, its region
 ``keep_out_0`` is the keep-out, and its blockages cover the outline less the
 keep-out for placement and on every layer that the level draws on (M1 to M9 in
-the view of run T8, release 1.0). The block draws nothing on the Pad layer, so the view leaves it
-unblocked for your bumps. Note that the block's LEF abstract (run T7, release 1.0) blocks
-the whole outline on every layer, the keep-out included, because its occupied
-layers are drawn to the outline. Replace the abstract's obstructions with the
+the view of run T8, release 1.0). The block draws nothing on the Pad layer, so
+the view leaves it unblocked for your bumps. Note that the block's LEF
+abstract (run T7, release 1.0) blocks the whole outline on every layer, the
+keep-out included, because its occupied layers are drawn to the outline. Replace the abstract's obstructions with the
 view's blockages where you place the PLL.
 
 The collector's keep-out view of run R8 blocks its whole outline for placement
@@ -479,7 +479,7 @@ because the chains do not move while ``scan_en`` is low. In the ``shift`` mode
 the scan group has 7,100.20 ps of setup at SS and the same hold as above, and
 the reset group the same hold (run R6, release 1.0).
 
-In run T11 the samples group missed hold at FF by 1.20 ps on 16 endpoints.
+In run T11 (release 1.0) the samples group missed hold at FF by 1.20 ps on 16 endpoints.
 A sample port's hold budget counts from the clock pin of one reference
 register of the collector, and the capturing register's late arrival lies
 about 48 ps after that register's early one, 40 ps of it on the tree that both
@@ -487,8 +487,8 @@ share, between its early and late derate. That part is not given back, because
 a port delay has no clock path to share, so flat timing reads each sample
 input 10 to 15 ps worse at FF than the top does alone. The top therefore keeps
 25 ps of hold on every collector sample pin: its ECO rounds put delay cells in
-front of each sample pin under 28 ps (212 in T13's round, release 1.0) and end only when
-every one has 25 ps.
+front of each sample pin under 28 ps (212 in T13's round, release 1.0) and end
+only when every one has 25 ps.
 
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
