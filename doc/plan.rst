@@ -795,19 +795,19 @@ The first plan took 24,000 cells at an average of 0.163 µm² (3,912 µm²),
 which gave a core of 17,981 µm² and a width of 145 µm. The collector
 synthesis at G = 16 came out at more than twice that cell count (Size), so
 the outline was corrected from its area. Table 12 gives the corrected
-figures of the collector floorplan at G = 16.
+figures of the collector floorplan at G = 16 in run R8.
 
-.. table:: Table 12: Collector outline (collector floorplan at G = 16)
+.. table:: Table 12: Collector outline (run R8 floorplan, G = 16)
 
    ==================================================  =================
    Item                                                Value
    ==================================================  =================
    SRAMs, 4 × 16.72 × 84 µm                            5,618 µm²
-   Cells, as OpenROAD counts them                      6,935 µm²
-   Core at 53%, (5,618 + 6,935) / 0.53                 23,685 µm²
+   Cells, as OpenROAD counts them                      6,919 µm²
+   Core at 53%, (5,618 + 6,919) / 0.53                 23,655 µm²
    Block height H_p                                    124 µm
    Core height, 458 rows of 0.27 µm                    123.66 µm
-   Width W_p, 23,685 / 123.66, rounded up              191.592 µm
+   Width W_p, 23,655 / 123.66, rounded up              191.376 µm
    Utilization, (cells + SRAMs) over the core          52.98%
    ==================================================  =================
 
@@ -819,16 +819,16 @@ also gives the die a strip tall enough for the top's SRAMs (see Die).
 
 Across the width, the four SRAMs take 66.88 µm and their channel-side halos
 8 µm. The middle pair stands back to back with nothing between them, which
-leaves two logic channels of (191.592 − 66.88 − 8) / 2 = 58.36 µm. After
+leaves two logic channels of (191.376 − 66.88 − 8) / 2 = 58.25 µm. After
 placement each channel must stay at or below 65% local density, which leaves
-room for the late change. The collector placement at G = 16 measured 55.0%
+room for the late change. The collector placement of run R8 measured 55.2%
 in the west channel and 55.3% in the east one.
 
 Collector placement
 ~~~~~~~~~~~~~~~~~~~
 
-North is up. The four SRAMs stand unrotated in one row from y = 19.98 to
-y = 103.98 µm, each with a 2 µm halo. The outer two are flush with the west
+North is up. The four SRAMs stand unrotated in one row from y = 19.44 to
+y = 103.44 µm, each with a 2 µm halo. The outer two are flush with the west
 and east core edges, and the pins of each SRAM face a logic channel. Lanes 0
 and 1 share the west channel, and lanes 2 and 3 the east one. Their guard
 lines, accumulators and update engines sit in the channel beside their
@@ -836,17 +836,17 @@ SRAMs. The S0 to S3 stages and the input registers sit in the north band
 above their channel, and the output registers, the register block and the
 bus ports in the south band.
 
-.. table:: Table 13: Collector columns (x in µm)
+.. table:: Table 13: Collector columns (run R8 floorplan, x in µm)
 
    =========================  ================  ===========
    Column                     x                 Orientation
    =========================  ================  ===========
    SRAM of lane 0             0 to 16.72        MY
-   West channel               18.72 to 77.08
-   SRAM of lane 1             79.08 to 95.80    R0
-   SRAM of lane 2             95.80 to 112.52   MY
-   East channel               114.52 to 172.87
-   SRAM of lane 3             174.87 to 191.59  R0
+   West channel               18.72 to 76.97
+   SRAM of lane 1             78.97 to 95.69    R0
+   SRAM of lane 2             95.69 to 112.41   MY
+   East channel               114.41 to 172.66
+   SRAM of lane 3             174.66 to 191.38  R0
    =========================  ================  ===========
 
 The SRAM's pins lie on its west side in R0, so MY turns those of lanes 0 and 2
