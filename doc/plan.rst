@@ -868,31 +868,31 @@ track pitch, so that every copy sees the same tracks over its pins. The
 corrected figures of Table 14 come from the top floorplan, which reads the
 collector outline of Table 12.
 
-.. table:: Table 14: Die (top floorplan)
+.. table:: Table 14: Die (run R8 top floorplan)
 
    =======================================================  =============================
    Item                                                     Value
    =======================================================  =============================
    Height H                                                 230.85 µm
-   Collector pitch, 191.592 + 10 rounded up                 201.744 µm (gap 10.152 µm)
-   Width W, 4.32 + 3 × 201.744 + 191.592 + 4, on the sites  805.194 µm
-   Keep-out, W/5 × 2H/5 on the site and row grids           161.082 × 92.34 µm, southwest
+   Collector pitch, 191.376 + 10 rounded up                 201.744 µm (gap 10.368 µm)
+   Width W, 4.32 + 3 × 201.744 + 191.376 + 4, on the sites  804.978 µm
+   Keep-out, W/5 × 2H/5 on the site and row grids           161.028 × 92.34 µm, southwest
    Strip                                                    y = 0 to 92.6 µm
    Channel                                                  y = 92.6 to 102.6 µm
    Collectors                                               y = 102.6 to 226.6 µm
    Collector c                                              x = 4.32 + 201.744c µm
-   Strip east of the keep-out                               644.1 × 92.6 µm
+   Strip east of the keep-out                               644.0 × 92.6 µm
    =======================================================  =============================
 
 The four collectors stand in one unmirrored row, about 4 µm in from the
-edges and 10.15 µm apart, so no plain channel is wider than 12 µm. Collector
+edges and 10.37 µm apart, so no plain channel is wider than 12 µm. Collector
 0 stands above the keep-out, so its south pins and the position path reach
 the strip through the channel, which runs the whole width. The channel
 carries about 285 nets against about 340 horizontal tracks, which is tight,
 so the top placement must show its congestion map.
 
 The strip holds the top's logic and SRAMs east of the keep-out. The top
-floorplan counts 2,948 µm² of cells with the taps, and the three SRAMs take
+floorplan of run R8 counts 2,959 µm² of cells with the taps, and the three SRAMs take
 3,511 µm², which together fill about 11% of the strip east of the keep-out. That spare area
 follows from the keep-out and is not filled with logic.
 
@@ -923,7 +923,7 @@ Pins
    Top         East: ``dma_``, ``reg_``,            152      M4
                ``clk_reg``, ``rst_reg_n``, within
                the strip's height
-   Top         South, just east of the keep-out:    57       M5
+   Top         South, just east of the keep-out:    59       M5
                ``clk``, ``rst_n``, ``scan_``
    Collector   North: ``smp_`` by lane, above the   68       M5
                lane's channel
@@ -935,7 +935,7 @@ Pins
 Each collector's ``smp_`` pins lie right under the top's ``smp_`` pins of the
 same segments, and each lane's 17 pins lie above its half of its channel. The
 collector's south groups are split by lane, which puts 85 pins under the west
-channel and 172 under the east one, both 58.36 µm wide.
+channel and 172 under the east one, both 58.25 µm wide.
 
 .. table:: Table 16: Collector south groups
 
