@@ -649,7 +649,7 @@ placement has run, so that they stay beside its pins, and a register that
 reaches two collectors stops the clock tree stage. The column root clocks
 every other top register and clock gate in the tap's column, and the
 registers behind a clock gate follow their gate. The columns split at the
-middle of the gaps between the collectors (x = 201.0, 402.7 and 604.5 µm), so
+middle of the gaps between the collectors (x = 200.9, 402.6 and 604.4 µm), so
 the top's own groups (bin unit, fusion and records, haze buffer, stream and
 register port) are clocked from the tap of the column where they are placed,
 mostly the east one. Paths between columns share the trunk down to the split
@@ -663,8 +663,8 @@ arrival of the collector's port registers (the registers behind its ports
 other than the clock, scan and sample ports), which the collector view gives
 at the slow and fast corners with their spread. A lightly loaded chain stage
 adds about 17 ps at SS and 9 ps at FF, which scales as the collector's port
-registers do (268.8 ps against 145.3 ps), so a chain that matches at SS also
-matches at FF. No stage stands on a collector's branch, so the four
+registers do (272.1 ps against 147.2 ps in run R8), so a chain that matches at
+SS also matches at FF. No stage stands on a collector's branch, so the four
 collectors stay clocked together. A boundary path therefore shares its clock
 path down to its tap. Its non-common part is the collector's inner tree on
 one side (about 270 ps at SS) and the boundary tree with its chain on the
