@@ -1032,22 +1032,22 @@ sources, the sign-off's layer resistances, and the T7 power table with
 3 mW added to each SRAM and each collector at 37.42 mW from run C8. The same
 setup gives T7's own figures on its final database (3.42% and 1.99%), but
 the new figures are estimates until a sign-off run on a rebuilt top confirms
-them. A collector's own drop (C8) is added where the point is a collector
-pin.
+them. A collector's own drop (run R8 sign-off) is added where the point is a
+collector pin.
 
 .. table:: Table 17a: Static drop at the worst points (estimate, T7 placement with this grid)
 
    ====  ======================  ==========  ==============  =====
-   Rail  Point                   Top         Collector (C8)  Sum
+   Rail  Point                   Top         Collector (R8)  Sum
    ====  ======================  ==========  ==============  =====
    VDD   Haze SRAM               8.3 mV      none            1.18%
-   VDD   Collector 3 pins        6.6 mV      4.3 mV          1.55%
+   VDD   Collector 3 pins        6.6 mV      5.0 mV          1.66%
    VSS   Top logic (741, 53) µm  7.1 mV      none            1.02%
-   VSS   Collector 2 pins        6.7 mV      4.3 mV          1.57%
+   VSS   Collector 2 pins        6.7 mV      5.1 mV          1.69%
    ====  ======================  ==========  ==============  =====
 
 The top's worst points are then 1.18% on VDD and 1.02% on VSS against its
-share of 2.0%, and no point exceeds 1.6% with the collector's own drop
+share of 2.0%, and no point exceeds 1.7% with the collector's own drop
 added. The T7 grid had M9 pairs at 21.6 µm, M8 only on the collector
 pattern, and a 40 µm bump grid that did not line up with M9. It gave 3.42%
 on VDD at the haze SRAM and 1.99% on VSS at collector 0.
