@@ -1064,10 +1064,10 @@ each. No chain ends on the first stage of a synchronizer.
    ==================  ======  ===================================  ============
    Chains              Count   Flops                                Scan ports
    ==================  ======  ===================================  ============
-   Collector c         6       1,240 in each chain (collector       bits 6c to
-                               placement at G = 16)                 6c + 5
-   Top, ``clk``        3       4,805 in all, 1,602 in each chain    bits 24 to 26
-                               (top placement)
+   Collector c         6       1,242 or 1,243 in each chain,        bits 6c to
+                               7,456 in all (run R8 placement)      6c + 5
+   Top, ``clk``        3       4,817 in all, 1,605 or 1,606 in      bits 24 to 26
+                               each chain (run R8 placement)
    Top, ``clk_reg``    1       93, the register port's front end    bit 27
    ==================  ======  ===================================  ============
 
@@ -1076,7 +1076,7 @@ by 4 × 32 × 18 = 2,304 flops and its close delay by 32 × 14 = 448, which
 takes the block to about 10,000 flops (Table 20). Four chains of 2,000 would
 not hold it. The late change cannot add scan pins, so the spare
 capacity is placed now. The top brings each collector chain to separate
-pins. The top's own logic has 4,805 flops on ``clk``, which two chains of
+pins. The top's own logic has 4,817 flops on ``clk``, which two chains of
 2,000 cannot hold, so the top has three ``clk`` chains and one ``clk_reg``
 chain, which gives 28 scan inputs and 28 scan outputs. ``scan_en`` also
 drives the clock gates' test enable.
@@ -1087,8 +1087,8 @@ Threshold voltages
 Synthesis and repair may use the LVT, RVT and SLVT libraries. SLVT cells may
 make up at most 28% of the cells at each level, counted after synthesis and
 again after placement, clock tree and routing. If the share is over, SLVT
-cells on paths with slack are swapped to LVT. The collector placement at
-G = 16 has 19.1% SLVT cells and the top placement 18.2%.
+cells on paths with slack are swapped to LVT. The collector placement of run
+R8 has 19.9% SLVT cells and the top placement 17.8%.
 
 Size
 ----
@@ -1128,30 +1128,30 @@ was corrected in the floorplan (Tables 12 and 14).
      - 38,557
      - 10,035
    * - Collector
-     - Collector synthesis at G = 16
-     - 57,009
-     - 7,440
+     - Collector synthesis at G = 16, run R8
+     - 56,413
+     - 7,456
    * - Collector
-     - Collector placement at G = 16
-     - 55,320
-     - 7,440
+     - Collector placement at G = 16, run R8
+     - 54,764
+     - 7,456
    * - Top
      - First estimate
      - 12,000
      -
    * - Top
-     - Top synthesis
-     - 19,445
+     - Top synthesis, run R8
+     - 19,586
      -
    * - Top
-     - Top placement
-     - 21,109
+     - Top placement, run R8
+     - 21,997
      -
 
 Synthesis counts include the SRAMs, and at the top the four collector
 instances. Placement counts are standard cells without taps and end caps.
-Placement first removes the 4,476 buffers that synthesis put into the
-collector and then repairs the design, so the placed count is below the
+Placement first removes the 4,406 buffers that synthesis put into the
+collector (run R8) and then repairs the design, so the placed count is below the
 synthesized one.
 
 The largest parts of the collector are its four guard lines ((G + 2) × 18
