@@ -1364,34 +1364,38 @@ its synthesis, and the gate counts are estimates.
    Total                                             82     176
    ================================================  =====  ============
 
-The synthesis of the patched collector with the project's settings adds 852
-cells and 328 flops to the frozen one's 57,009 cells, and 189 µm² of cell
-area before the flops become scan flops. At 0.3645 µm² for a scan flip-flop
-(SDFHx1), that is about 213 µm² a collector, or about 107 µm² in each channel
-of 4,902 µm² (58.36 × 84 µm), which raises its density by about 2.2 points.
-From the collector placement's 55.0% in the west channel and 55.3% in the
-east one, that gives about 57.2% and 57.5%, below the 65% that section
-Collector outline allows.
+In run R8 the synthesis of the patched collector with the project's settings
+adds 1,594 cells and 328 flops to the frozen one's 56,413 cells, and 201 µm²
+of cell area before the flops become scan flops. At 0.3645 µm² for a scan
+flip-flop (SDFHx1), that is about 225 µm² a collector, or about 112 µm² in
+each channel of 4,893 µm² (58.25 × 84 µm), which raises its density by about
+2.3 points. From the collector placement's 55.2% in the west channel and
+55.3% in the east one, that gives about 57.5% and 57.6%, below the 65% that
+section Collector outline allows.
 
 Scan chains after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO cannot add scan pins, so the 328 flops that it adds to a collector
 are stitched by location into the collector's six chains, 54 or 55 to a
-chain. That takes the collector from 7,440 to 7,768 flops.
+chain if they are spread evenly. That takes the collector from 7,456 to 7,784
+flops (run R8).
 
 .. table:: Table 23: Collector chains after the ECO (estimate)
 
    ==================  ======  ===================================  ============
    Chains              Count   Flops                                Scan ports
    ==================  ======  ===================================  ============
-   Collector c         6       1,294 in two chains and 1,295 in     bits 6c to
-                               four, 7,768 in all                   6c + 5
+   Collector c         6       1,296 to 1,298 in each chain,        bits 6c to
+                               7,784 in all                         6c + 5
    ==================  ======  ===================================  ============
 
 Every chain stays well below the 2,000 flops of section Scan. A bit on a
-collector's ``scan_in`` reaches its ``scan_out`` 54 or 55 shift cycles
-later than in the frozen collector, and the same holds between the top's
-scan ports of each collector chain. The top's own chains do not change. The
-scan shift simulation of the ECO netlist uses the lengths that the ECO's
-stitching reports, which can differ from this split by a few flops.
+collector's ``scan_in`` reaches its ``scan_out`` as many shift cycles later
+than in the frozen collector as the ECO added flops to its chain, and the same
+holds between the top's scan ports of each collector chain. The top's own
+chains do not change. The ECO stitches each new flop into the chain of its
+nearest flop, so the chains do not grow evenly. In run R8 they hold 1,260 to
+1,342 flops, 17 to 100 more than in the frozen collector, and the scan shift
+simulation of the ECO netlist uses the lengths that the ECO's stitching
+reports.
