@@ -217,8 +217,8 @@ the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power at the collector's supply pins and
 3 mW to each SRAM. The collector draws 37.55 mW in its workload (run R8
 sign-off). The top's figures below are of release 1.0, whose analysis applied
-37.42 mW to each collector (run C8), and the block drew 175.3 mW in all then
-(run T13 sign-off, release 1.0). The drops are against 0.70 V.
+37.42 mW to each collector (run C8) and found that the block draws 175.3 mW in
+all (run T13 sign-off, release 1.0). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
