@@ -1,9 +1,9 @@
 Blustery-DET integration notes
 ==============================
 
-Blustery-DET (``blustery_det``) is a hard block of 805.194 × 230.850 µm in
+Blustery-DET (``blustery_det``) is a hard block of 804.978 × 230.850 µm in
 ASAP7, built for 1.0 GHz at the slow corner. Four copies of the ``collector``
-partition (191.592 × 124.000 µm each) stand in one unmirrored row along its
+partition (191.376 × 124.000 µm each) stand in one unmirrored row along its
 north edge, and the top logic with its three SRAMs fills a strip along the
 south edge. The southwest corner is kept free for the die's PLL and analog
 column. You connect the block through signal pins on all four edges, feed it
@@ -12,32 +12,33 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-Both levels pass their own sign-off. The collector passed in run C8, and
-again when run T11 built it from a clean checkout. The top passes in run T13,
-which is T11's routed database closed by one routed ECO round, whose targets
-include 25 ps of hold at every collector sample input, and gives SIGNOFF PASS
-with every class met. DRC
-found no marker outside the rule classes that stock blocks also break, on the
-389 of 1,944 windows that the deck ran on. Flat timing across both levels
-passes at SS and FF in both modes (section Partition budgets). The late
-change passes its own sign-off at both levels (runs E4 and E8) and flat timing
-across both (run E8). Release 1.0 is commit d724574: ``make -k -j3 signoff``
-ran in one piece from a clean checkout of it in 6 h 25 min (run R2), with
-SIGNOFF PASS on all four levels, flat timing passing in all four sessions for
-the closed design and the late change, and every figure the same as the
-per-stage runs'. Sign-off's release bars (``signoff run --release``) pass on
-all four levels of R2's build (run R3).
-Every figure below names the run that gave it.
+Run R8 lays out the mended RTL at both levels. The collector passes its own
+sign-off in R8, and DRC found no marker outside the rule classes that stock
+blocks also break, on the 52 of its 260 windows that the deck ran on. The
+late change's collector, built by its ECO on R8's collector, passes its own
+sign-off with outline, pins and pin order unchanged (run R8). The top of R8 is
+placed and routed, but its ECO rounds have not ended and it has not been
+signed off.
+
+The top's figures of timing, flat timing, IR drop, power and scan shift, and
+its views, are therefore still those of release 1.0 (commit d724574), and
+each is marked so. In release 1.0 the top passed in run T13 with SIGNOFF PASS
+in every class, flat timing across both levels passed at SS and FF in both
+modes, and the late change passed at both levels and in flat timing (run E8).
+``make -k -j3 signoff`` gave the same figures from a clean checkout of that
+release (run R2). Every figure below names the run that gave it.
 
 Pins
 ----
 
-Table 1 gives the block's signal pins as the pin-order view reads them from
-run T8's routed database. The view numbers the pins from west to east along
-the north and south edges and from south to north along the east and west
-edges, and gives each pin's layer, centre and size.
+Table 1 gives the block's signal pins as ``scripts/pin_order.tcl`` reads them
+from run R8's floorplan database. The pins are placed in the floorplan and do
+not move in later stages. The script, which also writes the pin-order view,
+numbers the pins from west to east along the north and south edges and from
+south to north along the east and west edges, and gives each pin's layer,
+centre and size.
 
-.. list-table:: Table 1: Block pins (run T8)
+.. list-table:: Table 1: Block pins (run R8 floorplan)
    :header-rows: 1
 
    * - Edge
@@ -50,7 +51,7 @@ edges, and gives each pin's layer, centre and size.
      - ``smp_data``, ``smp_valid``
      - 272
      - M5
-     - x = 23.820 to 781.644
+     - x = 23.820 to 781.404
      - 0.024 × 0.192
    * - West
      - ``pos_word``, ``pos_valid``
@@ -68,25 +69,26 @@ edges, and gives each pin's layer, centre and size.
      - ``clk``, ``rst_n``, ``scan_``
      - 59
      - M5
-     - x = 163.164 to 203.052
+     - x = 163.164 to 202.908
      - 0.024 × 0.084
 
 The 68 sample pins of collector c lie straight above that collector's own
-sample pins, between x = 23.820 + 201.744c and 176.412 + 201.744c µm, and the
+sample pins, between x = 23.820 + 201.744c and 176.172 + 201.744c µm, and the
 north pins follow the bit order of ``smp_data`` from west to east. The pin
 placer ordered the west, east and south pins, so their order does not follow
 the bit numbers. Take it from the view. ``clk`` is at x = 164.028 µm and
-``rst_n`` at x = 197.292 µm on the south edge, and ``clk_reg`` at
+``rst_n`` at x = 197.148 µm on the south edge, and ``clk_reg`` at
 y = 87.420 µm on the east edge.
 
 The collector's 327 signal pins are all on M5, 0.024 × 0.084 µm. Its pin-order
-view of run C8 matches the sides of *Blustery-DET interface* and the south
+view of run R8 matches the sides of *Blustery-DET interface* and the south
 groups of *Blustery-DET specification*, section Pins. Every group lies on its
 edge and within its channel, and its bits run from west to east in the
 specification's order (Table 2). The ECO database of the collector has the
-same 327 pins at the same places and layers.
+same 327 pins at the same places and layers (run R8 sign-off of the late
+change).
 
-.. list-table:: Table 2: Collector pin groups (run C8)
+.. list-table:: Table 2: Collector pin groups (run R8)
    :header-rows: 1
 
    * - Edge
@@ -96,23 +98,23 @@ same 327 pins at the same places and layers.
    * - North
      - Lane i: ``smp_data[16i+15:16i]``, then ``smp_valid[i]``
      - 17 each
-     - 19.500 to 47.100, 48.684 to 76.284, 115.308 to 142.908 and 144.492
-       to 172.092 for lanes 0 to 3
+     - 19.500 to 47.052, 48.636 to 75.756, 115.212 to 142.764 and 144.300
+       to 171.852 for lanes 0 to 3
    * - South
      - West channel: outputs of lanes 0 and 1, ``bin_index``,
        ``bin_valid``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - 85
-     - 19.020 to 76.764
+     - 19.020 to 76.668
    * - South
      - Middle: ``clk``, ``rst_n``
      - 2
-     - 95.292 and 96.300
+     - 95.196 and 96.204
    * - South
      - East channel: outputs of lanes 2 and 3, ``haze_valid``,
        ``haze_bin``, ``haze_tag``, ``cfg_``, ``scan_in[5:3]``,
        ``scan_out[5:3]``
      - 172
-     - 114.684 to 172.716
+     - 114.588 to 172.476
 
 Clocks
 ------
@@ -130,7 +132,7 @@ arrival, which means that your tree must reach ``clk`` earlier than those
 registers by the insertion delay of Table 3. The flat figures give the spread
 over the top's and the collectors' registers.
 
-.. list-table:: Table 3: Clock insertion delay, pin to registers (ps)
+.. list-table:: Table 3: Clock insertion delay, pin to registers (release 1.0, ps)
    :header-rows: 1
 
    * - Clock and registers
@@ -142,22 +144,22 @@ over the top's and the collectors' registers.
      - 587.2
      - 461.1
      - 389.9
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - ``clk_reg``, register port, mean
      - 148.2
      - 105.8
      - 82.5
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - ``clk``, top registers, flat
      - 584.6 (553.0 to 614.4)
      - not run
      - 388.1 (364.7 to 424.6)
-     - T13 flat timing
+     - T13 flat timing, release 1.0
    * - ``clk``, collector registers, flat
      - 585.6 (568.0 to 612.9)
      - not run
      - 390.1 (376.6 to 414.4)
-     - T13 flat timing
+     - T13 flat timing, release 1.0
 
 The hand-off SDC holds 30 ps of setup and 10 ps of hold uncertainty on both
 clocks, with 5% derates on cells and wires and 10% on the SRAMs, whose models
@@ -212,9 +214,11 @@ from the top's power grid.
 
 The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
-applies each collector's workload power (37.42 mW, run C8) at the collector's
-supply pins and 3 mW to each SRAM, and the block draws 175.3 mW in all (run
-T13 sign-off). The drops are against 0.70 V.
+applies each collector's workload power at the collector's supply pins and
+3 mW to each SRAM. The collector draws 37.55 mW in its workload (run R8
+sign-off). The top's figures below are of release 1.0, whose analysis applied
+37.42 mW to each collector (run C8) and found that the block draws 175.3 mW in
+all (run T13 sign-off, release 1.0). The drops are against 0.70 V.
 
 .. list-table:: Table 5: Static IR drop
    :header-rows: 1
@@ -226,39 +230,39 @@ T13 sign-off). The drops are against 0.70 V.
      - Run
    * - Collector
      - 1.0%
-     - 0.61% (4.28 mV), worse rail
-     - 0.61% or less
-     - C8 sign-off
+     - 0.72% (5.03 mV)
+     - 0.72% (5.07 mV), worse rail
+     - R8 sign-off
    * - Top
      - 2.0%
      - 1.19% (8.35 mV)
      - 0.96% (6.70 mV)
-     - T13 sign-off
+     - T13 sign-off, release 1.0
    * - Both, if the worst points coincide
      - 3.0%
-     - 1.80%
-     - 1.57%
-     - sum of the above
+     - 1.91%
+     - 1.68%
+     - sum of the above, the top's of release 1.0
 
 Keep-out
 --------
 
 The PLL keep-out is the rectangle from the block's southwest corner to
-x = 161.082 µm and y = 92.340 µm (run T8), a fifth of the width by two fifths
-of the height on the site and row grids. The top's floorplan check on run T8's
-routed database found no cell, row, wire, via, patch, fill or pin inside it on
-any layer.
+x = 161.028 µm and y = 92.340 µm (run R8 floorplan), a fifth of the width by
+two fifths of the height on the site and row grids. The top's floorplan check
+found no cell, row, wire, via, patch, fill or pin inside it on any layer of
+run T8's routed database (release 1.0).
 
 The keep-out view is a DEF. Its outline is the block's, its region
 ``keep_out_0`` is the keep-out, and its blockages cover the outline less the
 keep-out for placement and on every layer that the level draws on (M1 to M9 in
-run T8). The block draws nothing on the Pad layer, so the view leaves it
-unblocked for your bumps. Note that the block's LEF abstract (run T7) blocks
-the whole outline on every layer, the keep-out included, because its occupied
-layers are drawn to the outline. Replace the abstract's obstructions with the
+the view of run T8, release 1.0). The block draws nothing on the Pad layer, so
+the view leaves it unblocked for your bumps. Note that the block's LEF
+abstract (run T7, release 1.0) blocks the whole outline on every layer, the
+keep-out included, because its occupied layers are drawn to the outline. Replace the abstract's obstructions with the
 view's blockages where you place the PLL.
 
-The collector's keep-out view of run C8 blocks its whole outline for placement
+The collector's keep-out view of run R8 blocks its whole outline for placement
 and on M1 to M6, and it has no keep-out region. Over the collectors the top
 may route signals on M7 and runs its supply on M8 and M9.
 
@@ -270,38 +274,50 @@ at 1.0 ns and ``clk_reg`` at 10 ns. In ``shift`` you set ``scan_en`` to 1 and
 run both clocks at 10 ns. ``scan_en`` also enables the clock gates. Every chain
 stays within one clock domain and starts and ends at the block's pins.
 
-.. list-table:: Table 6: Scan chains (run T8 scan shift)
+.. list-table:: Table 6: Scan chains (run R8)
    :header-rows: 1
 
    * - ``scan_in`` and ``scan_out`` bits
      - Chains
      - Flops per chain
      - ``scan_out`` gives
-   * - 6c to 6c + 5
-     - Collector c, six chains
-     - 1,240
+   * - 6c and 6c + 3
+     - Collector c, chains 0 and 3
+     - 1,242
      - the bits as shifted in
+   * - 6c + 1, 6c + 2, 6c + 4 and 6c + 5
+     - Collector c, chains 1, 2, 4 and 5
+     - 1,243
+     - the bits inverted
    * - 24
      - Top, ``clk``
-     - 1,601
+     - 1,605
      - the bits inverted
    * - 25 and 26
      - Top, ``clk``
-     - 1,602
+     - 1,606
      - the bits as shifted in
    * - 27
      - Top, ``clk_reg``
      - 93
      - the bits inverted
 
-The scan shift simulation of run T8 flushed all 28 chains through the four
-collectors at 10 ns, and that of run T13 again on its final database. The late change adds 328 scan flops to each collector and
-stitches each into the chain of its nearest flop, so that its collector chains
-0 to 5 hold 1,289, 1,291, 1,318, 1,323, 1,307 and 1,240 flops (7,768 in all,
-traced on run E4's final database by ``scripts/scan_chain_lengths.tcl``). The
-top's chains do not change. With those lengths the scan shift simulation of
-run E6 flushed the six chains of the ECO'd collector and all 28 chains of the
-top with it, and that of run E8 the top's 28 chains again on E8's database. ``make eco-collector-scan-shift`` writes the lengths to
+The lengths are those that each level's scan stage of run R8 stitched. Every
+scan flop inverts, so a chain of odd length gives the bits inverted. The scan
+shift simulation of run R8 flushed the collector's six chains at 10 ns on its
+final netlist, with the lengths and polarities of Table 6. The top's scan
+shift simulation has not run on R8. All 28 chains were last flushed through
+the four collectors on release 1.0 (runs T8 and T13), whose chains held 1,240
+flops in each collector chain and 1,601 or 1,602 in the top's ``clk`` chains.
+
+The late change adds 328 scan flops to each collector and stitches each into
+the chain of its nearest flop, so that its collector chains 0 to 5 hold 1,291,
+1,264, 1,337, 1,342, 1,290 and 1,260 flops (7,784 in all, traced on run R8's
+ECO database by ``scripts/scan_chain_lengths.tcl``). The top's chains do not
+change. With those lengths the scan shift simulation of run R8 flushed the
+six chains of the late change's collector. The late change's top with all 28
+chains was last flushed on release 1.0 (runs E6 and E8).
+``make eco-collector-scan-shift`` writes the lengths to
 ``build/eco/collector/reports/scan_chains.log``, in the stitching log's form,
 for a tester's patterns.
 
@@ -315,14 +331,14 @@ shift mode every collector port takes 5.0 ns (``smp_`` and ``scan_``) or
 5.5 ns (all other ports) from outside.
 
 Table 7 sets each functional budget beside the worst path through that group
-in flat timing across both levels (run T13 flat timing, ``func`` mode; the
-reset and scan rows are from run R6 on R2's build of the same databases, whose
-other rows repeat T13's figures exactly). Times
-are counted from the ``clk`` edge at the block's pin to the data pin of the
-receiving register, so they include the clock insertion delay. Setup uses the
+in flat timing across both levels. These figures are of release 1.0 (run T13
+flat timing, ``func`` mode; the reset and scan rows are from run R6 on R2's
+build of the same databases, whose other rows repeat T13's figures exactly).
+Times are counted from the ``clk`` edge at the block's pin to the data pin of
+the receiving register, so they include the clock insertion delay. Setup uses the
 next edge, 1,000 ps later.
 
-.. list-table:: Table 7: Collector port budgets and flat timing (ps)
+.. list-table:: Table 7: Collector port budgets and flat timing (release 1.0, ps)
    :header-rows: 1
 
    * - Group
@@ -448,8 +464,8 @@ next edge, 1,000 ps later.
      - 487.87
      - 431.44
 
-Every group meets setup at both corners with at least 73 ps to spare
-(samples at SS), and every group meets hold. The smallest hold margins are
+In release 1.0 every group met setup at both corners with at least 73 ps to
+spare (samples at SS), and every group met hold. The smallest hold margins were
 5.19 ps in the flags group and 5.81 ps in the haze group, then 13.55 ps in the
 samples group (``smp_data[194]`` into collector 3), all at FF. The worst setup path of the configuration group is an
 input (the bridge's request into ``register_write_data[31]`` of collector 2 at
@@ -461,9 +477,9 @@ ports, which feed the collectors' chains with no register between. In the
 ``func`` mode those ports are timed as settled 10 ps after the clock edge,
 because the chains do not move while ``scan_en`` is low. In the ``shift`` mode
 the scan group has 7,100.20 ps of setup at SS and the same hold as above, and
-the reset group the same hold (run R6).
+the reset group the same hold (run R6, release 1.0).
 
-In run T11 the samples group missed hold at FF by 1.20 ps on 16 endpoints.
+In run T11 (release 1.0) the samples group missed hold at FF by 1.20 ps on 16 endpoints.
 A sample port's hold budget counts from the clock pin of one reference
 register of the collector, and the capturing register's late arrival lies
 about 48 ps after that register's early one, 40 ps of it on the tree that both
@@ -471,19 +487,19 @@ share, between its early and late derate. That part is not given back, because
 a port delay has no clock path to share, so flat timing reads each sample
 input 10 to 15 ps worse at FF than the top does alone. The top therefore keeps
 25 ps of hold on every collector sample pin: its ECO rounds put delay cells in
-front of each sample pin under 28 ps (212 in T13's round) and end only when
-every one has 25 ps.
+front of each sample pin under 28 ps (212 in T13's round, release 1.0) and end
+only when every one has 25 ps.
 
 Table 8 gives the non-common clock delay of each group's worst hold path,
 which is the delay of the launch and capture clock paths after they divide.
 It is the collector's inner tree on one side and the top's local tree on the
 other. Flat timing estimates the common part from the reconvergence credit
-(about 448 to 455 ps at SS and 304 to 306 ps at FF), so the figures are
-approximate.
+(about 448 to 455 ps at SS and 304 to 306 ps at FF in run T13, release 1.0),
+so the figures are approximate.
 They are the same in ``func`` and ``shift`` mode. The worst hold path of the
 samples group starts at a port and has no launch clock.
 
-.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T13, ps)
+.. list-table:: Table 8: Non-common clock delay of the worst hold path (run T13, release 1.0, ps)
    :header-rows: 1
 
    * - Group
@@ -508,12 +524,13 @@ samples group starts at a port and has no launch clock.
 Views
 -----
 
-Make writes each level's views into its own folder (Table 9). In run T11,
-make wrote every view of both levels from the clean checkout: the collector's
-from its routed database, which repeats C8, and the top's from T11's final
-database, the pin-order and keep-out views included. Runs T12 and T13 wrote
-the top's views again from their own final databases, and run E8 the late
-change's top's.
+Make writes each level's views into its own folder (Table 9). In run R8 make
+wrote every view of the collector from its final database, and the late
+change's collector's GDS, netlist, LEF abstract, SPEF and Liberty from its ECO
+database. The late change's collector's pin-order and keep-out views have not
+been written in R8. The top's views, the pin-order and keep-out views
+included, are of release 1.0. Run T13 wrote them from its final database, and
+run E8 those of the late change's top.
 
 .. list-table:: Table 9: Views of the closed design
    :header-rows: 1

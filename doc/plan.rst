@@ -649,7 +649,7 @@ placement has run, so that they stay beside its pins, and a register that
 reaches two collectors stops the clock tree stage. The column root clocks
 every other top register and clock gate in the tap's column, and the
 registers behind a clock gate follow their gate. The columns split at the
-middle of the gaps between the collectors (x = 201.0, 402.7 and 604.5 µm), so
+middle of the gaps between the collectors (x = 200.9, 402.6 and 604.4 µm), so
 the top's own groups (bin unit, fusion and records, haze buffer, stream and
 register port) are clocked from the tap of the column where they are placed,
 mostly the east one. Paths between columns share the trunk down to the split
@@ -663,8 +663,8 @@ arrival of the collector's port registers (the registers behind its ports
 other than the clock, scan and sample ports), which the collector view gives
 at the slow and fast corners with their spread. A lightly loaded chain stage
 adds about 17 ps at SS and 9 ps at FF, which scales as the collector's port
-registers do (268.8 ps against 145.3 ps), so a chain that matches at SS also
-matches at FF. No stage stands on a collector's branch, so the four
+registers do (272.1 ps against 147.2 ps in run R8), so a chain that matches at
+SS also matches at FF. No stage stands on a collector's branch, so the four
 collectors stay clocked together. A boundary path therefore shares its clock
 path down to its tap. Its non-common part is the collector's inner tree on
 one side (about 270 ps at SS) and the boundary tree with its chain on the
@@ -795,19 +795,19 @@ The first plan took 24,000 cells at an average of 0.163 µm² (3,912 µm²),
 which gave a core of 17,981 µm² and a width of 145 µm. The collector
 synthesis at G = 16 came out at more than twice that cell count (Size), so
 the outline was corrected from its area. Table 12 gives the corrected
-figures of the collector floorplan at G = 16.
+figures of the collector floorplan at G = 16 in run R8.
 
-.. table:: Table 12: Collector outline (collector floorplan at G = 16)
+.. table:: Table 12: Collector outline (run R8 floorplan, G = 16)
 
    ==================================================  =================
    Item                                                Value
    ==================================================  =================
    SRAMs, 4 × 16.72 × 84 µm                            5,618 µm²
-   Cells, as OpenROAD counts them                      6,935 µm²
-   Core at 53%, (5,618 + 6,935) / 0.53                 23,685 µm²
+   Cells, as OpenROAD counts them                      6,919 µm²
+   Core at 53%, (5,618 + 6,919) / 0.53                 23,655 µm²
    Block height H_p                                    124 µm
    Core height, 458 rows of 0.27 µm                    123.66 µm
-   Width W_p, 23,685 / 123.66, rounded up              191.592 µm
+   Width W_p, 23,655 / 123.66, rounded up              191.376 µm
    Utilization, (cells + SRAMs) over the core          52.98%
    ==================================================  =================
 
@@ -819,16 +819,16 @@ also gives the die a strip tall enough for the top's SRAMs (see Die).
 
 Across the width, the four SRAMs take 66.88 µm and their channel-side halos
 8 µm. The middle pair stands back to back with nothing between them, which
-leaves two logic channels of (191.592 − 66.88 − 8) / 2 = 58.36 µm. After
+leaves two logic channels of (191.376 − 66.88 − 8) / 2 = 58.25 µm. After
 placement each channel must stay at or below 65% local density, which leaves
-room for the late change. The collector placement at G = 16 measured 55.0%
+room for the late change. The collector placement of run R8 measured 55.2%
 in the west channel and 55.3% in the east one.
 
 Collector placement
 ~~~~~~~~~~~~~~~~~~~
 
-North is up. The four SRAMs stand unrotated in one row from y = 19.98 to
-y = 103.98 µm, each with a 2 µm halo. The outer two are flush with the west
+North is up. The four SRAMs stand unrotated in one row from y = 19.44 to
+y = 103.44 µm, each with a 2 µm halo. The outer two are flush with the west
 and east core edges, and the pins of each SRAM face a logic channel. Lanes 0
 and 1 share the west channel, and lanes 2 and 3 the east one. Their guard
 lines, accumulators and update engines sit in the channel beside their
@@ -836,17 +836,17 @@ SRAMs. The S0 to S3 stages and the input registers sit in the north band
 above their channel, and the output registers, the register block and the
 bus ports in the south band.
 
-.. table:: Table 13: Collector columns (x in µm)
+.. table:: Table 13: Collector columns (run R8 floorplan, x in µm)
 
    =========================  ================  ===========
    Column                     x                 Orientation
    =========================  ================  ===========
    SRAM of lane 0             0 to 16.72        MY
-   West channel               18.72 to 77.08
-   SRAM of lane 1             79.08 to 95.80    R0
-   SRAM of lane 2             95.80 to 112.52   MY
-   East channel               114.52 to 172.87
-   SRAM of lane 3             174.87 to 191.59  R0
+   West channel               18.72 to 76.97
+   SRAM of lane 1             78.97 to 95.69    R0
+   SRAM of lane 2             95.69 to 112.41   MY
+   East channel               114.41 to 172.66
+   SRAM of lane 3             174.66 to 191.38  R0
    =========================  ================  ===========
 
 The SRAM's pins lie on its west side in R0, so MY turns those of lanes 0 and 2
@@ -868,31 +868,31 @@ track pitch, so that every copy sees the same tracks over its pins. The
 corrected figures of Table 14 come from the top floorplan, which reads the
 collector outline of Table 12.
 
-.. table:: Table 14: Die (top floorplan)
+.. table:: Table 14: Die (run R8 top floorplan)
 
    =======================================================  =============================
    Item                                                     Value
    =======================================================  =============================
    Height H                                                 230.85 µm
-   Collector pitch, 191.592 + 10 rounded up                 201.744 µm (gap 10.152 µm)
-   Width W, 4.32 + 3 × 201.744 + 191.592 + 4, on the sites  805.194 µm
-   Keep-out, W/5 × 2H/5 on the site and row grids           161.082 × 92.34 µm, southwest
+   Collector pitch, 191.376 + 10 rounded up                 201.744 µm (gap 10.368 µm)
+   Width W, 4.32 + 3 × 201.744 + 191.376 + 4, on the sites  804.978 µm
+   Keep-out, W/5 × 2H/5 on the site and row grids           161.028 × 92.34 µm, southwest
    Strip                                                    y = 0 to 92.6 µm
    Channel                                                  y = 92.6 to 102.6 µm
    Collectors                                               y = 102.6 to 226.6 µm
    Collector c                                              x = 4.32 + 201.744c µm
-   Strip east of the keep-out                               644.1 × 92.6 µm
+   Strip east of the keep-out                               644.0 × 92.6 µm
    =======================================================  =============================
 
 The four collectors stand in one unmirrored row, about 4 µm in from the
-edges and 10.15 µm apart, so no plain channel is wider than 12 µm. Collector
+edges and 10.37 µm apart, so no plain channel is wider than 12 µm. Collector
 0 stands above the keep-out, so its south pins and the position path reach
 the strip through the channel, which runs the whole width. The channel
 carries about 285 nets against about 340 horizontal tracks, which is tight,
 so the top placement must show its congestion map.
 
 The strip holds the top's logic and SRAMs east of the keep-out. The top
-floorplan counts 2,948 µm² of cells with the taps, and the three SRAMs take
+floorplan of run R8 counts 2,959 µm² of cells with the taps, and the three SRAMs take
 3,511 µm², which together fill about 11% of the strip east of the keep-out. That spare area
 follows from the keep-out and is not filled with logic.
 
@@ -923,7 +923,7 @@ Pins
    Top         East: ``dma_``, ``reg_``,            152      M4
                ``clk_reg``, ``rst_reg_n``, within
                the strip's height
-   Top         South, just east of the keep-out:    57       M5
+   Top         South, just east of the keep-out:    59       M5
                ``clk``, ``rst_n``, ``scan_``
    Collector   North: ``smp_`` by lane, above the   68       M5
                lane's channel
@@ -935,7 +935,7 @@ Pins
 Each collector's ``smp_`` pins lie right under the top's ``smp_`` pins of the
 same segments, and each lane's 17 pins lie above its half of its channel. The
 collector's south groups are split by lane, which puts 85 pins under the west
-channel and 172 under the east one, both 58.36 µm wide.
+channel and 172 under the east one, both 58.25 µm wide.
 
 .. table:: Table 16: Collector south groups
 
@@ -1032,22 +1032,22 @@ sources, the sign-off's layer resistances, and the T7 power table with
 3 mW added to each SRAM and each collector at 37.42 mW from run C8. The same
 setup gives T7's own figures on its final database (3.42% and 1.99%), but
 the new figures are estimates until a sign-off run on a rebuilt top confirms
-them. A collector's own drop (C8) is added where the point is a collector
-pin.
+them. A collector's own drop (run R8 sign-off) is added where the point is a
+collector pin.
 
 .. table:: Table 17a: Static drop at the worst points (estimate, T7 placement with this grid)
 
    ====  ======================  ==========  ==============  =====
-   Rail  Point                   Top         Collector (C8)  Sum
+   Rail  Point                   Top         Collector (R8)  Sum
    ====  ======================  ==========  ==============  =====
    VDD   Haze SRAM               8.3 mV      none            1.18%
-   VDD   Collector 3 pins        6.6 mV      4.3 mV          1.55%
+   VDD   Collector 3 pins        6.6 mV      5.0 mV          1.66%
    VSS   Top logic (741, 53) µm  7.1 mV      none            1.02%
-   VSS   Collector 2 pins        6.7 mV      4.3 mV          1.57%
+   VSS   Collector 2 pins        6.7 mV      5.1 mV          1.69%
    ====  ======================  ==========  ==============  =====
 
 The top's worst points are then 1.18% on VDD and 1.02% on VSS against its
-share of 2.0%, and no point exceeds 1.6% with the collector's own drop
+share of 2.0%, and no point exceeds 1.7% with the collector's own drop
 added. The T7 grid had M9 pairs at 21.6 µm, M8 only on the collector
 pattern, and a 40 µm bump grid that did not line up with M9. It gave 3.42%
 on VDD at the haze SRAM and 1.99% on VSS at collector 0.
@@ -1064,10 +1064,10 @@ each. No chain ends on the first stage of a synchronizer.
    ==================  ======  ===================================  ============
    Chains              Count   Flops                                Scan ports
    ==================  ======  ===================================  ============
-   Collector c         6       1,240 in each chain (collector       bits 6c to
-                               placement at G = 16)                 6c + 5
-   Top, ``clk``        3       4,805 in all, 1,602 in each chain    bits 24 to 26
-                               (top placement)
+   Collector c         6       1,242 or 1,243 in each chain,        bits 6c to
+                               7,456 in all (run R8 placement)      6c + 5
+   Top, ``clk``        3       4,817 in all, 1,605 or 1,606 in      bits 24 to 26
+                               each chain (run R8 placement)
    Top, ``clk_reg``    1       93, the register port's front end    bit 27
    ==================  ======  ===================================  ============
 
@@ -1076,7 +1076,7 @@ by 4 × 32 × 18 = 2,304 flops and its close delay by 32 × 14 = 448, which
 takes the block to about 10,000 flops (Table 20). Four chains of 2,000 would
 not hold it. The late change cannot add scan pins, so the spare
 capacity is placed now. The top brings each collector chain to separate
-pins. The top's own logic has 4,805 flops on ``clk``, which two chains of
+pins. The top's own logic has 4,817 flops on ``clk``, which two chains of
 2,000 cannot hold, so the top has three ``clk`` chains and one ``clk_reg``
 chain, which gives 28 scan inputs and 28 scan outputs. ``scan_en`` also
 drives the clock gates' test enable.
@@ -1087,8 +1087,8 @@ Threshold voltages
 Synthesis and repair may use the LVT, RVT and SLVT libraries. SLVT cells may
 make up at most 28% of the cells at each level, counted after synthesis and
 again after placement, clock tree and routing. If the share is over, SLVT
-cells on paths with slack are swapped to LVT. The collector placement at
-G = 16 has 19.1% SLVT cells and the top placement 18.2%.
+cells on paths with slack are swapped to LVT. The collector placement of run
+R8 has 19.9% SLVT cells and the top placement 17.8%.
 
 Size
 ----
@@ -1128,30 +1128,30 @@ was corrected in the floorplan (Tables 12 and 14).
      - 38,557
      - 10,035
    * - Collector
-     - Collector synthesis at G = 16
-     - 57,009
-     - 7,440
+     - Collector synthesis at G = 16, run R8
+     - 56,413
+     - 7,456
    * - Collector
-     - Collector placement at G = 16
-     - 55,320
-     - 7,440
+     - Collector placement at G = 16, run R8
+     - 54,764
+     - 7,456
    * - Top
      - First estimate
      - 12,000
      -
    * - Top
-     - Top synthesis
-     - 19,445
+     - Top synthesis, run R8
+     - 19,586
      -
    * - Top
-     - Top placement
-     - 21,109
+     - Top placement, run R8
+     - 21,997
      -
 
 Synthesis counts include the SRAMs, and at the top the four collector
 instances. Placement counts are standard cells without taps and end caps.
-Placement first removes the 4,476 buffers that synthesis put into the
-collector and then repairs the design, so the placed count is below the
+Placement first removes the 4,406 buffers that synthesis put into the
+collector (run R8) and then repairs the design, so the placed count is below the
 synthesized one.
 
 The largest parts of the collector are its four guard lines ((G + 2) × 18
@@ -1364,34 +1364,38 @@ its synthesis, and the gate counts are estimates.
    Total                                             82     176
    ================================================  =====  ============
 
-The synthesis of the patched collector with the project's settings adds 852
-cells and 328 flops to the frozen one's 57,009 cells, and 189 µm² of cell
-area before the flops become scan flops. At 0.3645 µm² for a scan flip-flop
-(SDFHx1), that is about 213 µm² a collector, or about 107 µm² in each channel
-of 4,902 µm² (58.36 × 84 µm), which raises its density by about 2.2 points.
-From the collector placement's 55.0% in the west channel and 55.3% in the
-east one, that gives about 57.2% and 57.5%, below the 65% that section
-Collector outline allows.
+In run R8 the synthesis of the patched collector with the project's settings
+adds 1,594 cells and 328 flops to the frozen one's 56,413 cells, and 201 µm²
+of cell area before the flops become scan flops. At 0.3645 µm² for a scan
+flip-flop (SDFHx1), that is about 225 µm² a collector, or about 112 µm² in
+each channel of 4,893 µm² (58.25 × 84 µm), which raises its density by about
+2.3 points. From the collector placement's 55.2% in the west channel and
+55.3% in the east one, that gives about 57.5% and 57.6%, below the 65% that
+section Collector outline allows.
 
 Scan chains after the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ECO cannot add scan pins, so the 328 flops that it adds to a collector
 are stitched by location into the collector's six chains, 54 or 55 to a
-chain. That takes the collector from 7,440 to 7,768 flops.
+chain if they are spread evenly. That takes the collector from 7,456 to 7,784
+flops (run R8).
 
 .. table:: Table 23: Collector chains after the ECO (estimate)
 
    ==================  ======  ===================================  ============
    Chains              Count   Flops                                Scan ports
    ==================  ======  ===================================  ============
-   Collector c         6       1,294 in two chains and 1,295 in     bits 6c to
-                               four, 7,768 in all                   6c + 5
+   Collector c         6       1,296 to 1,298 in each chain,        bits 6c to
+                               7,784 in all                         6c + 5
    ==================  ======  ===================================  ============
 
 Every chain stays well below the 2,000 flops of section Scan. A bit on a
-collector's ``scan_in`` reaches its ``scan_out`` 54 or 55 shift cycles
-later than in the frozen collector, and the same holds between the top's
-scan ports of each collector chain. The top's own chains do not change. The
-scan shift simulation of the ECO netlist uses the lengths that the ECO's
-stitching reports, which can differ from this split by a few flops.
+collector's ``scan_in`` reaches its ``scan_out`` as many shift cycles later
+than in the frozen collector as the ECO added flops to its chain, and the same
+holds between the top's scan ports of each collector chain. The top's own
+chains do not change. The ECO stitches each new flop into the chain of its
+nearest flop, so the chains do not grow evenly. In run R8 they hold 1,260 to
+1,342 flops, 17 to 100 more than in the frozen collector, and the scan shift
+simulation of the ECO netlist uses the lengths that the ECO's stitching
+reports.
