@@ -10,7 +10,7 @@ ECO_TOP := $(ECO_BUILD)/blustery_det
 ECO_TOP_ENV := BUILD_DIR=$(ECO_TOP) COLLECTOR_LEF=$(ECO_VIEWS)/collector.lef COLLECTOR_LIB=$(ECO_VIEWS)/collector_slow.lib
 ECO_TOP_VIEWS := $(foreach role,slow typical fast,$(ECO_VIEWS)/collector_$(role).lib) \
     $(foreach role,slow fast,$(ECO_VIEWS)/collector_$(role).port_arrival) $(ECO_VIEWS)/collector.lef
-INPUTS_eco-top := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_FLOW)/columns.tcl \
+INPUTS_eco-top := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/eco_reroute.tcl $(BLUSTERY_DET_FLOW)/setup.tcl $(BLUSTERY_DET_FLOW)/columns.tcl \
     $(BLUSTERY_DET_FLOW)/clock_balance.tcl flow/common/extract.tcl flow/common/checks.tcl flow/common/figures.tcl \
     constraints/blustery_det_func.sdc
 INPUTS_eco-top-final := $(INPUTS_blustery_det-final)

@@ -175,7 +175,7 @@ INPUTS_blustery_det-cts := $(BLUSTERY_DET_FLOW)/clock_tree.tcl $(BLUSTERY_DET_FL
     flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-route := $(BLUSTERY_DET_FLOW)/route.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/checks.tcl \
     flow/common/figures.tcl constraints/blustery_det_func.sdc
-INPUTS_blustery_det-eco := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/clock_balance.tcl \
+INPUTS_blustery_det-eco := $(BLUSTERY_DET_FLOW)/eco.tcl $(BLUSTERY_DET_FLOW)/eco_reroute.tcl $(BLUSTERY_DET_FLOW)/clock_balance.tcl \
     $(BLUSTERY_DET_FLOW)/columns.tcl $(BLUSTERY_DET_FLOW)/setup.tcl flow/common/extract.tcl \
     flow/common/checks.tcl flow/common/figures.tcl constraints/blustery_det_func.sdc
 INPUTS_blustery_det-final := flow/common/final.tcl flow/common/checks.tcl flow/common/figures.tcl
@@ -207,6 +207,8 @@ $(BLUSTERY_DET_BUILD)/6_route.odb: $(BLUSTERY_DET_BUILD)/5_cts.odb $(HASH_DIR)/b
 # ECO round either finds its input within the targets, which ends the loop, or edits and routes
 # the next database. After three rounds that changed something, a last extraction is judged
 # against the same targets, and the loop fails if any is missed.
+# A round whose routed nets keep violations has every signal net routed again in a session of
+# its own, with the routing stage's global settings.
 # The loop holds the routing lock from its first extraction to its last judgement, so that a top's
 # sign-off, which takes the lock shared, cannot start between a round and the next one's judgement
 # and hold that back for an hour.
@@ -221,6 +223,12 @@ for round in 1 2 3 check; do \
   ECO_ROUND=$$round ECO_INPUT=$$input ECO_SPEF=$(@D)/objects/6_eco_$$round.spef ECO_OUTPUT=$(@D)/6_eco_$$round.odb \
     $(2) TWO_CORNERS=1 $(BLUSTERY_DET_OPENROAD) $(BLUSTERY_DET_FLOW)/eco.tcl 2>&1 | tee $(@D)/6_eco_$$round.log; \
   if grep -qx converged $(@D)/6_eco_$$round.status; then break; fi; \
+  if ! grep -qx '6_eco: detailed route violations: 0' $(@D)/6_eco_$$round.log; then \
+    ECO_ROUND=$$round ECO_OUTPUT=$(@D)/6_eco_$$round.odb $(2) $(BLUSTERY_DET_OPENROAD) \
+      $(BLUSTERY_DET_FLOW)/eco_reroute.tcl 2>&1 | tee $(@D)/6_eco_reroute_$$round.log; \
+    grep -qx '6_eco_reroute round '$$round': detailed route violations: 0' $(@D)/6_eco_reroute_$$round.log \
+      || { echo "6_eco_reroute round $$round left violations or did not end"; exit 1; }; \
+  fi; \
   input=$(@D)/6_eco_$$round.odb; \
 done; \
 cp $$input $@
