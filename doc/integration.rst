@@ -610,19 +610,26 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* The RTL mends of run R7 (register port at a core reset, ready flag across a
-  stop, haze word age at both levels, reserved bits of half 1) have passed
-  both benches with coverage and mutants only. Every layout, timing and
-  sign-off figure in these notes is of release 1.0 (commit d724574), and the
-  mended design has not been laid out or signed off.
-* Sign-off's DRC checks a fifth of the windows, drawn from its seed. With the
-  draws of runs R4 and R5 on R2's build, 968 to 1,039 of the top's 1,944
-  windows have been checked (five draws), 846 to 901 of the late change's top
-  (four draws) and 138 of the collector's 260 (five draws), with no marker
-  outside the stock rule classes. The other windows have not been checked.
-* ``make -k signoff`` ran in one piece from a clean checkout once, in run R2
-  (commit d724574, 6 h 25 min on 15 cores and 47 GB). It has not been run on
-  another machine, nor at another thread count.
+* Run R8 laid out and signed off the mended design, but not from a clean
+  checkout. Its collector, the late change's collector and the top up to
+  routing were built in a clone with the same RTL, flow and constraints, and
+  the later stages reused them through their content stamps. ``make -k
+  signoff`` last ran in one piece from a clean checkout in run R2, on release
+  1.0 (6 h 25 min on 15 cores and 47 GB). It has not been run on another
+  machine, nor at another thread count.
+* Sign-off's DRC checks a fifth of the windows, drawn from its seed. R8 ran
+  one draw on the collector (52 of its 260 windows), and the top's has not run yet. The
+  further draws of runs R4 and R5 were made on the layout of release 1.0 and
+  do not carry over.
+* No bench run makes a head stale at the top, so the top's stale drop
+  (``HAZE_MISMATCH`` for a head that the close count leads by 128 or more) is
+  not exercised. The collectors expire their head events 64 closes after the
+  close, which keeps fresh words well inside the compare's range, and no
+  stimulus at the pins has been found that makes a head stale. Whether one
+  exists is not proved. A copy of the RTL with the drop disabled passes the
+  top bench (run R8).
+* The saturation of the collector's HAZE_DROPS count, written as a sum of up
+  to two drops, is not reached by any run.
 * ``make signoff`` runs flat timing at SS and FF, the corners at which the
-  specification sets timing. It passed once at TT as well, outside make, in
-  run R6.
+  specification sets timing. Flat timing at TT (run R6) and sign-off's release
+  bars (run R3) were run on release 1.0 only.

@@ -433,11 +433,22 @@ that the stage does not give the figure. Each run has a record beside this table
      - ―
      - new checks for the four faults fail on release 1.0 and pass on the mended RTL;
        mutants 29 of 30 at each level (the listed survivors); no layout run
+   * - R8
+     - both levels, closed and late change, mended RTL (commits 03b70fc to 0474f6c)
+     - ``make -k -j3 signoff``: collector and late change's collector signed off; top's ECO
+       rounds in progress
+     - +26.0 (collector), +15.1 (late change's collector)
+     - 0
+     - +3.0, +2.2 (FF)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes on both collectors
+     - collector 58,133 placed cells, 37.55 mW; top's first ECO round needed three stage
+       repairs (legalization, DRT-1231 lookup, full reroute)
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
-C8, ``top_place.png`` by
+R8, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
 ``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T13's
-final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from E4's final
-database.
+final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from the final
+database of R8's late change collector.

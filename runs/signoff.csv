@@ -28,28 +28,28 @@ blustery_det_eco,synth_cells,19439
 blustery_det_eco,timed_endpoints,21428
 blustery_det_eco,wire_length_um,382051
 collector,bench_gsps,4
-collector,cell_area_um2,7916.69
-collector,core_area_um2,23692.3
-collector,die_area_um2,23757.4
+collector,cell_area_um2,7917.7
+collector,core_area_um2,23665.6
+collector,die_area_um2,23730.6
 collector,excepted_endpoints,0
 collector,exceptions,2
-collector,hold_slack_ns,0.002712
+collector,hold_slack_ns,0.003047
 collector,period_ns,1
-collector,power_mw,37.4229
-collector,setup_slack_ns,0.022688
-collector,synth_cells,57005
-collector,timed_endpoints,31276
-collector,wire_length_um,335068
+collector,power_mw,37.5537
+collector,setup_slack_ns,0.026011
+collector,synth_cells,56409
+collector,timed_endpoints,31340
+collector,wire_length_um,336572
 collector_eco,bench_gsps,4
-collector_eco,cell_area_um2,8285
-collector_eco,core_area_um2,23692.3
-collector_eco,die_area_um2,23757.4
+collector_eco,cell_area_um2,8298.06
+collector_eco,core_area_um2,23665.6
+collector_eco,die_area_um2,23730.6
 collector_eco,excepted_endpoints,0
 collector_eco,exceptions,2
-collector_eco,hold_slack_ns,0.002872
+collector_eco,hold_slack_ns,0.002177
 collector_eco,period_ns,1
-collector_eco,power_mw,38.0805
-collector_eco,setup_slack_ns,0.015538
-collector_eco,synth_cells,57857
-collector_eco,timed_endpoints,32588
-collector_eco,wire_length_um,358372
+collector_eco,power_mw,38.2873
+collector_eco,setup_slack_ns,0.015087
+collector_eco,synth_cells,58003
+collector_eco,timed_endpoints,32652
+collector_eco,wire_length_um,363146

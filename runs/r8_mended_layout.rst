@@ -1,0 +1,157 @@
+R8: the mended RTL laid out and signed off
+==========================================
+
+R8 builds the mended RTL of run R7 to GDS at both levels, builds the late change again as an
+ECO on the new collector and top, and runs sign-off and the project's own checks on all four,
+with ``make -k -j3 signoff``. Release 1.0's databases take no part: every layout stage of both
+levels ran on the mended RTL.
+
+How the make ran
+----------------
+
+R8 ran in two parts on one build folder under ``/var/cache``, on this machine (15 cores,
+47 GB). The Makefile's content stamps decide which stages run (section Building and testing of
+the README).
+
+1. On 2026-12-29 from 09:32, ``make -k -j3 signoff`` in a clone whose ``rtl/``, ``flow/``,
+   ``constraints/``, ``signoff/`` and ``Makefile`` held the same content as commit 3e30c79,
+   apart from the top's ECO stage (``flow/blustery_det/eco.tcl``), and whose benches and
+   ``eco/`` patches were those of commit 70e4680. It built the collector to its final database
+   and GDS (10:20), the late change's collector by its ECO (final database 11:13), and the top
+   to its routed database (12:01). The top's first ECO round then stopped with signal 11 in
+   ``detailed_placement`` (section The top's ECO round below), and the make ended.
+2. From 16:05 the same build folder served the main checkout at commit 3e30c79. The stamps of
+   every stage of the collector, of the late change's collector and of the top up to routing
+   matched their inputs, so those databases are part 1's. The stages whose inputs differ ran:
+   the collector's and the late change's collector's sign-off (new bench runs), the late
+   change's patched sources, and the top's ECO rounds with the mended ECO stage; every later
+   stage of the top and of the late change's top followed.
+
+Part 1 is not in the repository's history as a commit of its own: its clone was commit 70e4680
+with the collector's RTL mends as uncommitted changes, which commit 03b70fc then took in byte
+for byte (the stamps compare SHA-256 sums of the files). R8 is therefore not a make from a
+clean checkout; R2 is the last such run.
+
+The top's ECO round
+-------------------
+
+The first ECO round on the mended top's routed database repaired 377 hold endpoints with 502
+delay cells and 21 slew loads with buffers, and then stopped in ``detailed_placement`` with
+signal 11 in ``PlacementDRC::checkPadding``. Three trials on the same round, each stopped
+after the legalization:
+
+* Padding set on the database instances (``dpl::set_padding_inst``) rather than through
+  ``get_cells``, which had missed one slew buffer inside the arrayed haze queue module: the
+  same crash.
+* The fillers removed by odb rather than by ``remove_fillers``: the same crash.
+* The new cells legalized one at a time: 184 were placed, and the placer crashed on
+  ``hold_eco_337``, a delay cell at (4.104, 99.900) um, in front of a position input register
+  beside the core's west edge (the core starts at x = 0). Alone, that cell crashes the placer
+  with one site of padding on each side, and also with the keep-out's placement blockage
+  lifted; with no padding on its left it is placed at (8.046, 99.900) um.
+
+The ECO stage now legalizes through one procedure that sets the padding on the database
+instances and gives a cell within the placer's reach (500 sites) of the core's west or east
+edge no padding on that side (commit 3e30c79). In R8 that applied to seven delay cells, three
+near the west edge and four near the east edge, and the round then legalized all 523 new cells.
+
+Two more faults of the stage showed in the same round:
+
+* The first detailed route stopped on a pin without access point (DRT-1231), the D pin of a
+  flop in the arrayed haze queue. The retry stripped the escapes from the router's name of the
+  pin, so that ``findInst`` found no cell and the stage stopped. The escaped name is now looked
+  up first (commit e693567). The retry then moved the one delay cell beside that flop two sites
+  clear and routed again.
+* That route kept 5,526 violations through all its 64 iterations, most of them shorts and
+  end-of-line spacing on M2 to M4 at y = 90 to 101 um, in the top rows of the strip and the
+  channel below the collectors. The round had taken up the wires of 4,778 nets, and their global
+  routes were made incrementally in a session that sets no layer adjustment, where the routing
+  stage reserves a quarter of every layer (``set_global_routing_layer_adjustment M2-M7 0.25``).
+
+.. code-block:: text
+
+   6_eco: 523 cells added or changed, 4694 nets to route again
+   6_eco: detailed route attempt 1 stopped (DRT-1231) on 1 pins: {u_haze_buffer/queue\[1\].u_haze_queue/entry\[0\].value\[39\]$_DFF_P_/D}
+   6_eco: 1 added cells moved, 84 nets to route again
+   6_eco: detailed route violations: 5526
+
+A round whose route keeps violations now has every signal net of the block routed again, with
+the routing stage's global settings, in a session of its own (``flow/blustery_det/eco_reroute.tcl``,
+commit 0474f6c), and the loop stops if that route is not clean. In R8 this ran on round 1's
+written database, with the command that the loop gives it; the rounds after it ran by the same
+commands as the loop, outside make, and the loop's stamp was then brought up to date, so that
+make took the result as built.
+
+Stale-drop probe
+----------------
+
+No run of R7 reached the top's stale drop (``rtl/haze_buffer.sv``, ``else if (drop_stale)``).
+To see whether the top bench depends on it, a clone of commit 3e30c79 had the drop disabled
+(``assign drop_stale = 1'b0;``) and ran sign-off's ``design`` and ``bench`` on the top:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        16 of 16 items passed, 28 s
+
+So no top test needs the drop, and it stays listed as unexercised in the integration notes
+(section What has not been run).
+
+Results
+-------
+
+Collector and the late change's collector (``make -k -j3 signoff`` and the runs named below):
+
+.. code-block:: text
+
+   check_floorplan: 32 passed, 0 failed
+   scan_shift: 7 passed, 0 failed
+   scan_shift_fails: the broken chain was rejected
+   scan_chain_lengths_fails: the cut chain was rejected
+   SIGNOFF PASS collector_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS collector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both sign-offs were run once more with ``--record`` (each passes, with ``record`` not
+applicable), which wrote their figures into ``runs/signoff.csv``, and the collector's plain
+sign-off was then run again on the same build and passes with 29, its ``record`` compared with
+the new rows.
+
+.. list-table:: Table 1: Collector sign-off, release 1.0 and R8
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (C8)
+     - R8
+     - Late change's collector, R8
+   * - Setup, SS
+     - +22.688 ps
+     - +26.011 ps
+     - +15.087 ps
+   * - Hold, FF
+     - +2.712 ps
+     - +3.047 ps
+     - +2.177 ps
+   * - Cells after synthesis (sign-off's count)
+     - 57,005
+     - 56,409
+     - 58,003
+   * - Placed cells
+     - 58,580
+     - 58,133
+     - 61,099
+   * - Power in the workload
+     - 37.42 mW
+     - 37.55 mW
+     - 38.29 mW
+   * - Static drop
+     - 0.61%
+     - 0.72%
+     - 0.72%
+   * - Port skew, clock pin slew
+     - 21.5 ps, 28.8 ps
+     - 22.3 ps, 29.17 ps
+     - 19.7 ps, 24.86 ps
+   * - DRC
+     - 0 markers outside the stock classes
+     - 0 (52 of 260 windows)
+     - 0

@@ -11,7 +11,7 @@ The design is built in ASAP7 for 1.0 GHz at the slow corner as four copies of on
 partition, `collector` (four lanes and four map SRAMs each), and the top level `blustery_det`
 (bin unit, fusion, record FIFO, haze buffer, stream and register port, three SRAMs).
 
-![Routed collector (run C8)](runs/images/collector_final.png)
+![Routed collector (run R8)](runs/images/collector_final.png)
 
 ![Routed top (run T13)](runs/images/top_final.png)
 
@@ -21,53 +21,40 @@ are in `doc/`.
 
 ## Status
 
-**The RTL at HEAD is not signed off.** Commits after d724574 mend four faults of release 1.0
-at its ports, in the RTL of both levels and in the model (run R7): a register access in flight
-when `rst_n` falls was acknowledged during the reset and lost, a ready flag set before a stop
-armed the next bin after the restart, a haze word could wait while its 8-bit tag wrapped and
-join words of other closes in one packet, and map-window reads of half 1 returned the SRAM's
-reserved byte. Each has a test that fails on the RTL of release 1.0 and passes on the mended
-RTL, and both benches pass with coverage and mutants as before. The mended design has not yet
-been laid out, signed off or timed flat across both levels; every layout and sign-off figure
-below is of release 1.0. The specification, interface and integration notes state the mended
-behaviour. The late change's collector bench leaves out the frozen `bins` run
-to stay within sign-off's 12 runs (`make eco-bench` still runs it), and `make eco-source`,
-`make eco-bench` and `make eco-signoff-bench` pass on the mended RTL. No run in R7
-makes a head stale at the top, so the top's stale drop has no test yet.
+**The mended design is signed off at the collector level; the top is not yet signed off (run
+R8, in progress).**
+Commits after release 1.0 mend four faults at its ports, in the RTL of both levels and in the
+model (run R7): a register access in flight when `rst_n` falls was acknowledged during the reset
+and lost, a ready flag set before a stop armed the next bin after the restart, a haze word could
+wait while its 8-bit tag wrapped and join words of other closes in one packet, and map-window
+reads of half 1 returned the SRAM's reserved byte. Each has a test that fails on the RTL of
+release 1.0 and passes on the mended RTL. In R8 both levels were built again from synthesis,
+and the collector and the late change's collector (as an ECO on the new collector) give SIGNOFF
+PASS. The top is routed and in its ECO rounds; its sign-off, flat timing across both levels and
+the late change's top have not run yet, so the top's figures below are pending. R8 is not a
+make from a clean checkout: its first
+part ran in a clone with the same RTL, flow and constraints, and the main checkout reused those
+stages by their content stamps (record of R8). No item is pending: the project has no
+`signoff/pending` list.
 
-**Release 1.0 is commit d724574.** From a fresh clone of it, with an empty build folder,
-`make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2):
-both levels of the frozen design and both levels of the late change give SIGNOFF PASS, flat
-timing across both levels passes in all four sessions for each, and every own check passes and
-rejects its damaged input. Commits after d724574 and before the RTL mends change the records
-and documents, add boundary groups for the collectors' reset and scan ports to flat timing
-(run R6, on R2's sign-off runs) and add `scripts/drc_windows.py`, which counts the DRC windows
-checked. No item is pending: the project has no `signoff/pending` list since its last row was
-removed in run E6.
+Every ECO script and patch in the tree is part of R8's `make signoff`, so none is kept only for
+the layout of release 1.0. Release 1.0 is commit d724574: from a fresh
+clone of it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0
+(run R2).
 
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
-  setup +22.688 ps at SS, hold +2.712 ps at FF, 37.42 mW (runs C8, T11; repeated byte for byte
-  in R2).
-- Top: SIGNOFF PASS, 30 passed: setup +17.75 ps at SS, hold +6.457 ps at FF, port skew 32.3 ps,
-  clock pin slew 39.38 ps, VDD drop 1.19% (run T13: T11's routed database closed by one routed
-  ECO round; R2 gives the same DEF byte for byte and the same figures).
-- Flat timing across both levels (`scripts/flat_timing` on the sign-off runs' netlists and
-  extracted parasitics): setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF; the
-  mean clock arrivals of the collectors' and the top's registers differ by 1.02 ps at SS and
-  1.96 ps at FF (T13, R2).
-- Late change (tail threshold), as an ECO on the closed collector with outline, pins, pin order
-  and SRAM placement unchanged: collector ECO SIGNOFF PASS, 29 passed, setup +15.538 ps, hold
-  +2.872 ps, 4,104 cells added (E4); top with it SIGNOFF PASS, 30 passed, setup +13.825 ps, hold
-  +7.989 ps, 54 cells added (E8); flat timing setup +8.53 ps at SS, hold +2.87 ps at FF (E8, R2);
-  scan shift through every chain with the ECO's chain lengths, 29 of 29 (E6, R2).
-- Release bars (`signoff run --release`): SIGNOFF PASS on all four levels of R2's build in run
-  R3 (collector 29 passed, top 30, late change's collector 29, late change's top 30), with
-  every figure as above.
+  setup +26.011 ps at SS, hold +3.047 ps at FF, 37.55 mW, 58,133 placed cells, VDD drop 0.72%
+  (R8).
+- Top: not yet signed off in R8 (ECO rounds in progress).
+- Flat timing across both levels: not yet run in R8.
+- Late change (tail threshold), as an ECO on R8's collector with outline, pins, pin order and
+  SRAM placement unchanged: collector ECO SIGNOFF PASS, 29 passed, setup +15.087 ps, hold
+  +2.177 ps, 61,099 placed cells, 38.29 mW (R8); the late change's top has not been built
+  again in R8.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC checks a fifth of the windows of a die. Further draws (runs R4 and R5)
-  found no marker outside the stock rule classes either, and bring the windows checked to
-  968 to 1,039 of the top's 1,944, 846 to 901 of the late change's top and 138 of the
-  collector's 260. Flat timing also passes at TT (run R6), which is not part of `make signoff`.
+  run): sign-off's DRC checks a fifth of the windows of a die, and R8 ran one draw at each
+  level. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
+  run on release 1.0 only. The top's stale-head drop is not reached by any bench run.
 
 ### RTL freeze
 
@@ -89,44 +76,42 @@ collector was signed off again on C8's database (SIGNOFF PASS).
 `scripts/collector_assertions` shows the assertions quiet before the reset and firing on a second
 register request while one is outstanding.
 
-The floorplan derives these outlines from 53% utilization (cells and SRAMs over the core) at the
-first synthesis:
+The floorplan derives these outlines from 53% utilization (cells and SRAMs over the core) after
+synthesis:
 
 | Level | Width | Height | Area |
 |---|---|---|---|
-| Collector | 191.592 um | 124.000 um | 23,757 um2 |
-| Die | 805.194 um | 230.850 um | 185,879 um2 |
+| Collector | 191.376 um | 124.000 um | 23,731 um2 |
+| Die | 804.978 um | 230.850 um | 185,829 um2 |
 
-The collector came out at 57,009 cells against the planned 24,000 (R23), so both outlines are
-larger than the 145 um and 620 um first planned.
+The outlines are those of run R8. The collector came out at 56,409 cells against the planned
+24,000 (R23), so both outlines are larger than the 145 um and 620 um first planned.
 
 ## Targets and results
 
-Every figure below was measured in run R2, the `make -k -j3 signoff` from a clean checkout of
-commit d724574 (release 1.0), and equals the figure of the per-stage run named in brackets.
-None of them has been measured on the mended RTL at HEAD, whose bench figures alone are known
-(16.0 GS/s top bench, 4.0 GS/s collector bench, 5-cycle flag latency; run R7).
+Every figure below was measured in run R8 on the mended design, by sign-off unless the row
+names another check. A dash marks a figure that R8 has not reached yet.
 
-| Target | Specification | Measured in R2 (commit d724574) |
+| Target | Specification | Measured in R8 |
 |---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector setup +22.69 ps, hold +2.71 ps (sign-off, extracted, all corners; C8); top setup +17.75 ps at SS, hold +6.46 ps at FF (sign-off; T13); flat timing across both levels setup +14.70 ps at SS, hold +10.32 ps at SS and +2.71 ps at FF, all four sessions pass (T13) |
-| Register port clock | 100 MHz, asynchronous | `clk_reg` paths met in the top's sign-off, crossings bounded by `set_max_delay`; sign-off's `crossings` passes on the final netlist (T13) |
-| Scan shift | 100 MHz, `scan_en` = 1 | both levels met in sign-off's shift mode and in flat timing's (setup +506.78 ps at SS, hold +2.71 ps at FF); every chain flushed in simulation, collector 7 of 7 checks, top 29 of 29 (28 chains through the four collectors) (C8, T13) |
-| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on both (C8, T13) |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 21.5 ps, top 32.3 ps, within 50 ps at every corner (C8, T13) |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector 28.8 ps, top 39.38 ps; none of the top's 4,898 pins over (C8, T13) |
-| SLVT share | at most 28% of cells | collector 18.4% (10,756 of 58,580), top 15.7% (3,930 of 24,959) on the final databases (C8, T13) |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.5% routed with taps and fill area (C8) |
-| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC markers (C8) |
-| Top channels | plain channels at most 12 um | 9 plain channels, widest 10.152 um (top floorplan check, 176 passed; T13) |
-| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.1 x 92.3 um; no cell, row, supply shape, wire or pin inside on the routed top (top floorplan check; T13) |
-| Top routing | signals to M7, power on M8 and M9 | signals on M2 to M7, supply on M8 and M9; 0 router violations, sign-off's `routing`, `drc` and `lvs` pass (T13) |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.61%; top VDD 1.19%, fed at the bump sites (C8, T13) |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector setup +26.01 ps at SS, hold +3.05 ps at FF (all corners, extracted); top setup — at SS, hold — at FF; flat timing across both levels — |
+| Register port clock | 100 MHz, asynchronous | — (the top's sign-off) |
+| Scan shift | 100 MHz, `scan_en` = 1 | the collector met in sign-off's shift mode, the top —; every chain flushed in simulation, collector 7 of 7 checks, top — (28 chains through the four collectors) |
+| Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on the collector, the top — |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 22.3 ps, top —, within 50 ps at every corner |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector 29.17 ps, top — |
+| SLVT share | at most 28% of cells | collector 19.0% (11,074 of 58,133) on the final database (`scripts/check_floorplan`); top — |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.5% routed with taps and fill area |
+| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC markers on the windows checked |
+| Top channels | plain channels at most 12 um | — |
+| PLL keep-out | W/5 x 2H/5, no cells or metal | 161.0 x 92.3 um; — |
+| Top routing | signals to M7, power on M8 and M9 | — |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.72%; top VDD —, fed at the bump sites |
 | Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters (sign-off's `bench`) |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 57,005 after synthesis, 58,580 placed and routed; top 19,439 after synthesis, 24,959 placed (fill and taps aside) (C7, C8, T13) |
-| Power | (none stated) | collector 37.42 mW in its workload; top 175.28 mW with the four collectors at 37.42 mW each (C8, T13) |
-| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO SIGNOFF PASS, setup +15.54 ps at SS, hold +2.87 ps at FF, 4,104 cells added, 38.08 mW (E4); top with it SIGNOFF PASS, setup +13.83 ps, hold +7.99 ps, 54 cells added, 177.92 mW (E8); flat timing across both setup +8.53 ps at SS, hold +2.87 ps at FF, all four sessions pass (E8); scan shift through every chain of both levels with the ECO's chain lengths passes (collector 7 of 7, top 29 of 29; E6) |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 56,409 after synthesis, 58,133 placed and routed; top — after synthesis, — placed (fill and taps aside) |
+| Power | (none stated) | collector 37.55 mW in its workload; top — with the four collectors at 37.55 mW each |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO SIGNOFF PASS, setup +15.09 ps at SS, hold +2.18 ps at FF, 61,099 placed cells, 38.29 mW, outline, pins and SRAMs unchanged (sign-off's `frozen`); — |
 
 ## Tools
 
@@ -185,8 +170,8 @@ The hand-off views of each level are in `build/collector/views` and `build/blust
 GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written in a session of
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
-registers at each corner, which the top's clock tree balances against. The top's views in the
-build folder were written by run T13, and the collector's by run T11, whose collector repeats C8.
+registers at each corner, which the top's clock tree balances against. The views in the build
+folder are written by `make signoff`; those of run R8 give the figures of the integration notes.
 
 | Folder | Contents |
 |---|---|
@@ -203,7 +188,7 @@ build folder were written by run T13, and the collector's by run T11, whose coll
 
 ### Surviving mutants
 
-Sign-off's mutation runs pass on both levels (collector run T11, top run T13): of the 30 mutants
+Sign-off's mutation runs pass on both levels (runs R7 and R8): of the 30 mutants
 of the general draw that sign-off does not find equivalent, 29 are caught at each level, and all
 20 such mutants of the control draw are caught. The one survivor at each level
 of the frozen design was traced in simulation on hand-made copies of the mutant, and no bench within the
