@@ -9,10 +9,10 @@ source flow/common/figures.tcl
 set block [ord::get_db_block]
 
 # Take up every signal wire
-# An ECO round routes its changed nets along incremental global routes, which this stage's
-# session gives no layer adjustment. Where the new cells crowd the strip below the collectors,
-# as in run R8's first round (523 cells), the router then kept 5,526 violations through all its
-# iterations. The routing stage's settings route the whole block again instead.
+# An ECO round routes only its changed nets, along incremental global routes. In run R8's first
+# round (523 cells, whose session then set no layer adjustment) the router kept 5,526
+# violations through all its iterations in the strip below the collectors. The routing stage's
+# settings route the whole block again instead.
 remove_fillers
 set taken 0
 foreach net [$block getNets] {
