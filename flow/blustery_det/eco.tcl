@@ -151,11 +151,6 @@ if {$round eq "check"} {
 # Every placed cell is locked, so that legalization moves only the cells that this stage adds.
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
-
-# Reserve a quarter of each layer, as the routing stage does
-# Without it the incremental global routes filled the strip below the collectors, and the router
-# kept 5,526 violations on the round's nets in run R8.
-set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
