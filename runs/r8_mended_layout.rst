@@ -82,6 +82,18 @@ written database, with the command that the loop gives it; the rounds after it r
 commands as the loop, outside make, and the loop's stamp was then brought up to date, so that
 make took the result as built.
 
+Round 2 judged the rerouted database and found every timing target met (setup +18.17 ps at SS,
+hold +7.89 ps at FF, every sample pin at 26.64 ps of hold or more), but pins over the slew
+limit. It added 43 delay cells and slew buffers and took up 992 nets. Its first route reached
+3,474 violations after the first pass and stopped on a pin without access point on collector 1
+(``u_collector1/det_excess[11]``); the retry began with 12,027. A trial that gave the ECO
+session's incremental global route the routing stage's layer adjustment (commit 2cb6b6a) began
+its first route with the same 3,474 violations and stopped on the same pin, so the line was
+taken out again (commit f28de30). In both rounds the large counts came in the route that follows
+the retry after DRT-1231, which is where the cause should be looked for. The trial's session
+was let run on through its retry and, if needed, the full route, so R8's round 2 ran with that
+one line more than the committed stage has.
+
 Stale-drop probe
 ----------------
 

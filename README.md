@@ -32,18 +32,16 @@ release 1.0 and passes on the mended RTL. In R8 both levels were built again fro
 and the collector and the late change's collector (as an ECO on the new collector) give SIGNOFF
 PASS. The top is routed and in its ECO rounds; its sign-off, flat timing across both levels and
 the late change's top have not run yet, so the top's figures below are pending. R8 is not a
-make from a clean checkout: its first
-part ran in a clone with the same RTL, flow and constraints, and the main checkout reused those
+make from a clean checkout: its first part ran in a clone with the same RTL, flow and constraints, and the main checkout reused those
 stages by their content stamps (record of R8). No item is pending: the project has no
 `signoff/pending` list.
 
-Every ECO script and patch in the tree is part of R8's `make signoff`, so none is kept only for
-the layout of release 1.0. Release 1.0 is commit d724574: from a fresh
-clone of it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0
+Every ECO script and patch in the tree belongs to the mended design's `make signoff`, so none is
+kept only for the layout of release 1.0. Release 1.0 is commit d724574: from a fresh clone of it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0
 (run R2).
 
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
-  setup +26.011 ps at SS, hold +3.047 ps at FF, 37.55 mW, 58,133 placed cells, VDD drop 0.72%
+  setup +26.011 ps at SS, hold +3.047 ps at FF, 37.55 mW, 58,133 placed cells, static drop 0.72%
   (R8).
 - Top: not yet signed off in R8 (ECO rounds in progress).
 - Flat timing across both levels: not yet run in R8.
@@ -52,8 +50,8 @@ clone of it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with
   +2.177 ps, 61,099 placed cells, 38.29 mW (R8); the late change's top has not been built
   again in R8.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC checks a fifth of the windows of a die, and R8 ran one draw at each
-  level. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
+  run): sign-off's DRC checks a fifth of the windows of a die, and R8 ran one draw on the
+  collector. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
   run on release 1.0 only. The top's stale-head drop is not reached by any bench run.
 
 ### RTL freeze
