@@ -91,8 +91,15 @@ session's incremental global route the routing stage's layer adjustment (commit 
 its first route with the same 3,474 violations and stopped on the same pin, so the line was
 taken out again (commit f28de30). In both rounds the large counts came in the route that follows
 the retry after DRT-1231, which is where the cause should be looked for. The trial's session
-was let run on through its retry and, if needed, the full route, so R8's round 2 ran with that
-one line more than the committed stage has.
+was let run on, so R8's round 2 ran with that one line more than the committed stage has. Its
+retry route began with 12,027 violations and kept 2,526 through its last iterations, so the
+loop's full route of the block started on round 2's database (20:41).
+
+The retry's second incremental global route is the likely cause: it routes again every net that
+the first one had routed but the aborted detailed route never wired, while the first routes may
+still hold their share of the capacity. Handing a round that stops on DRT-1231 straight to the
+full route, once the cells beside the pin are moved, would save the retry's 40 minutes. This has
+not been tried.
 
 Stale-drop probe
 ----------------
