@@ -12,12 +12,14 @@ clock tree or the ECO stage without a change to the architecture, and R24
 adds one scan chain to the top.
 The last column names the testbench run or flow run that covers the case. It
 says which run covers the case, not whether that run has passed.
-Run R8 ran, on the mended design, the sign-off runs, flat timing runs and own
-checks that ``make -k signoff`` contains, for the closed design and the late
-change; the bench cases named in the last column ran there inside sign-off's
-``bench`` check. The per-stage flow runs named there (for example the trunk
-delay tables) were not repeated by R8 apart from the stages that make
-rebuilds.
+Run R8 runs, on the mended design, the sign-off runs, flat timing runs and own
+checks that ``make -k signoff`` contains. So far it has signed off the
+collector and the late change's collector, and the bench cases named in the
+last column ran there inside sign-off's ``bench`` check (the top's cases in
+the bench runs of R7). The top's sign-off, flat timing and the late change's
+top have not run yet. The per-stage flow runs named in the last column (for
+example the trunk delay tables) were not repeated by R8 apart from the stages
+that make rebuilds.
 
 .. list-table:: Table 1: Findings
    :header-rows: 1
