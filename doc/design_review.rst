@@ -169,9 +169,20 @@ that make rebuilds.
        packets mixed bins.
      - Each haze word carries a tag and its bin. Each collector has a
        close-event queue and the top one queue per collector. Heads with
-       older tags are dropped, and each drop is counted.
-     - Collector bench, test=short_bins (close-event queue full). Top bench,
-       test=haze (collectors that drop different tags).
+       older tags are dropped, and each drop is counted. The tags order
+       words only while they are less than 128 closes apart. A collector
+       drops a close event 64 closes after its close, and the top drops a
+       head that its own close count leads by 128 or more, so the tag
+       compare always orders the heads.
+     - Collector bench, test=short_bins (close-event queue full) and
+       test=engine (a head event that waits 64 closes is dropped, and
+       later closes reach the haze port). Top bench, test=haze (collectors
+       that drop different tags; collector 3 alone through 8,000 cycles of
+       bins of 1 to 12 cycles, after which every close reaches the host),
+       and in every top run the check that no haze packet is written 128
+       or more closes after its close. The top's drop of a stale head is
+       reached by no run (*Blustery-DET integration notes*, section What
+       has not been run).
    * - R17
      - Medium
      - The meaning of a cycle without a valid position word was undefined.

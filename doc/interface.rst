@@ -975,8 +975,8 @@ undefined state.
        An access whose ``reg_ack`` is already high completes its handshake
        normally. An access that the core answered just before its reset can
        still be acknowledged, with its true data, in the first 4 ``clk_reg``
-       cycles after ``rst_n`` falls. A write in it took effect and is then
-       cleared by the reset.
+       cycles after ``rst_n`` falls. A write in it took effect before the
+       reset.
      - A request that was waiting or in progress is carried out once the
        core is out of reset. A write that had reached its register before
        the reset is applied again.
