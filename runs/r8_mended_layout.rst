@@ -101,6 +101,34 @@ still hold their share of the capacity. Handing a round that stops on DRT-1231 s
 full route, once the cells beside the pin are moved, would save the retry's 40 minutes. This has
 not been tried.
 
+That full route was ended unfinished at 21:03, with the session that ran it, and ran again from
+round 2's written database from 21:59, by the loop's command. Its global route had no overflow,
+and its detailed route went from 6,700 violations after the first pass to 0 in the fifth
+(22:46):
+
+.. code-block:: text
+
+   6_eco_reroute round 2: took up the wires of 26617 nets
+   6_eco_reroute round 2: global route overflow 0
+   6_eco_reroute round 2: detailed route violations: 0
+
+Round 3 judged the rerouted database. Collector 3's column tree had come 21.5 ps off its
+collector, and hold was -4.56 ps at SS and -7.51 ps at FF; setup was +14.54 ps at SS, and
+every sample pin had 37.78 ps of hold or more. The round balanced that tree (lag -2.9 ps slow,
+0.1 ps fast), added 30 delay cells and 5 slew buffers, and routed its 581 nets clean in four
+passes (23:25). The check round then found every target met, and the loop ended with round 3's
+database:
+
+.. code-block:: text
+
+   6_eco round check input, slow corner: setup 14.40 ps, hold 22.08 ps
+   6_eco round check input, fast corner: setup 206.54 ps, hold 9.75 ps
+   6_eco round check input: 272 sample pins, hold 32.68 to 72.33 ps, setup 88.24 to 192.72 ps, 0 below 25 ps of hold
+   6_eco round check: the input meets every target, so the loop ends here
+
+The loop's stamp was then brought up to date, and ``make -k -j3 signoff`` (with the two
+collector sign-offs, already run, left out by ``-o``) took up the remaining stages from 23:27.
+
 Stale-drop probe
 ----------------
 
