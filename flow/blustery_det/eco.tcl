@@ -238,14 +238,54 @@ dict for {pin sides} $samples {
 }
 puts "6_eco round $round: $sample_endpoints sample pins below $sample_hold_margin ps"
 
-# Put delay cells in front of each of them, as many as the miss needs
+# Delay cells, with their delays at the fast and slow corners
 # A delay cell adds about 30 ps at the fast corner and 80 ps at the slow one, a small buffer about
-# 10 and 25. Each endpoint takes the first kind that its setup slack can carry with 10 ps to spare,
-# and keeps its path when neither fits.
+# 10 and 25.
 set delay_cells {
     {HB4xp67_ASAP7_75t_L 30.0 80.0}
     {BUFx2_ASAP7_75t_R 10.0 25.0}
 }
+
+# Swap the delay cells in front of sample pins short of setup
+# A sample pin keeps the delay cells that the hold of the collector view of its round asked for.
+# The late change's collector asks less hold and more setup at some pins (collector 2's
+# smp_data[47] kept 14.7 ps of setup behind two delay cells in run R8), so each pin below its
+# setup margin has those cells swapped for small buffers, the one at the pin first, while the
+# estimate leaves it its hold margin at both corners.
+lassign [lindex $delay_cells 0] delay_master delay_fast delay_slow
+lassign [lindex $delay_cells 1] small_master small_fast small_slow
+set small [[ord::get_db] findMaster $small_master]
+set swapped 0
+dict for {pin sides} $samples {
+    set setup [worst_of $samples $pin max]
+    set hold_fast [dict get $sides min fast]
+    set hold_slow [dict get $sides min slow]
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    while {$setup < $sample_setup_margin} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $delay_master} {
+            break
+        }
+        if {$hold_fast - ($delay_fast - $small_fast) < $sample_hold_margin ||
+                $hold_slow - ($delay_slow - $small_slow) < $sample_hold_margin} {
+            break
+        }
+        set inst [$driver getInst]
+        $inst swapMaster $small
+        puts [format "6_eco: %s in front of %s becomes %s (setup %.1f ps, hold %.1f ps fast, %.1f ps slow)" \
+            [$inst getName] $pin $small_master $setup $hold_fast $hold_slow]
+        set setup [expr {$setup + $delay_slow - $small_slow}]
+        set hold_fast [expr {$hold_fast - $delay_fast + $small_fast}]
+        set hold_slow [expr {$hold_slow - $delay_slow + $small_slow}]
+        set net [[$inst findITerm A] getNet]
+        incr swapped
+    }
+}
+puts "6_eco round $round: $swapped delay cells in front of sample pins swapped"
+
+# Put delay cells in front of each listed endpoint, as many as the miss needs
+# Each endpoint takes the first kind that its setup slack can carry with 10 ps to spare, and keeps
+# its path when neither fits.
 set touched {}
 set inserted 0
 set index 0
