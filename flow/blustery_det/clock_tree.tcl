@@ -190,6 +190,18 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list BUFx12f_ASAP7_75t_L
 foreach root $roots {
     delete_clock [get_clocks [$root getName]]
 }
+
+# Take the builder's copies of a root as roots of their own
+# The builder copies a root whose sinks lie in clusters far apart and hangs the copy on the root's
+# input, ahead of the balance stages. In run R8 a copy of column_root_0 drove the 33 position
+# input registers at the core's west edge 178 ps ahead of the mean port register arrival at SS,
+# against the port skew limit of 50 ps. Each copy is balanced against its collector as a root is.
+foreach inst [$block getInsts] {
+    if {[regexp {^clone_\d+_(boundary|column)_root_\d+$} [$inst getName]]} {
+        lappend roots $inst
+        puts "clock_tree: [$inst getName] is balanced as a root"
+    }
+}
 set ::clock_tree_built 1
 read_constraints constraints/blustery_det_func.sdc
 set_propagated_clock [all_clocks]
@@ -335,7 +347,7 @@ report_root_lags "5_cts built" $collectors $roots
 
 # Bring each root's registers to the collector's port registers with stages in front of it
 foreach root $roots {
-    balance_root [lindex $collectors [lindex [split [$root getName] _] end]] $root 12
+    balance_root [lindex $collectors [lindex [split [$root getName] _] end]] $root 24
 }
 report_root_lags "5_cts balanced" $collectors $roots
 
@@ -343,7 +355,7 @@ report_root_lags "5_cts balanced" $collectors $roots
 global_connect
 set fixed {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(clock_root|clock_trunk_|clock_tap_|(boundary|column)_(root|delay)_)} [$inst getName]]} {
+    if {[regexp {^(clock_root|clock_trunk_|clock_tap_|(clone_\d+_)?(boundary|column)_(root|delay)_)} [$inst getName]]} {
         lappend fixed [$inst getName]
     }
 }

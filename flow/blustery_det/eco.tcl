@@ -28,7 +28,7 @@ set ::balance_estimate 0
 set collectors [collector_columns]
 set roots {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(boundary|column)_root_\d+$} [$inst getName]]} {
+    if {[regexp {^(clone_\d+_)?(boundary|column)_root_\d+$} [$inst getName]]} {
         lappend roots $inst
     }
 }
@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
 # refuses edits to them, so they are freed while the chains change and kept again afterwards.
 set kept {}
 foreach inst [$block getInsts] {
-    if {[regexp {^(clock_tap_|(boundary|column)_(root|delay)_)} [$inst getName]]} {
+    if {[regexp {^(clock_tap_|(clone_\d+_)?(boundary|column)_(root|delay)_)} [$inst getName]]} {
         lappend kept $inst
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -190,7 +190,7 @@ foreach root $roots {
 # Connect the new stages' supplies first, since global_connect passes over cells kept from change
 global_connect
 foreach inst [$block getInsts] {
-    if {[regexp {^(clock_tap_|(boundary|column)_(root|delay)_)} [$inst getName]]} {
+    if {[regexp {^(clock_tap_|(clone_\d+_)?(boundary|column)_(root|delay)_)} [$inst getName]]} {
         $inst setDoNotTouch 1
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
