@@ -16,8 +16,9 @@ Run R8 runs, on the mended design, the sign-off runs, flat timing runs and own
 checks that ``make -k signoff`` contains. So far it has signed off the
 collector and the late change's collector, and the bench cases named in the
 last column ran there inside sign-off's ``bench`` check (the top's cases in
-the bench runs of R7). The top's sign-off, flat timing and the late change's
-top have not run yet. The per-stage flow runs named in the last column (for
+the bench runs of R7). The top's first sign-off failed on port skew, and the
+top is being built again from its clock tree, so the top's sign-off, flat
+timing and the late change's top have not passed yet. The per-stage flow runs named in the last column (for
 example the trunk delay tables) were not repeated by R8 apart from the stages
 that make rebuilds.
 

@@ -16,9 +16,11 @@ Run R8 lays out the mended RTL at both levels. The collector passes its own
 sign-off in R8, and DRC found no marker outside the rule classes that stock
 blocks also break, on the 52 of its 260 windows that the deck ran on. The
 late change's collector, built by its ECO on R8's collector, passes its own
-sign-off with outline, pins and pin order unchanged (run R8). The top of R8 is
-placed and routed, but its ECO rounds have not ended and it has not been
-signed off.
+sign-off with outline, pins and pin order unchanged (run R8). The top of R8 has
+not been signed off. Its first routed database failed sign-off on port skew,
+because the clock tree builder had copied a root for the position input
+registers and the copy was left out of the balance, and the top is being built
+again from its clock tree.
 
 The top's figures of timing, flat timing, IR drop, power and scan shift, and
 its views, are therefore still those of release 1.0 (commit d724574), and

@@ -129,6 +129,74 @@ database:
 The loop's stamp was then brought up to date, and ``make -k -j3 signoff`` (with the two
 collector sign-offs, already run, left out by ``-o``) took up the remaining stages from 23:27.
 
+The top's first sign-off
+------------------------
+
+The top's sign-off on that database (2026-12-29 23:27 to 2026-12-30 01:44) failed in two
+classes:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 2985 s
+   FAIL  record       15 of 16 items passed, 0 s
+   SIGNOFF FAIL blustery_det (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compares with the rows of release 1.0 in ``runs/signoff.csv`` and failed on the count
+of excepted endpoints (356 against 352). The rows are rewritten with ``--record`` once the top
+passes. ``clocks`` failed on port skew in ``func`` mode at every corner:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk  0.17838 ns (at most 0.05), u_bin_unit/word_in[25]$_DFF_P_/CLK at 0.4143, mean 0.5927; 33 of 170 port registers over
+
+The 33 registers are the position input registers (``u_bin_unit/word_in``), which the
+placement keeps in a region at the core's west edge. The clock tree builder had found them in a
+cluster of their own on ``column_root_0``'s net, copied the root for them
+(``clone_1_column_root_0``, the builder's clock gate cloning), and hung the copy on the root's
+input. The balance stages of the clock tree stage then went in front of ``column_root_0`` only,
+since the stage and the ECO loop took roots by name, so the copy's registers stayed 4 stages
+short: 282.8 ps of network latency at CTS against a mean of 624.8 ps (the stage's log). Nothing
+in the flow judged them, and the loop's check reported every root within 7.8 ps of its
+collector.
+
+The rest of the sign-off passed, with setup +14.40 ps at SS, hold +9.76 ps at FF, 175.76 mW,
+static drop 1.19% and a clock pin slew of 42.01 ps. On the same database the top's floorplan
+check passed 176 of 176 and the top's scan shift 29 of 29, and both rejected their damaged
+inputs. Flat timing did not run, since it follows the top's sign-off.
+
+The clock tree stage now takes every copy that the builder makes of a root as a root of its own,
+and the ECO loop does the same (commit 0dc5bb5). On R8's placement the copy took 11 balance
+stages, and its registers came to 664.7 ps at SS against the collector's 674.5 ps:
+
+.. code-block:: text
+
+   5_cts built: clone_1_column_root_0, 33 registers at 1 to 1 stages, 472.9 ps slow (471.5 to 473.9), 283.8 ps fast (282.6 to 284.6); collector port registers 675.3 ps slow, 388.3 ps fast; lag 202.4 ps slow, 104.5 ps fast
+   5_cts balanced: clone_1_column_root_0, 33 registers at 1 to 1 stages, 664.7 ps slow (663.3 to 665.8), 387.3 ps fast (386.2 to 388.1); collector port registers 674.5 ps slow, 387.6 ps fast; lag 9.8 ps slow, 0.4 ps fast
+
+The top is being built again from its clock tree, by ``make -k -j3 signoff`` from 01:53 on
+2026-12-30. The first top's databases, logs and sign-off report are kept outside the
+repository.
+
+The late change's top
+---------------------
+
+The late change's top ran its first ECO round on the first top's database before the top's
+sign-off had ended. Its input met every target but one:
+
+.. code-block:: text
+
+   6_eco round 1 input: 272 sample pins, hold 29.50 to 94.65 ps, setup 15.73 to 200.45 ps, 0 below 25 ps of hold
+   6_eco round 1 input misses: sample pin setup 15.73 ps
+
+The pin was collector 2's ``smp_data[47]``, behind two delay cells that the closed top's loop had
+put there for the hold that the closed collector's view asks. The late change's collector asks
+less hold and more setup at that pin, and the loop's rounds only add delay, so round 2 found the
+pin at 14.68 ps again and the check round would have failed. The loop was stopped. Each ECO
+round now swaps the delay cells in front of a sample pin below its setup margin for small
+buffers while its estimated hold stays at 28 ps (commit caafbcb). A probe on round 1's database
+swapped one cell and found +66.19 ps of setup at SS and +77.05 ps of hold at FF at the pin. The
+late change's top is built again on the new top.
+
 Stale-drop probe
 ----------------
 

@@ -434,16 +434,18 @@ that the stage does not give the figure. Each run has a record beside this table
      - new checks for the four faults fail on release 1.0 and pass on the mended RTL;
        mutants 29 of 30 at each level (the listed survivors); no layout run
    * - R8
-     - both levels, closed and late change, mended RTL (commits 03b70fc to 0474f6c)
-     - ``make -k -j3 signoff``: collector and late change's collector signed off; top's ECO
-       rounds in progress
+     - both levels, closed and late change, mended RTL (commits 03b70fc to 0dc5bb5)
+     - ``make -k -j3 signoff``: collector and late change's collector signed off; the first
+       top's sign-off failed on port skew (178.4 ps at SS), and the top is built again from its
+       clock tree
      - +26.0 (collector), +15.1 (late change's collector)
      - 0
      - +3.0, +2.2 (FF)
      - 0
      - 0 (router); sign-off's ``drc`` passes on both collectors
      - collector 58,133 placed cells, 37.55 mW; top's first ECO round needed three stage
-       repairs (legalization, DRT-1231 lookup, full reroute)
+       repairs (legalization, DRT-1231 lookup, full reroute); first top +14.40 ps SS,
+       +9.76 ps FF, 175.76 mW
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

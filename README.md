@@ -21,8 +21,8 @@ are in `doc/`.
 
 ## Status
 
-**The mended design is signed off at the collector level; the top is not yet signed off (run
-R8, in progress).**
+**The mended design is signed off at the collector level. The top is not signed off: its first
+sign-off in run R8 failed on port skew, and it is being built again from its clock tree.**
 Commits after release 1.0 mend four faults at its ports, in the RTL of both levels and in the
 model (run R7): a register access in flight when `rst_n` falls was acknowledged during the reset
 and lost, a ready flag set before a stop armed the next bin after the restart, a haze word could
@@ -30,8 +30,11 @@ wait while its 8-bit tag wrapped and join words of other closes in one packet, a
 reads of half 1 returned the SRAM's reserved byte. Each has a test that fails on the RTL of
 release 1.0 and passes on the mended RTL. In R8 both levels were built again from synthesis,
 and the collector and the late change's collector (as an ECO on the new collector) give SIGNOFF
-PASS. The top is routed and in its ECO rounds; its sign-off, flat timing across both levels and
-the late change's top have not run yet, so the top's figures below are pending. R8 is not a
+PASS. The top's first routed database failed sign-off's `clocks` check: the clock tree builder
+had copied a root for the 33 position input registers, and the copy was left out of the balance
+(178 ps of port skew at SS against 50 ps). The clock tree stage now balances such copies as roots,
+and the top is being built again from that stage. Flat timing across both levels and the late
+change's top wait for it, so the top's figures below are pending. R8 is not a
 make from a clean checkout: its first part ran in a clone with the same RTL, flow and constraints, and the main checkout reused those
 stages by their content stamps (record of R8). No item is pending: the project has no
 `signoff/pending` list.
@@ -43,12 +46,14 @@ kept only for the layout of release 1.0. Release 1.0 is commit d724574: from a f
 - Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
   setup +26.011 ps at SS, hold +3.047 ps at FF, 37.55 mW, 58,133 placed cells, static drop 0.72%
   (R8).
-- Top: not yet signed off in R8 (ECO rounds in progress).
+- Top: SIGNOFF FAIL in R8's first top (`clocks`, port skew 178.4 ps at SS; `record`, against the
+  rows of release 1.0); every other class passed. Built again from its clock tree (R8, in
+  progress).
 - Flat timing across both levels: not yet run in R8.
 - Late change (tail threshold), as an ECO on R8's collector with outline, pins, pin order and
   SRAM placement unchanged: collector ECO SIGNOFF PASS, 29 passed, setup +15.087 ps, hold
-  +2.177 ps, 61,099 placed cells, 38.29 mW (R8); the late change's top has not been built
-  again in R8.
+  +2.177 ps, 61,099 placed cells, 38.29 mW (R8); the late change's top has not been signed off
+  in R8.
 - Known limits of what was run, listed in the integration notes (section What has not been
   run): sign-off's DRC checks a fifth of the windows of a die, and R8 ran one draw on the
   collector. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
