@@ -174,8 +174,17 @@ stages, and its registers came to 664.7 ps at SS against the collector's 674.5 p
    5_cts balanced: clone_1_column_root_0, 33 registers at 1 to 1 stages, 664.7 ps slow (663.3 to 665.8), 387.3 ps fast (386.2 to 388.1); collector port registers 674.5 ps slow, 387.6 ps fast; lag 9.8 ps slow, 0.4 ps fast
 
 The top is being built again from its clock tree, by ``make -k -j3 signoff`` from 01:53 on
-2026-12-30. The first top's databases, logs and sign-off report are kept outside the
-repository.
+2026-12-30. The routing stage ended with 0 violations (02:58), and the ECO loop's first
+extraction found the copy within 13.4 ps of its collector:
+
+.. code-block:: text
+
+   6_eco round 1 extracted: clone_1_column_root_0, 33 registers at 1 to 1 stages, 628.7 ps slow (623.6 to 631.1), 371.4 ps fast (367.2 to 373.5); collector port registers 642.0 ps slow, 373.1 ps fast; lag 13.4 ps slow, 1.7 ps fast
+   6_eco round 1 input misses: hold -5.20 ps at the fast corner; 173 sample pins below 25.0 ps of hold; pins over the slew limit
+
+The loop's rounds, the top's sign-off, flat timing and the late change's top had not ended when
+this record was written. The first top's databases, logs and sign-off report are kept outside
+the repository.
 
 The late change's top
 ---------------------
