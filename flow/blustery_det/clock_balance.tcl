@@ -199,6 +199,10 @@ proc refresh_parasitics {} {
     }
 }
 
+proc corrected_lags {collector root offsets} {
+    return [lmap lag [root_lags $collector $root] offset $offsets {expr {$lag + $offset}}]
+}
+
 proc worst_lag {lags} {
     return [tcl::mathfunc::max {*}[lmap lag $lags {expr {abs($lag)}}]]
 }
@@ -207,16 +211,41 @@ proc worst_lag {lags} {
 # A stage is added while the root's registers are early and taken out while they are late.
 # When the two corners ask for opposite steps, the step that lowers the worse corner's lag is
 # tried, and the chain stays as it is when that does not help. Changed nets are returned.
-proc balance_root {collector root limit} {
+# On extracted wires, a change of a net's pins drops that net's extracted parasitics, so a trial
+# would weigh its stage against nets without their wires (17 ps less lag for a root on a
+# collector's tap net, R8's first round). Every net of the root's chain, from the root up to its
+# tap, is therefore touched once before the trials, and each lag is then corrected by the
+# difference between the extracted lags, which the caller measures before any trial, and the lags
+# after the touch. The caller reads the extraction again after the trials.
+proc balance_root {collector root limit {extracted {}}} {
     set changed {}
     set count 0
-    set lags [root_lags $collector $root]
+    set offsets {0.0 0.0}
+    if {!$::balance_estimate} {
+        if {$extracted eq {}} {
+            set extracted [root_lags $collector $root]
+        }
+        set inst $root
+        while 1 {
+            set load [$inst findITerm A]
+            set input [$load getNet]
+            $load disconnect
+            $load connect $input
+            set driver [[$input getFirstOutput] getInst]
+            if {![string match *_delay_* [$driver getName]]} {
+                break
+            }
+            set inst $driver
+        }
+        set offsets [lmap before $extracted after [root_lags $collector $root] {expr {$before - $after}}]
+    }
+    set lags [corrected_lags $collector $root $offsets]
     while {$count < $limit && [worst_lag $lags] > 10.0} {
         set early [expr {abs([lindex $lags 0]) >= abs([lindex $lags 1]) ? [lindex $lags 0] > 0 : [lindex $lags 1] > 0}]
         if {$early} {
             set stage [add_stage $root]
             refresh_parasitics
-            set trial [root_lags $collector $root]
+            set trial [corrected_lags $collector $root $offsets]
             if {[worst_lag $trial] >= [worst_lag $lags]} {
                 remove_stage $stage
                 refresh_parasitics
@@ -232,7 +261,7 @@ proc balance_root {collector root limit} {
             set name [$stage getName]
             set input [remove_stage $stage]
             refresh_parasitics
-            set trial [root_lags $collector $root]
+            set trial [corrected_lags $collector $root $offsets]
             if {[worst_lag $trial] >= [worst_lag $lags]} {
                 add_stage $root
                 refresh_parasitics

@@ -182,10 +182,23 @@ set kept [lsort -unique $kept]
 foreach object $kept {
     $object setDoNotTouch 0
 }
+set extracted_lags {}
+foreach root $roots {
+    set collector [lindex $collectors [lindex [split [$root getName] _] end]]
+    dict set extracted_lags [$root getName] [root_lags $collector $root]
+}
 set balance_nets {}
 foreach root $roots {
     set collector [lindex $collectors [lindex [split [$root getName] _] end]]
-    lappend balance_nets {*}[balance_root $collector $root 6]
+    lappend balance_nets {*}[balance_root $collector $root 6 [dict get $extracted_lags [$root getName]]]
+}
+# The trials dropped the extracted parasitics of the nets whose pins they changed, so the
+# extraction is read again. That restores every chain that the trials left as it was. In a chain
+# that gained or lost a stage the extraction no longer matches the pins, and a probe on R8's first
+# round found such a root's registers timed about one stage (16 ps at SS) earlier than its trial
+# gave, so this round's repairs see them early and the next round's extraction judges them.
+foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
 }
 # Connect the new stages' supplies first, since global_connect passes over cells kept from change
 global_connect
