@@ -17,6 +17,15 @@ ROUTE_LOCK_FILE = $(abspath build)/detailed_route.lock
 ROUTE_LOCK = flock $(ROUTE_LOCK_FILE)
 TOP_SIGNOFF_LOCK = flock -s $(ROUTE_LOCK_FILE)
 
+# Each level's sign-off compares its main figures with runs/signoff.csv (the record check). After a
+# change that moves them, `make -k -j3 signoff SIGNOFF_RECORD=--record` runs the four sign-offs
+# with --record, which writes their rows instead of comparing them, and takes the late change's
+# rows back from its patched copy (scripts/take_record). Commit the file after such a run.
+SIGNOFF_RECORD ?=
+ifneq ($(filter-out --record,$(SIGNOFF_RECORD)),)
+$(error SIGNOFF_RECORD is empty or --record, not $(SIGNOFF_RECORD))
+endif
+
 .PHONY: all test signoff FORCE
 all: collector-place
 
@@ -277,10 +286,10 @@ signoff: signoff-collector signoff-blustery_det flat-timing flat-timing-fails co
 	@echo "make signoff: every step ran; the verdicts are in build/signoff/NAME/report.json"
 
 signoff-collector: collector-gds collector-handoff
-	signoff run signoff/collector.toml -j 6
+	signoff run signoff/collector.toml -j 6 $(SIGNOFF_RECORD)
 
 signoff-blustery_det: signoff-collector blustery_det-gds blustery_det-handoff
-	$(TOP_SIGNOFF_LOCK) signoff run signoff/blustery_det.toml -j 10
+	$(TOP_SIGNOFF_LOCK) signoff run signoff/blustery_det.toml -j 10 $(SIGNOFF_RECORD)
 
 # Flat timing across both levels, from the sign-off runs' netlists and parasitics
 flat-timing: signoff-blustery_det

@@ -188,5 +188,7 @@ ECO_RECORD := $(ECO_SOURCE)/runs/signoff.csv
 eco-collector-signoff: eco-collector $(ECO_SOURCE)/source.stamp
 	mkdir -p $(dir $(ECO_RECORD))
 	cp runs/signoff.csv $(ECO_RECORD)
-	cd $(ECO_SOURCE) && signoff run signoff/collector_eco.toml --out $(abspath $(ECO_BUILD))/signoff/collector_eco
+	cd $(ECO_SOURCE) && signoff run signoff/collector_eco.toml $(SIGNOFF_RECORD) \
+	  --out $(abspath $(ECO_BUILD))/signoff/collector_eco
+	$(if $(SIGNOFF_RECORD),scripts/take_record collector_eco $(ECO_RECORD) runs/signoff.csv)
 endif

@@ -70,8 +70,9 @@ $(ECO_TOP_HANDOFF)/blustery_det_%.lib: $(ECO_TOP_HANDOFF)/blustery_det.spef $(EC
 eco-top-signoff: eco-top eco-collector-signoff $(ECO_SOURCE)/designs/blustery_det_eco.json
 	mkdir -p $(dir $(ECO_RECORD))
 	cp runs/signoff.csv $(ECO_RECORD)
-	cd $(ECO_SOURCE) && $(TOP_SIGNOFF_LOCK) signoff run signoff/blustery_det_eco.toml -j 10 \
+	cd $(ECO_SOURCE) && $(TOP_SIGNOFF_LOCK) signoff run signoff/blustery_det_eco.toml -j 10 $(SIGNOFF_RECORD) \
 	  --out $(abspath $(ECO_BUILD))/signoff/blustery_det_eco
+	$(if $(SIGNOFF_RECORD),scripts/take_record blustery_det_eco $(ECO_RECORD) runs/signoff.csv)
 
 # Scan shift through the top's 28 chains with the ECO'd collector's chain lengths
 .PHONY: eco-top-scan-shift eco-top-scan-shift-fails
