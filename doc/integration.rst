@@ -12,22 +12,26 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-Run R8 lays out the mended RTL at both levels. The collector passes its own
-sign-off in R8, and DRC found no marker outside the rule classes that stock
-blocks also break, on the 52 of its 260 windows that the deck ran on. The
-late change's collector, built by its ECO on R8's collector, passes its own
-sign-off with outline, pins and pin order unchanged (run R8). The top of R8 has
-not been signed off. Its first routed database failed sign-off on port skew,
-because the clock tree builder had copied a root for the position input
-registers and the copy was left out of the balance, and the top is being built
-again from its clock tree.
+Runs R8 and R9 lay out the mended RTL at both levels. The collector passes its
+own sign-off in R8 and again in R9, which builds everything from an empty build
+folder, and DRC found no marker outside the rule classes that stock blocks also
+break, on the windows of its draw. The late change's collector, built by its ECO
+on the collector, passes its own sign-off with outline, pins and pin order
+unchanged (runs R8 and R9). The top of the mended design has not been signed off. R8's
+first top failed sign-off on port skew, because the clock tree builder had
+copied a root for the position input registers and the copy was left out of the
+balance; the top built again with the copy balanced met every timing target in
+its ECO loop, but its sign-off was lost with the machine before it ended. R9
+builds the top again, and had not reached its sign-off when these notes were
+written.
 
-The top's figures of timing, flat timing, IR drop, power and scan shift, and
-its views, are therefore still those of release 1.0 (commit d724574), and
-each is marked so. In release 1.0 the top passed in run T13 with SIGNOFF PASS
-in every class, flat timing across both levels passed at SS and FF in both
-modes, and the late change passed at both levels and in flat timing (run E8).
-``make -k -j3 signoff`` gave the same figures from a clean checkout of that
+The collector's figures below are R9's. The top's figures of timing, flat
+timing, IR drop, power and scan shift, and its views, are those of release 1.0
+(commit d724574), and each is marked so. In release 1.0 the top passed in run
+T13 with SIGNOFF PASS in every class, flat timing across both levels passed at
+SS and FF in both modes, and the late change passed at both levels and in flat
+timing (run E8). ``make -k -j3 signoff`` gave the same figures from a clean
+checkout of that
 release (run R2). Every figure below names the run that gave it.
 
 Pins
@@ -217,7 +221,7 @@ from the top's power grid.
 The static drop limit of 3% on each rail is shared between the levels, 1.0% for
 the collector and 2.0% for the top, because their drops add. The top's analysis
 applies each collector's workload power at the collector's supply pins and
-3 mW to each SRAM. The collector draws 37.55 mW in its workload (run R8
+3 mW to each SRAM. The collector draws 37.56 mW in its workload (run R9
 sign-off). The top's figures below are of release 1.0, whose analysis applied
 37.42 mW to each collector (run C8) and found that the block draws 175.3 mW in
 all (run T13 sign-off, release 1.0). The drops are against 0.70 V.
@@ -232,9 +236,9 @@ all (run T13 sign-off, release 1.0). The drops are against 0.70 V.
      - Run
    * - Collector
      - 1.0%
-     - 0.72% (5.03 mV)
-     - 0.72% (5.07 mV), worse rail
-     - R8 sign-off
+     - 0.72% (5.02 mV)
+     - 0.72% (5.06 mV), worse rail
+     - R9 sign-off
    * - Top
      - 2.0%
      - 1.19% (8.35 mV)
@@ -304,13 +308,16 @@ stays within one clock domain and starts and ends at the block's pins.
      - 93
      - the bits inverted
 
-The lengths are those that each level's scan stage of run R8 stitched. Every
-scan flop inverts, so a chain of odd length gives the bits inverted. The scan
-shift simulation of run R8 flushed the collector's six chains at 10 ns on its
-final netlist, with the lengths and polarities of Table 6. The top's scan
-shift simulation has not run on R8. All 28 chains were last flushed through
-the four collectors on release 1.0 (runs T8 and T13), whose chains held 1,240
-flops in each collector chain and 1,601 or 1,602 in the top's ``clk`` chains.
+The lengths are those that each level's scan stage of runs R8 and R9 stitched
+(the same in both). Every scan flop inverts, so a chain of odd length gives the
+bits inverted. The scan shift simulation of run R9 flushed the collector's six
+chains at 10 ns on its final netlist, with the lengths and polarities of
+Table 6. On R8's second top the top's scan shift simulation flushed all 28
+chains through the four collectors (29 of 29 checks, for the top and for the
+late change's top); that database was lost before its sign-off, and R9's top
+has not reached the simulation. On release 1.0 the chains held 1,240 flops in
+each collector chain and 1,601 or 1,602 in the top's ``clk`` chains (runs T8
+and T13).
 
 The late change adds 328 scan flops to each collector and stitches each into
 the chain of its nearest flop, so that its collector chains 0 to 5 hold 1,291,
@@ -526,11 +533,11 @@ samples group starts at a port and has no launch clock.
 Views
 -----
 
-Make writes each level's views into its own folder (Table 9). In run R8 make
+Make writes each level's views into its own folder (Table 9). In run R9 make
 wrote every view of the collector from its final database, and the late
 change's collector's GDS, netlist, LEF abstract, SPEF and Liberty from its ECO
-database. The late change's collector's pin-order and keep-out views have not
-been written in R8. The top's views, the pin-order and keep-out views
+database. The late change's collector's pin-order and keep-out views follow the
+late change's top in make and had not been written. The top's views, the pin-order and keep-out views
 included, are of release 1.0. Run T13 wrote them from its final database, and
 run E8 those of the late change's top.
 
@@ -612,15 +619,14 @@ ECO database only where it exists and stop with a message otherwise.
 What has not been run
 ---------------------
 
-* Run R8 laid out and signed off the mended design, but not from a clean
-  checkout. Its collector, the late change's collector and the top up to
-  routing were built in a clone with the same RTL, flow and constraints, and
-  the later stages reused them through their content stamps. ``make -k
-  signoff`` last ran in one piece from a clean checkout in run R2, on release
-  1.0 (6 h 25 min on 15 cores and 47 GB). It has not been run on another
-  machine, nor at another thread count.
-* Sign-off's DRC checks a fifth of the windows, drawn from its seed. R8 ran
-  one draw on the collector (52 of its 260 windows), and the top's has not run yet. The
+* The top and the late change's top of the mended design have not been signed
+  off, and flat timing across both levels has not run on it: R8's sign-offs
+  were lost with the machine, and R9's make had not reached them when these
+  notes were written. ``make -k -j3 signoff`` last ran in one piece from a
+  clean checkout in run R2, on release 1.0 (6 h 25 min on 15 cores and 47 GB).
+  It has not been run on another machine, nor at another thread count.
+* Sign-off's DRC checks a fifth of the windows, drawn from its seed. R9 ran
+  one draw on the collector, and the top's has not run on the mended design. The
   further draws of runs R4 and R5 were made on the layout of release 1.0 and
   do not carry over.
 * No bench run makes a head stale at the top, so the top's stale drop

@@ -1,10 +1,12 @@
-R8: the mended RTL laid out and signed off
-==========================================
+R8: the mended RTL laid out
+===========================
 
 R8 builds the mended RTL of run R7 to GDS at both levels, builds the late change again as an
 ECO on the new collector and top, and runs sign-off and the project's own checks on all four,
 with ``make -k -j3 signoff``. Release 1.0's databases take no part: every layout stage of both
-levels ran on the mended RTL.
+levels ran on the mended RTL. The collector and the late change's collector were signed off;
+the tops' sign-offs were lost with the machine before they ended (section Where R8 ended), and
+run R9 builds everything again.
 
 How the make ran
 ----------------
@@ -173,18 +175,57 @@ stages, and its registers came to 664.7 ps at SS against the collector's 674.5 p
    5_cts built: clone_1_column_root_0, 33 registers at 1 to 1 stages, 472.9 ps slow (471.5 to 473.9), 283.8 ps fast (282.6 to 284.6); collector port registers 675.3 ps slow, 388.3 ps fast; lag 202.4 ps slow, 104.5 ps fast
    5_cts balanced: clone_1_column_root_0, 33 registers at 1 to 1 stages, 664.7 ps slow (663.3 to 665.8), 387.3 ps fast (386.2 to 388.1); collector port registers 674.5 ps slow, 387.6 ps fast; lag 9.8 ps slow, 0.4 ps fast
 
-The top is being built again from its clock tree, by ``make -k -j3 signoff`` from 01:53 on
-2026-12-30. The routing stage ended with 0 violations (02:58), and the ECO loop's first
-extraction found the copy within 13.4 ps of its collector:
+The top built again
+-------------------
+
+The top was built again from its clock tree by ``make -k -j3 signoff`` from 01:53 on
+2026-12-30. The routing stage ended with 0 violations (02:58). The loop's first round had not
+ended when that session ended, and the make was started again from the same stamps on the next
+session (03:47), so round 1 ran again on the same routed database. Its extraction found the
+copy within 13.4 ps of its collector:
 
 .. code-block:: text
 
    6_eco round 1 extracted: clone_1_column_root_0, 33 registers at 1 to 1 stages, 628.7 ps slow (623.6 to 631.1), 371.4 ps fast (367.2 to 373.5); collector port registers 642.0 ps slow, 373.1 ps fast; lag 13.4 ps slow, 1.7 ps fast
-   6_eco round 1 input misses: hold -5.20 ps at the fast corner; 173 sample pins below 25.0 ps of hold; pins over the slew limit
+   6_eco round 1 input, fast corner: setup 203.77 ps, hold -5.20 ps
+   6_eco round 1 input: 272 sample pins, hold -1.42 to 47.38 ps, setup 163.16 to 284.21 ps, 173 below 25 ps of hold
 
-The loop's rounds, the top's sign-off, flat timing and the late change's top had not ended when
-this record was written. The first top's databases, logs and sign-off report are kept outside
-the repository.
+The round added one balance stage in front of the copy, 472 delay cells and 16 slew buffers,
+legalized 489 cells and routed 4,229 nets to 0 violations in four passes of the detailed route
+(36.5 min). Round 2 found every target met on its own extraction, and the loop ended with
+round 1's database:
+
+.. code-block:: text
+
+   6_eco round 2: worst lag 8.5 ps
+   6_eco round 2 input, slow corner: setup 16.96 ps, hold 21.91 ps
+   6_eco round 2 input, fast corner: setup 204.15 ps, hold 8.19 ps
+   6_eco round 2 input: 272 sample pins, hold 32.64 to 65.39 ps, setup 103.44 to 204.27 ps, 0 below 25 ps of hold
+   6_eco round 2: the input meets every target, so the loop ends here
+
+Round 1's report after its balance step showed collector 3's column tree at 27.0 ps of lag,
+against 10.4 ps extracted. A probe on the routed database with round 1's extraction traced
+this to the balance trials: a change of a net's pins drops that net's extracted parasitics, so
+the trial on ``column_root_3``, which hangs on collector 3's tap net, weighed its stage against
+a tap net without its wire (10.43 ps of lag extracted, 27.00 ps after the reverted trial, 10.43
+ps once the extraction was read again), judged the stage no help, and left the tap net without
+its wire for the rest of the round, so that round's hold repair saw collector 3's column
+registers about 17 ps early. Commit 7e857ff makes the trials compare like with like: the nets of
+a root's chain are touched once before its trials, each lag is corrected by what the touch
+changed, and the round reads its extraction again after the trials. On the same probe the
+trial then added a stage to that root (lag -6.0 ps slow, -2.0 ps fast). The probe also found
+that a chain which gains a stage is timed after the second reading about one stage early,
+since the extraction no longer matches its pins; the stage says so, and the next round's
+extraction judges such a chain.
+
+Round 1 ran with the stage before that commit; round 2, which made no edit, ran with it. The
+commit was made while round 1 was routing, and OpenROAD reads its script as it runs, so round 1's
+session read the edited file after its last line and stopped with an error once it had written
+its database and status; the make stopped with it (04:36). Rounds 2 onward ran by the loop's
+commands outside make, and the stamps of the loop and of the clock tree stage were then brought
+up to date, since ``flow/blustery_det/clock_balance.tcl`` is an input of both. The clock tree
+stage works on estimated wires, where the correction is 0, so its path is unchanged. Run R9, a
+make from an empty build folder, runs round 1 with the corrected trials.
 
 The late change's top
 ---------------------
@@ -203,8 +244,41 @@ less hold and more setup at that pin, and the loop's rounds only add delay, so r
 pin at 14.68 ps again and the check round would have failed. The loop was stopped. Each ECO
 round now swaps the delay cells in front of a sample pin below its setup margin for small
 buffers while its estimated hold stays at 28 ps (commit caafbcb). A probe on round 1's database
-swapped one cell and found +66.19 ps of setup at SS and +77.05 ps of hold at FF at the pin. The
-late change's top is built again on the new top.
+swapped one cell and found +66.19 ps of setup at SS and +77.05 ps of hold at FF at the pin.
+
+On the new top's database the late change's top met every target in its first round, with the
+late change's collector views, so its loop ended without an edit and its database is the
+closed top's:
+
+.. code-block:: text
+
+   6_eco round 1 input, slow corner: setup 16.92 ps, hold 21.91 ps
+   6_eco round 1 input, fast corner: setup 204.15 ps, hold 8.19 ps
+   6_eco round 1 input: 272 sample pins, hold 26.44 to 71.19 ps, setup 71.38 to 207.84 ps, 0 below 25 ps of hold
+   6_eco round 1: the input meets every target, so the loop ends here
+
+Where R8 ended
+--------------
+
+A make with the four sign-offs left out (``-o``) then built the final databases, GDS and views of
+both tops and ran the project's own checks on them. Each passed and rejected its damaged input:
+
+.. code-block:: text
+
+   check_top_floorplan: 176 passed, 0 failed (top)
+   check_floorplan: 32 passed, 0 failed (collector)
+   scan_shift: 7 passed, 0 failed (collector)
+   top_scan_shift: 29 passed, 0 failed (top and the late change's top)
+   four_state_reset: 16 passed, 0 failed
+   collector_assertions: 12 passed, 0 failed
+
+The sign-offs of the top and of the late change's top were started with ``--record`` (05:56 and
+06:08), since ``record`` compares with release 1.0's rows. Every class that they had printed by
+06:27 had passed, the top's up to ``lvs`` and the late change's top's up to ``mutants``. The
+machine that held R8's build folder was then replaced, and the folder, with the databases, the
+runs' reports and the logs, was lost with it. Neither run gave a verdict, and flat timing did
+not run. R8 signs off the collector and the late change's collector only; run R9 builds both
+levels again from an empty build folder.
 
 Stale-drop probe
 ----------------

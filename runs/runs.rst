@@ -446,10 +446,19 @@ that the stage does not give the figure. Each run has a record beside this table
      - collector 58,133 placed cells, 37.55 mW; top's first ECO round needed three stage
        repairs (legalization, DRT-1231 lookup, full reroute); first top +14.40 ps SS,
        +9.76 ps FF, 175.76 mW
+   * - R9
+     - both levels, closed and late change, 1accf02, from an empty build folder
+     - ``make -k -j3 signoff SIGNOFF_RECORD=--record``: collector signed off again; late change's collector signed off again; the top was routing when this row was written
+     - +20.6 (collector)
+     - 0
+     - +2.9 (FF, collector)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes on the collector
+     - collector 58,133 placed cells, 37.56 mW; detailed routes about 1.8 times as long as in R2
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from
-R8, ``top_place.png`` by
+R9, ``top_place.png`` by
 ``flow/blustery_det/layout_image.py`` and ``top_channel_congestion.png`` by
 ``flow/blustery_det/images.tcl``, both from T3, and ``top_final.png`` by the same script from T13's
 final database. ``eco_changed_area.png`` is written by ``eco/changed_area.py`` from the final

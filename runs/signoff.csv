@@ -33,23 +33,23 @@ collector,core_area_um2,23665.6
 collector,die_area_um2,23730.6
 collector,excepted_endpoints,0
 collector,exceptions,2
-collector,hold_slack_ns,0.003047
+collector,hold_slack_ns,0.002913
 collector,period_ns,1
-collector,power_mw,37.5537
-collector,setup_slack_ns,0.026011
+collector,power_mw,37.5568
+collector,setup_slack_ns,0.020594
 collector,synth_cells,56409
 collector,timed_endpoints,31340
-collector,wire_length_um,336572
+collector,wire_length_um,336593
 collector_eco,bench_gsps,4
 collector_eco,cell_area_um2,8298.06
 collector_eco,core_area_um2,23665.6
 collector_eco,die_area_um2,23730.6
 collector_eco,excepted_endpoints,0
 collector_eco,exceptions,2
-collector_eco,hold_slack_ns,0.002177
+collector_eco,hold_slack_ns,0.002342
 collector_eco,period_ns,1
-collector_eco,power_mw,38.2873
-collector_eco,setup_slack_ns,0.015087
+collector_eco,power_mw,38.2867
+collector_eco,setup_slack_ns,0.014879
 collector_eco,synth_cells,58003
 collector_eco,timed_endpoints,32652
-collector_eco,wire_length_um,363146
+collector_eco,wire_length_um,363112

@@ -11,9 +11,9 @@ The design is built in ASAP7 for 1.0 GHz at the slow corner as four copies of on
 partition, `collector` (four lanes and four map SRAMs each), and the top level `blustery_det`
 (bin unit, fusion, record FIFO, haze buffer, stream and register port, three SRAMs).
 
-![Routed collector (run R8)](runs/images/collector_final.png)
+![Routed collector (run R9)](runs/images/collector_final.png)
 
-![Routed top (run T13)](runs/images/top_final.png)
+![Routed top of release 1.0 (run T13)](runs/images/top_final.png)
 
 The specification (*Blustery-DET specification*), the ports and registers (*Blustery-DET
 interface*) and the review findings with the tests that cover them (*Blustery-DET design review*)
@@ -21,41 +21,46 @@ are in `doc/`.
 
 ## Status
 
-**The mended design is signed off at the collector level. The top is not signed off: its first
-sign-off in run R8 failed on port skew, and it is being built again from its clock tree.**
+**The mended design is signed off at the collector level. The top and the late change's top
+are not signed off: the build of run R9 that lays them out again had not reached their
+sign-off when this state was committed.**
 Commits after release 1.0 mend four faults at its ports, in the RTL of both levels and in the
 model (run R7): a register access in flight when `rst_n` falls was acknowledged during the reset
 and lost, a ready flag set before a stop armed the next bin after the restart, a haze word could
 wait while its 8-bit tag wrapped and join words of other closes in one packet, and map-window
 reads of half 1 returned the SRAM's reserved byte. Each has a test that fails on the RTL of
-release 1.0 and passes on the mended RTL. In R8 both levels were built again from synthesis,
-and the collector and the late change's collector (as an ECO on the new collector) give SIGNOFF
-PASS. The top's first routed database failed sign-off's `clocks` check: the clock tree builder
-had copied a root for the 33 position input registers, and the copy was left out of the balance
-(178 ps of port skew at SS against 50 ps). The clock tree stage now balances such copies as roots,
-and the top is being built again from that stage. Flat timing across both levels and the late
-change's top wait for it, so the top's figures below are pending. R8 is not a
-make from a clean checkout: its first part ran in a clone with the same RTL, flow and constraints, and the main checkout reused those
-stages by their content stamps (record of R8). No item is pending: the project has no
-`signoff/pending` list.
+release 1.0 and passes on the mended RTL.
+
+Run R8 laid out the mended RTL at both levels and signed off the collector and the late
+change's collector. Its first top failed sign-off on port skew (a copy of a clock root that
+the clock tree builder had made was left out of the balance); the clock tree stage and the
+ECO loop now balance such copies as roots, and the top built again from its clock tree met every
+timing target in the loop. Its sign-offs were running when the machine that held R8's build
+folder was replaced, and they were lost with it without a verdict (record of R8).
+
+Run R9 builds everything again from an empty build folder, with `make -k -j3 signoff
+SIGNOFF_RECORD=--record` on commit 1accf02. On this machine its detailed routes take about 1.8
+times as long as R2's, so the make takes about 11 hours. When this state was committed, the
+collector and the late change's collector had given SIGNOFF PASS again, and the top was in
+its routing stage (its detailed route had 9,371 violations after the first pass). The top's sign-off, flat timing
+across both levels, the late change's top and its sign-off have not run on the mended design.
+No item is pending: the project has no `signoff/pending` list.
 
 Every ECO script and patch in the tree belongs to the mended design's `make signoff`, so none is
-kept only for the layout of release 1.0. Release 1.0 is commit d724574: from a fresh clone of it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0
-(run R2).
+kept only for the layout of release 1.0. Release 1.0 is commit d724574: from a fresh clone of
+it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2).
 
-- Collector: SIGNOFF PASS, 29 passed (`lock` compared with the locked limits and passed):
-  setup +26.011 ps at SS, hold +3.047 ps at FF, 37.55 mW, 58,133 placed cells, static drop 0.72%
-  (R8).
-- Top: SIGNOFF FAIL in R8's first top (`clocks`, port skew 178.4 ps at SS; `record`, against the
-  rows of release 1.0); every other class passed. Built again from its clock tree (R8, in
-  progress).
-- Flat timing across both levels: not yet run in R8.
-- Late change (tail threshold), as an ECO on R8's collector with outline, pins, pin order and
-  SRAM placement unchanged: collector ECO SIGNOFF PASS, 29 passed, setup +15.087 ps, hold
-  +2.177 ps, 61,099 placed cells, 38.29 mW (R8); the late change's top has not been signed off
-  in R8.
+- Collector: SIGNOFF PASS with `--record`, 28 passed (`lock` compared with the locked limits
+  and passed; `record` not applicable): setup +20.594 ps at SS, hold +2.913 ps at FF,
+  37.56 mW, 58,133 placed cells, static drop 0.72% (R9).
+- Top: not signed off on the mended design (R9 in progress).
+- Flat timing across both levels: not run on the mended design.
+- Late change (tail threshold), as an ECO on the collector with outline, pins, pin order and
+  SRAM placement unchanged: collector ECO SIGNOFF PASS with `--record`, 28 passed (`record`
+  not applicable), setup +14.879 ps at SS, hold +2.342 ps at FF, 61,099 placed cells,
+  38.29 mW (R9); the late change's top has not been signed off on the mended design.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC checks a fifth of the windows of a die, and R8 ran one draw on the
+  run): sign-off's DRC checks a fifth of the windows of a die, and R9 ran one draw on the
   collector. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
   run on release 1.0 only. The top's stale-head drop is not reached by any bench run.
 
@@ -87,34 +92,35 @@ synthesis:
 | Collector | 191.376 um | 124.000 um | 23,731 um2 |
 | Die | 804.978 um | 230.850 um | 185,829 um2 |
 
-The outlines are those of run R8. The collector came out at 56,409 cells against the planned
+The outlines are those of runs R8 and R9, which are the same. The collector came out at 56,409 cells against the planned
 24,000 (R23), so both outlines are larger than the 145 um and 620 um first planned.
 
 ## Targets and results
 
-Every figure below was measured in run R8 on the mended design, by sign-off unless the row
-names another check. A dash marks a figure that R8 has not reached yet.
+Every figure below was measured on the mended design in run R9, by sign-off unless the row
+names another check or run. A dash marks a figure that no run of the mended design has given
+yet; the top's figures of release 1.0 are in the integration notes, each marked so.
 
-| Target | Specification | Measured in R8 |
+| Target | Specification | Measured on the mended design |
 |---|---|---|
-| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector setup +26.01 ps at SS, hold +3.05 ps at FF (all corners, extracted); top setup — at SS, hold — at FF; flat timing across both levels — |
+| Core clock | 1.0 GHz at SS, 0.63 V, 100 C | collector setup +20.59 ps at SS, hold +2.91 ps at FF (all corners, extracted); top setup — at SS, hold — at FF; flat timing across both levels — |
 | Register port clock | 100 MHz, asynchronous | — (the top's sign-off) |
-| Scan shift | 100 MHz, `scan_en` = 1 | the collector met in sign-off's shift mode, the top —; every chain flushed in simulation, collector 7 of 7 checks, top — (28 chains through the four collectors) |
+| Scan shift | 100 MHz, `scan_en` = 1 | the collector met in sign-off's shift mode, the top —; every chain flushed in simulation, collector 7 of 7 checks (R9), top — (28 chains through the four collectors) |
 | Uncertainty | setup 30 ps, hold 10 ps | in both levels' SDC; sign-off's `sdc` passes on the collector, the top — |
-| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 22.3 ps, top —, within 50 ps at every corner |
-| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector 29.17 ps, top — |
-| SLVT share | at most 28% of cells | collector 19.0% (11,074 of 58,133) on the final database (`scripts/check_floorplan`); top — |
-| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.5% routed with taps and fill area |
-| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC markers on the windows checked |
+| Port budgets | samples 450 ps, position 400 ps, stream 500 ps, register port 5 ns | in the SDC through `at_mean_arrival`; collector port skew 22.4 ps, top —, within 50 ps at every corner |
+| Clock pin slew | at most 60 ps at TT (the specification's limit) | collector 27.8 ps, top — |
+| SLVT share | at most 28% of cells | collector 19.0% (11,074 of 58,133) on the final database of R9 (`scripts/check_floorplan`); top — |
+| Partition utilization | 53% at the start | 53.0% at the floorplan, 57.5% routed with taps and fill area (R9) |
+| Partition routing | M1 to M6 | M2 to M6, 0 router violations, 0 DRC markers on the windows checked (R9) |
 | Top channels | plain channels at most 12 um | — |
 | PLL keep-out | W/5 x 2H/5, no cells or metal | 161.0 x 92.3 um; — |
 | Top routing | signals to M7, power on M8 and M9 | — |
-| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.72%; top VDD —, fed at the bump sites |
-| Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench, 4.0 GS/s collector bench, from the sample counters (sign-off's `bench`) |
+| Static IR drop | 3% per rail (collector 1.0%, top 2.0%) | collector 0.72% (R9); top —, fed at the bump sites |
+| Throughput | 16 GS/s (4 GS/s a collector) | 16.0 GS/s top bench (R7), 4.0 GS/s collector bench (R9), from the sample counters (sign-off's `bench`) |
 | Flag latency | at most 6 cycles | 5 cycles, asserted in the collector bench |
-| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 56,409 after synthesis, 58,133 placed and routed; top — after synthesis, — placed (fill and taps aside) |
-| Power | (none stated) | collector 37.55 mW in its workload; top — with the four collectors at 37.55 mW each |
-| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO SIGNOFF PASS, setup +15.09 ps at SS, hold +2.18 ps at FF, 61,099 placed cells, 38.29 mW, outline, pins and SRAMs unchanged (sign-off's `frozen`); — |
+| Size | collector 24,000 cells, top 12,000 (limits 48,000 and 24,000) | collector 56,409 after synthesis, 58,133 placed and routed (R9); top — after synthesis, — placed (fill and taps aside) |
+| Power | (none stated) | collector 37.56 mW in its workload (R9); top — |
+| Late change (ECO) | same outline, pins and SRAM placement; sign-off at the same targets | collector ECO SIGNOFF PASS, setup +14.88 ps at SS, hold +2.34 ps at FF, 61,099 placed cells, 38.29 mW (R9), outline, pins and SRAMs unchanged (sign-off's `frozen`); top — |
 
 ## Tools
 
@@ -174,7 +180,7 @@ GDS, LEF abstract, Liberty at the slow, typical and fast corners (each written i
 its own from constraints without port drivers), the final netlist, the extracted SPEF and the
 resolved SDC of each mode. The collector's views also give the mean clock arrival at its
 registers at each corner, which the top's clock tree balances against. The views in the build
-folder are written by `make signoff`; those of run R8 give the figures of the integration notes.
+folder are written by `make signoff`; the integration notes name the run of each figure.
 
 | Folder | Contents |
 |---|---|
