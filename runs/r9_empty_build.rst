@@ -22,12 +22,11 @@ ended when it was committed is said below.
 The machine
 -----------
 
-The machine has 15 cores (Intel Xeon at 2.00 GHz) and 47 GB. Its detailed routes run about 1.8
-times as long as those of R2 and R8 at the same thread counts: the collector's took 69.0 min
-(R2: 37.7 min), of which its first pass took 19.4 min before anything else ran beside it; CI
-(``.ci/run`` on a clone of 1accf02) ran beside the route's last 25 minutes. The late change's
-collector's route left 20,367 violations after its first pass and 2,685 and 2,060 after its
-next two, where R2's whole ECO route took 36.9 min. At this rate the whole make takes about 11
+The machine has 15 cores (Intel Xeon at 2.00 GHz) and 47 GB. Its detailed routes run 1.8 to 2.2
+times as long as R2's at the same thread counts. The collector's took 69.0 min (R2: 37.7 min),
+of which its first pass took 19.4 min, before CI (``.ci/run`` on a clone of 1accf02) started
+beside it for its last 25 minutes. The late change's collector's took 80.1 min (R2: 36.9 min);
+it left 20,367 violations after its first pass and 2,685 and 2,060 after its next two. At this rate the whole make takes about 11
 hours, against R2's 6 h 25 min.
 
 Timeline

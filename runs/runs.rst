@@ -454,7 +454,7 @@ that the stage does not give the figure. Each run has a record beside this table
      - +2.9 (FF, collector)
      - 0
      - 0 (router); sign-off's ``drc`` passes on the collector
-     - collector 58,133 placed cells, 37.56 mW; detailed routes about 1.8 times as long as in R2
+     - collector 58,133 placed cells, 37.56 mW; detailed routes 1.8 to 2.2 times as long as in R2
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -39,7 +39,7 @@ timing target in the loop. Its sign-offs were running when the machine that held
 folder was replaced, and they were lost with it without a verdict (record of R8).
 
 Run R9 builds everything again from an empty build folder, with `make -k -j3 signoff
-SIGNOFF_RECORD=--record` on commit 1accf02. On this machine its detailed routes take about 1.8
+SIGNOFF_RECORD=--record` on commit 1accf02. On this machine its detailed routes take 1.8 to 2.2
 times as long as R2's, so the make takes about 11 hours. When this state was committed, the
 collector and the late change's collector had given SIGNOFF PASS again, and the top was in
 its routing stage (its detailed route had 9,371 violations after the first pass). The top's sign-off, flat timing
@@ -167,6 +167,11 @@ collector reached SIGNOFF PASS after 1 hour 21 minutes, the top its routed datab
 2 hours 49 minutes and its SIGNOFF PASS after 5 hours 46 minutes, and the late change's top
 after 6 hours 22 minutes; memory use peaked at 39.4 GB. Every result is written
 under `build/`, which is not committed; stages rerun when the content of their inputs changes.
+Each sign-off's `record` check compares the run's main figures with `runs/signoff.csv`. After a
+change that moves them, such as a new layout, `make -k -j3 signoff SIGNOFF_RECORD=--record` runs
+the four sign-offs with `--record`, which writes their rows (the check is then not applicable),
+and takes the late change's rows back from its patched copy (`scripts/take_record`); commit the
+file after such a run.
 
 The late change is built from `eco/` into `build/eco/`, and the frozen sources stay as they
 are: `make eco-source` copies the sources and applies the patches, `make eco-bench` runs the
