@@ -64,7 +64,10 @@ Times are from the start of the make, read from the dates of the files that each
      - 3 h 41 min, 3 h 42 min
    * - Late change's collector sign-off with ``--record``: SIGNOFF PASS
      - 4 h 13 min
-
+   * - Top routing (detailed route 84.5 min on 12 threads, peak 22.2 GB, 0 violations)
+     - 5 h 13 min
+   * - Top ECO loop, round 1: extraction done, round started
+     - 5 h 14 min
 
 Collector
 ---------
@@ -180,21 +183,40 @@ included (section The top's first sign-off of run R8). Its report:
 
 These are estimates on placement wires; the ECO loop judges the routed tree on its extraction.
 
-The top's route
----------------
+The top's route and first ECO round
+-----------------------------------
 
 The top's routing stage took the lock once the late change's collector's route had ended. Its
-detailed route (12 threads) left 9,371 violations after its first pass; it had not ended when
-this record was committed.
+global route had no overflow, and its detailed route took 84.5 min on 12 threads (R2: 44.7 min),
+peaked at 22.2 GB, and went from 9,371 violations after its first pass and 1,132 after its
+second to 0:
+
+.. code-block:: text
+
+   route: global route overflow 0 (0 horizontal, 0 vertical)
+   [INFO DRT-0199]   Number of violations = 0.
+
+The ECO loop's first round extracted the routed database. The builder's copy of
+``column_root_0`` is within 0.2 ps of its collector at SS; collector 3's column tree is the
+furthest off:
+
+.. code-block:: text
+
+   6_eco round 1 extracted slow: WNS 13.3 ps, TNS 0.0 ps, worst hold slack 15.0 ps
+   6_eco round 1 extracted fast: WNS 196.6 ps, TNS 0.0 ps, worst hold slack -6.6 ps
+   6_eco round 1 extracted: clone_1_column_root_0, 33 registers at 1 to 1 stages, 650.8 ps slow (646.7 to 653.0), 384.2 ps fast (380.9 to 386.1); collector port registers 650.6 ps slow, 379.9 ps fast; lag -0.2 ps slow, -4.3 ps fast
+   6_eco round 1 extracted: column_root_3, 2035 registers at 7 to 11 stages, 624.4 ps slow (602.7 to 651.0), 365.0 ps fast (349.3 to 393.0); collector port registers 644.1 ps slow, 376.3 ps fast; lag 19.6 ps slow, 11.3 ps fast
+
+The round had not ended when this record was committed.
 
 What R9 has not reached
 -----------------------
 
-When this record was committed, the make was routing the top. The top's ECO loop, final
-database, GDS and views, its sign-off, flat timing across both levels and its damaged inputs,
-the top's floorplan and scan checks, the late change's top with its sign-off and flat timing,
-and the pin-order and keep-out views of the late change had not run. At the pace of this
-machine they need about 6 to 7 hours more. A make started again on the same build folder takes
-up the stages whose stamps are missing; the sign-offs are phony targets, so such a make should
-name ``-o signoff-collector -o eco-collector-signoff`` to keep the collectors' sign-offs of this
-run.
+When this record was committed, the make was in the top's first ECO round. The rest of the
+top's ECO loop, its final database, GDS and views, its sign-off, flat timing across both levels
+and its damaged inputs, the top's floorplan and scan checks, the late change's top with its
+sign-off and flat timing, and the pin-order and keep-out views of the late change had not run.
+At the pace of this machine they need about 5 to 6 hours more. A make started again on the
+same build folder takes up the stages whose stamps are missing; the sign-offs are phony
+targets, so such a make should name ``-o signoff-collector -o eco-collector-signoff`` to keep
+the collectors' sign-offs of this run.
