@@ -41,8 +41,8 @@ folder was replaced, and they were lost with it without a verdict (record of R8)
 Run R9 builds everything again from an empty build folder, with `make -k -j3 signoff
 SIGNOFF_RECORD=--record` on commit 1accf02. On this machine its detailed routes take 1.8 to 2.2
 times as long as R2's, so the make takes about 11 hours. When this state was committed, the
-collector and the late change's collector had given SIGNOFF PASS again, and the top was in
-its routing stage (its routed database had 0 router violations, and the first round of its ECO loop had begun). The top's sign-off, flat timing
+collector and the late change's collector had given SIGNOFF PASS again, and the top was
+routed with 0 router violations and in the first round of its ECO loop. The top's sign-off, flat timing
 across both levels, the late change's top and its sign-off have not run on the mended design.
 No item is pending: the project has no `signoff/pending` list.
 
