@@ -207,16 +207,16 @@ furthest off:
    6_eco round 1 extracted: clone_1_column_root_0, 33 registers at 1 to 1 stages, 650.8 ps slow (646.7 to 653.0), 384.2 ps fast (380.9 to 386.1); collector port registers 650.6 ps slow, 379.9 ps fast; lag -0.2 ps slow, -4.3 ps fast
    6_eco round 1 extracted: column_root_3, 2035 registers at 7 to 11 stages, 624.4 ps slow (602.7 to 651.0), 365.0 ps fast (349.3 to 393.0); collector port registers 644.1 ps slow, 376.3 ps fast; lag 19.6 ps slow, 11.3 ps fast
 
-The round had not ended when this record was committed.
+The round had not ended when the make was stopped.
 
-What R9 has not reached
------------------------
+Where R9 ended
+--------------
 
-When this record was committed, the make was in the top's first ECO round. The rest of the
+The make was stopped in the top's first ECO round, and the machine that held its build folder
+was replaced before it could be taken up again, so no later stage of R9 exists. The rest of the
 top's ECO loop, its final database, GDS and views, its sign-off, flat timing across both levels
 and its damaged inputs, the top's floorplan and scan checks, the late change's top with its
-sign-off and flat timing, and the pin-order and keep-out views of the late change had not run.
-At the pace of this machine they need about 5 to 6 hours more. A make started again on the
-same build folder takes up the stages whose stamps are missing; the sign-offs are phony
-targets, so such a make should name ``-o signoff-collector -o eco-collector-signoff`` to keep
-the collectors' sign-offs of this run.
+sign-off and flat timing, and the pin-order and keep-out views of the late change never ran in
+R9. What R9 gave is its two collector sign-offs, their rows of ``runs/signoff.csv``, and the
+top's clean route and first extraction above. Run R10 builds the same sources again from an
+empty build folder.

@@ -448,7 +448,7 @@ that the stage does not give the figure. Each run has a record beside this table
        +9.76 ps FF, 175.76 mW
    * - R9
      - both levels, closed and late change, 1accf02, from an empty build folder
-     - ``make -k -j3 signoff SIGNOFF_RECORD=--record``: collector signed off again; late change's collector signed off again; top routed (overflow 0, 0 violations), its first ECO round running when this row was written
+     - ``make -k -j3 signoff SIGNOFF_RECORD=--record``: collector signed off again; late change's collector signed off again; top routed (overflow 0, 0 violations); stopped in the top's first ECO round, and the build folder was lost with the machine
      - +20.6 (collector)
      - 0
      - +2.9 (FF, collector)
