@@ -12,16 +12,15 @@ clock tree or the ECO stage without a change to the architecture, and R24
 adds one scan chain to the top.
 The last column names the testbench run or flow run that covers the case. It
 says which run covers the case, not whether that run has passed.
-Runs R8 and R9 run, on the mended design, the sign-off runs, flat timing runs
-and own checks that ``make -k signoff`` contains. They have signed off the
-collector and the late change's collector (R8 and R9), and the bench cases
-named in the last column ran there inside sign-off's ``bench`` check (the top's
-cases in the bench runs of R7). The top's sign-off, flat timing and the late
-change's top have not passed on the mended design: R8's top sign-offs were lost
-with the machine before they ended, and R9 had not reached them when this table
-was last brought up to date. The per-stage flow runs named in the last column
-(for example the trunk delay tables) were not repeated by R8 or R9 apart from
-the stages that make rebuilds.
+Runs R8, R9 and R10 run, on the mended design, the sign-off runs, flat timing
+runs and own checks that ``make -k signoff`` contains. They have signed off the
+collector (R8, R9 and R10) and the late change's collector (R8 and R9), and the
+bench cases named in the last column ran there inside sign-off's ``bench``
+check (the top's cases in the bench runs of R7). The top's sign-off, flat
+timing and the late change's top have not passed on the mended design: no
+build of it has reached them (run records of R8, R9 and R10). The per-stage
+flow runs named in the last column (for example the trunk delay tables) were
+not repeated by R8, R9 or R10 apart from the stages that make rebuilds.
 
 .. list-table:: Table 1: Findings
    :header-rows: 1

@@ -12,18 +12,13 @@ through flip-chip bumps on its M9 supply straps, and clock it from one
 *Blustery-DET specification*, and the ports and protocols in *Blustery-DET
 interface*.
 
-Runs R8 and R9 lay out the mended RTL at both levels. The collector passes its
-own sign-off in R8 and again in R9, which builds everything from an empty build
-folder, and DRC found no marker outside the rule classes that stock blocks also
-break, on the windows of its draw. The late change's collector, built by its ECO
-on the collector, passes its own sign-off with outline, pins and pin order
-unchanged (runs R8 and R9). The top of the mended design has not been signed off. R8's
-first top failed sign-off on port skew, because the clock tree builder had
-copied a root for the position input registers and the copy was left out of the
-balance; the top built again with the copy balanced met every timing target in
-its ECO loop, but its sign-off was lost with the machine before it ended. R9
-builds the top again, and had not reached its sign-off when these notes were
-written.
+Runs R8, R9 and R10 lay out the mended RTL at both levels. The collector
+passes its own sign-off in each, and DRC found no marker outside the rule
+classes that stock blocks also break, on the windows of its draw. The late
+change's collector, built by its ECO on the collector, passes its own sign-off
+with outline, pins and pin order unchanged (runs R8 and R9). The top of the
+mended design has not been signed off: no build of it has reached its
+sign-off (run records of R8, R9 and R10).
 
 The collector's figures below are R9's. The top's figures of timing, flat
 timing, IR drop, power and scan shift, and its views, are those of release 1.0
@@ -620,13 +615,14 @@ What has not been run
 ---------------------
 
 * The top and the late change's top of the mended design have not been signed
-  off, and flat timing across both levels has not run on it: R8's sign-offs
-  were lost with the machine, and R9's make had not reached them when these
-  notes were written. ``make -k -j3 signoff`` last ran in one piece from a
-  clean checkout in run R2, on release 1.0 (6 h 25 min on 15 cores and 47 GB).
-  It has not been run on another machine, nor at another thread count.
-* Sign-off's DRC checks a fifth of the windows, drawn from its seed. R9 ran
-  one draw on the collector, and the top's has not run on the mended design. The
+  off, and flat timing across both levels has not run on it: no build of the
+  mended design has reached them (run records of R8, R9 and R10). ``make -k
+  -j3 signoff`` last ran in one piece from a clean checkout in run R2, on
+  release 1.0 (6 h 25 min on 15 cores and 47 GB). On the machines of R9 and
+  R10, whose detailed routes run 1.8 to 2.2 times as long, it needs about 11
+  hours. It has not been run at another thread count.
+* Sign-off's DRC checks a fifth of the windows, drawn from its seed. R9 and
+  R10 each ran one draw on the collector, and the top's has not run on the mended design. The
   further draws of runs R4 and R5 were made on the layout of release 1.0 and
   do not carry over.
 * No bench run makes a head stale at the top, so the top's stale drop

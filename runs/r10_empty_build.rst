@@ -57,6 +57,10 @@ Times are from the start of the make, read from the dates of the files that each
      - 2 h 38 min
    * - Top routing started (lock granted)
      - 2 h 46 min
+   * - Top routing (detailed route 90.6 min on 12 threads, peak 21.3 GB, 0 violations)
+     - 4 h 36 min
+   * - Top ECO loop, round 1: extraction done, round started
+     - 4 h 37 min
 
 Collector
 ---------
@@ -70,9 +74,60 @@ identical to R9's, so ``runs/signoff.csv`` did not change.
 
    SIGNOFF PASS collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+The project's own checks on the collector passed and rejected their damaged inputs, with R9's
+counts:
+
+.. code-block:: text
+
+   check_floorplan: 32 passed, 0 failed (final database: SLVT 11074 of 58133 cells, 19.0%, at most 28%)
+   check_floorplan_final_fails: every damaged copy was rejected
+   scan_shift: 7 passed, 0 failed; scan_shift_fails: the broken chain was rejected
+   four_state_reset: 16 passed, 0 failed; four_state_reset_fails: 2 passed, 0 failed
+   collector_assertions: 12 passed, 0 failed
+
 The top's clock tree
 --------------------
 
 The top's synthesis, placement and clock tree repeated R9's: every balance line of the clock
 tree stage is the same to the tenth of a picosecond, the builder's copy of ``column_root_0``
 included (lag -6.9 ps slow, -8.5 ps fast), and the scan stage traced the same chains.
+
+The top's route and first ECO round
+-----------------------------------
+
+The top's route started 47 minutes sooner than in R9 and repeated R9's: global route with no
+overflow, and a detailed route of 90.6 min on 12 threads (R9: 84.5 min) whose violations after
+its first two passes were R9's, 9,371 and 1,132, and then went by 634, 29, 3, 1 and 1 to 0:
+
+.. code-block:: text
+
+   route: global route overflow 0 (0 horizontal, 0 vertical)
+   route: nets breaking antenna rules after detailed route: 0
+   route: detailed route violations: 0
+
+The ECO loop's first extraction gave R9's figures to the tenth of a picosecond. The builder's
+copy of ``column_root_0`` is within 0.2 ps of its collector at SS, and collector 3's column
+tree lags its collector by 19.6 ps at SS, the worst lag, within the 50 ps target:
+
+.. code-block:: text
+
+   6_eco round 1 input, slow corner: setup 23.57 ps, hold 14.96 ps
+   6_eco round 1 input, fast corner: setup 212.97 ps, hold -6.58 ps
+   6_eco round 1 input: 272 sample pins, hold -0.64 to 44.71 ps, setup 158.46 to 282.17 ps, 150 below 25 ps of hold
+   6_eco round 1 input misses: hold -6.58 ps at the fast corner; 150 sample pins below 25.0 ps of hold; pins over the slew limit
+   6_eco round 1: worst lag 19.6 ps
+
+The round balanced ``column_root_1`` (lag 10.4 ps to -4.6 ps at SS) and went on to repair hold,
+the sample pins' hold margin and slew, and to route its changes.
+
+What R10 has not reached
+------------------------
+
+When this record was committed, the make was in the top's first ECO round, and the late
+change's collector's route was still held back behind the top's ECO loop. The rest of the
+top's ECO loop, its final database, GDS and views, its sign-off, flat timing across both levels
+and its damaged inputs, the top's floorplan and scan checks, the late change's collector's
+route and sign-off, the late change's top with its sign-off and flat timing, and the pin-order
+and keep-out views of the late change had not run. A make started again on the same build folder takes up the stages whose
+stamps are missing; the sign-offs are phony targets, so such a make should name ``-o
+signoff-collector`` to keep the collector's sign-off of this run.

@@ -455,6 +455,15 @@ that the stage does not give the figure. Each run has a record beside this table
      - 0
      - 0 (router); sign-off's ``drc`` passes on the collector
      - collector 58,133 placed cells, 37.56 mW; detailed routes 1.8 to 2.2 times as long as in R2
+   * - R10
+     - both levels, closed and late change, 8270238 (the sources of 1accf02), from an empty build folder
+     - ``make -k -j3 signoff SIGNOFF_RECORD=--record``: collector signed off again with R9's figures; top routed (overflow 0, 0 violations) with the routing lock granted before the late change's collector's route; the top's ECO loop in its first round when this row was written
+     - +20.6 (collector)
+     - 0
+     - +2.9 (FF, collector)
+     - 0
+     - 0 (router); sign-off's ``drc`` passes on the collector
+     - collector 58,133 placed cells, 37.56 mW; top detailed route 90.6 min on 12 threads
 
 The pictures in ``images/`` are written by the flow: ``collector_place.png`` by
 ``flow/collector/layout_image.py`` from C3 and ``collector_final.png`` by the same script from

@@ -21,46 +21,40 @@ are in `doc/`.
 
 ## Status
 
-**The mended design is signed off at the collector level. The top and the late change's top
-are not signed off: the build of run R9 that lays them out again had not reached their
-sign-off when this state was committed.**
+**The mended design is not signed off at every level.** The collector and the late change's
+collector are signed off on it. The top, the late change's top and flat timing across both
+levels are not: no build of the mended design has reached their sign-off yet (run R10, which
+builds the mended design again from an empty build folder, had routed the top with 0
+violations and was in the first round of its ECO loop when this state was committed). The last layout finished and signed off at every
+level is that of release 1.0, commit d724574: from a fresh clone of it, `make -k -j3 signoff`
+ran in one piece in 6 h 25 min and ended with exit status 0 (run R2).
+
 Commits after release 1.0 mend four faults at its ports, in the RTL of both levels and in the
-model (run R7): a register access in flight when `rst_n` falls was acknowledged during the reset
-and lost, a ready flag set before a stop armed the next bin after the restart, a haze word could
+model: a register access in flight when `rst_n` falls was acknowledged during the reset and
+lost, a ready flag set before a stop armed the next bin after the restart, a haze word could
 wait while its 8-bit tag wrapped and join words of other closes in one packet, and map-window
 reads of half 1 returned the SRAM's reserved byte. Each has a test that fails on the RTL of
-release 1.0 and passes on the mended RTL.
+release 1.0 and passes on the mended RTL (run R7). The clock tree stage and the top's ECO loop
+balance every root of the top, copies of a root that the clock tree builder makes included.
 
-Run R8 laid out the mended RTL at both levels and signed off the collector and the late
-change's collector. Its first top failed sign-off on port skew (a copy of a clock root that
-the clock tree builder had made was left out of the balance); the clock tree stage and the
-ECO loop now balance such copies as roots, and the top built again from its clock tree met every
-timing target in the loop. Its sign-offs were running when the machine that held R8's build
-folder was replaced, and they were lost with it without a verdict (record of R8).
-
-Run R9 builds everything again from an empty build folder, with `make -k -j3 signoff
-SIGNOFF_RECORD=--record` on commit 1accf02. On this machine its detailed routes take 1.8 to 2.2
-times as long as R2's, so the make takes about 11 hours. When this state was committed, the
-collector and the late change's collector had given SIGNOFF PASS again, and the top was
-routed with 0 router violations and in the first round of its ECO loop. The top's sign-off, flat timing
-across both levels, the late change's top and its sign-off have not run on the mended design.
-No item is pending: the project has no `signoff/pending` list.
+A full `make -k -j3 signoff` of the mended design from an empty build folder takes about 11
+hours on this machine, whose detailed routes run 1.8 to 2.2 times as long as R2's. No item is
+pending: the project has no `signoff/pending` list.
 
 Every ECO script and patch in the tree belongs to the mended design's `make signoff`, so none is
-kept only for the layout of release 1.0. Release 1.0 is commit d724574: from a fresh clone of
-it, `make -k -j3 signoff` ran in one piece in 6 h 25 min and ended with exit status 0 (run R2).
+kept only for the layout of release 1.0.
 
 - Collector: SIGNOFF PASS with `--record`, 28 passed (`lock` compared with the locked limits
   and passed; `record` not applicable): setup +20.594 ps at SS, hold +2.913 ps at FF,
-  37.56 mW, 58,133 placed cells, static drop 0.72% (R9).
-- Top: not signed off on the mended design (R9 in progress).
+  37.56 mW, 58,133 placed cells, static drop 0.72% (R9; R10 repeated every figure).
+- Top: not signed off on the mended design (R10 in progress: routed, in its ECO loop).
 - Flat timing across both levels: not run on the mended design.
 - Late change (tail threshold), as an ECO on the collector with outline, pins, pin order and
   SRAM placement unchanged: collector ECO SIGNOFF PASS with `--record`, 28 passed (`record`
   not applicable), setup +14.879 ps at SS, hold +2.342 ps at FF, 61,099 placed cells,
   38.29 mW (R9); the late change's top has not been signed off on the mended design.
 - Known limits of what was run, listed in the integration notes (section What has not been
-  run): sign-off's DRC checks a fifth of the windows of a die, and R9 ran one draw on the
+  run): sign-off's DRC checks a fifth of the windows of a die, and R9 and R10 each ran one draw on the
   collector. The release bars (`signoff run --release`, run R3) and flat timing at TT (run R6) were
   run on release 1.0 only. The top's stale-head drop is not reached by any bench run.
 
