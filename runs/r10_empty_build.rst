@@ -61,6 +61,8 @@ Times are from the start of the make, read from the dates of the files that each
      - 4 h 36 min
    * - Top ECO loop, round 1: extraction done, round started
      - 4 h 37 min
+   * - Top ECO round 1: repairs placed, route of its changes started
+     - 4 h 44 min
 
 Collector
 ---------
@@ -117,8 +119,20 @@ tree lags its collector by 19.6 ps at SS, the worst lag, within the 50 ps target
    6_eco round 1 input misses: hold -6.58 ps at the fast corner; 150 sample pins below 25.0 ps of hold; pins over the slew limit
    6_eco round 1: worst lag 19.6 ps
 
-The round balanced ``column_root_1`` (lag 10.4 ps to -4.6 ps at SS) and went on to repair hold,
-the sample pins' hold margin and slew, and to route its changes.
+The round balanced ``column_root_1`` (lag 10.4 ps to -4.6 ps at SS), which left the worst hold
+slack at FF at -11.3 ps by its estimate, inserted 365 delay cells for 256 hold endpoints below
+10 ps and 168 sample pins below 28 ps, buffered eight nets over the slew limit, and legalized
+the 376 cells it added or changed. Its route of the 3,385 nets that these touch left 5,815
+violations after its first pass (32.8 min, peak 23.5 GB), and its second pass was running when
+this record was committed:
+
+.. code-block:: text
+
+   6_eco round 1 balanced fast: WNS 209.8 ps, TNS 0.0 ps, worst hold slack -11.3 ps
+   6_eco round 1: 256 hold endpoints below 10.0 ps
+   6_eco round 1: 168 sample pins below 28.0 ps
+   6_eco: 365 delay cells inserted
+   6_eco: 376 cells added or changed, 3385 nets to route again
 
 What R10 has not reached
 ------------------------
