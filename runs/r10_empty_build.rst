@@ -25,8 +25,8 @@ The routing stages share one lock, so that two detailed routes (20 to 28 GB each
 at once. In R9 the late change's collector took the lock as soon as its ECO placement had
 ended, and the top, whose clock tree was done 30 minutes later, waited an hour for it. In R10
 a script outside the project gave the top the lock first: it held the lock from the end of the
-collector's route until the top's route asked for it, and kept the late change's collector's
-route stopped (``SIGSTOP`` on its waiting ``flock``) until it was let go by hand. The stages
+collector's route until the top's route asked for it, and keeps the late change's collector's
+route stopped (``SIGSTOP`` on its waiting ``flock``) while the top's route and ECO loop run. The stages
 themselves, their inputs and their thread counts are those of ``make``; only the order in which
 the lock was granted differs. The script is not in the tree, since ``make`` alone gives a
 correct build in either order.
